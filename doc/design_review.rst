@@ -1,0 +1,81 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. The findings below held for the plan, and the plan was changed as given. Each row names the test or run that covers it. Case names refer to the testbench runs in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - At the peak workload four stubs a slot enter the FIFO and one leaves. With drop-when-full alone the FIFO fills after about 86 slots and every stub then leaves about 512 crossings late, while its 4-bit tag names a crossing only within 16.
+     - The FIFO word carries the crossing number. The reader discards and counts every stub that would leave more than 14 crossings after its slot, and stubs that find the FIFO full are dropped and counted.
+     - ``overload`` and ``workload``: every stub's tag and slot against the model, ``STUBS_DISCARDED`` and ``STUBS_DROPPED`` read over the ring
+   * - R2
+     - high
+     - The banks keep their contents through reset and power up random. After ``rst_n`` an old entry can match a restarted crossing in ring index and stamp and become a phantom stub, and about 2.4% of random entries decode as valid clusters.
+     - The seed carries the 10-bit crossing number. After every core reset all 512 addresses of the eight banks are cleared before any word is accepted, and the scrubber keeps every stale entry younger than the stamp's range.
+     - gate-level runs from random starts (sign-off's gatesim), ``reset_chip``, ``wrap``
+   * - R3
+     - high
+     - ``rst_n`` through a two-flop synchronizer releases on one of two crossing edges, so the beats of every front-end word can swap. A crossing-domain reset released from the ring clock loses the phase the same way.
+     - ``rst_n`` is timed as an input on ``xing_clk``, and slot 0 starts at the first edge at which it is seen high. The slot phase and counters are reset by ``rst_n`` alone, and domain resets are applied at slot boundaries.
+     - ``reset_chip`` (release on both parities of the old slot grid), ``reset_domains``; ``rst_n`` listed with the front-end ports in the constraints
+   * - R4
+     - medium
+     - With 8.695 ns and 26.086 ns the periods are not exactly 3:1, and the timer times core-to-crossing paths over 1 ps.
+     - The constraints derive the crossing period and the stub output delay from the core period.
+     - sign-off timing of the core-to-crossing paths over one core period
+   * - R5
+     - medium
+     - Both crossings of a slot close together and may bring four stubs while one leaves. In crossing order the later crossing's first stub leaves 12 crossings after its last word. Two top clusters in one bank also need two write cycles.
+     - Each crossing's best stub is written ahead of either second stub, output slots are aligned to input slots, and the write step has two cycles.
+     - ``latency``: both crossings of a slot yield stubs and both top clusters fall in one bank; ``FIGURE latency_crossings``
+   * - R6
+     - medium
+     - A row-B seed near half-strip 0 asks for negative groups, which wrap to the far end of the sensor and give a phantom stub. At the high edge group 64 overflows the address.
+     - Windows are clipped to half-strips 0 to 511 and groups 0 to 63.
+     - ``edges``: seeds at both edges of both rows with clusters at the far end
+   * - R7
+     - low
+     - A row-A and a row-B seed at the same half-strip can pair with one top cluster at equal magnitude, and the ranking could not order them.
+     - Rank by magnitude, then row, then seed half-strip, then top half-strip.
+     - ``edges``: equal-magnitude candidates from both rows
+   * - R8
+     - high
+     - A 2,470 um die leaves 245 um from the die edge to the core, but seal ring, bond pads and I/O cells need about 290 to 320 um, and the west side's 23 pads need 1,840 um of 1,830 um.
+     - A die of about 2,700 um for a core of about 2,020 um, with room for 26 pads a side.
+     - the floorplan with pad ring and seal ring; the floorplan check holds pads per side and the ring-to-core clearance
+   * - R9
+     - medium
+     - Utilization counted over the core less the keep-out differs by about 2 points from the figure that sign-off reports.
+     - Utilization is standard cells without fill plus every macro, the monitor included, over the core area.
+     - the floorplan check, compared in the README with sign-off's utilisation
+   * - R10
+     - medium
+     - The FIFO rotated a quarter turn has its Metal4 supply pins parallel to the Metal5 straps, so its supplies stay unconnected.
+     - The FIFO is placed unrotated in the southeast.
+     - the placement flow's unconnected-supply check, ``signoff run --early``, the macros check
+   * - R11
+     - medium
+     - *P* set by cell count alone can fall below what the windows need, so four seeds need more than a slot's six cycles and the queue overflows.
+     - *P* stays within 3 to 6, and the peak workload uses the widest window that fits *P* groups at any alignment, 8\ *P* - 7 half-strips.
+     - ``workload``: ``FIGURE seeds_per_crossing`` of 2.0 with no seed dropped; ``overload`` for wider windows
+   * - S1
+     - high
+     - A scrubber that reads an entry, then writes it back as empty when its stamp is old, loses a cluster that is written to the same address between its read and its write. Short tests rarely hit this.
+     - The scrubber never reads. For each crossing it writes the empty entry at ring index *x* - 32 and group row *x* div 64, far from any crossing that is written or searched, and visits every address once in 512 crossings.
+     - ``wrap``: clusters written next to the scrubbed ring index survive; an assertion that no scrub address equals a live ring index
+   * - S2
+     - medium
+     - In test mode every domain runs on ``clk_core``. During the capture cycle a ring register feeding a core register is a real path, but the functional modes time it only as a bounded asynchronous crossing and shift mode times only the scan paths, so a hold failure there would go unseen.
+     - A ``capture`` mode (``test_mode`` high, ``scan_en`` low, every register on ``scan_clk``) is timed at the sign-off corners without the functional asynchronous exceptions.
+     - sign-off timing in the ``capture`` mode
+
+The plan left some behaviour to the designers. It is fixed in :doc:`interface`: BIST holds the core in reset and keeps every macro idle in the cycle before and after its BIST enable changes; the factor tables hold zeros after BIST and must be loaded again; a FIFO entry is read only after it has been written, so the reader never reads the address being written; a front-end parity error discards the word and is counted; a double bank error makes the entry empty and is counted; counters are 16 bits and saturate; a configuration write takes effect within 8 ring cycles of its frame; a slot's close needs no issue cycle of its own.

@@ -1,0 +1,243 @@
+Maesteg-SF design plan
+======================
+
+Maesteg-SF is the stub finder of one tracker endcap module. Two front-end chips read the top sensor, whose full-length strips sit at a small stereo angle, and four read the bottom sensor, which is split into rows A and B along the strip. The chip stores the top-sensor clusters of the last 64 crossings, searches a window of top clusters for every bottom-sensor cluster, and sends the best two stubs of each crossing through a FIFO, one 20-bit stub every two crossings. It is one die in IHP SG13G2 with a pad ring, laid out flat as the level ``maesteg``. The ports, word formats, registers and rules that can be seen from outside are given in :doc:`interface`. This chapter gives the structure, the clocking, the floorplan and the budgets behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``fe_rx`` (6)
+     - crossing
+     - two-beat capture at the pad, parity check, acceptance, hand-over to the core
+   * - ``slot_timer``
+     - crossing
+     - slot phase, slot and crossing counters, resets applied at slot boundaries, acceptance delay
+   * - ``top_writer``
+     - core
+     - SEC-DED encode, bank writes on port A, clear after reset, write-only scrubber
+   * - ``seed_queue``
+     - core
+     - 16 seeds in crossing order, drops of seeds too old or beyond the depth
+   * - ``search_issue``
+     - core
+     - window start and width, bank read addresses on port B, factor table read, crossbar rotation
+   * - ``read_crossbar``
+     - core
+     - capture registers at every bank output, rotation of eight banks into *P* lanes
+   * - ``cand_lane`` (*P*)
+     - core
+     - SEC-DED correction, stamp check, crossing point, clip, bend, scaling, pT window
+   * - ``best_two``
+     - core
+     - *P*-to-2 reduction and the one-cycle merge with the best two of each crossing of the slot
+   * - ``stub_fifo``
+     - core
+     - 256-entry FIFO on ``u_stub_ram``, age discard, full drop, one stub each slot
+   * - ``stub_tx``
+     - crossing
+     - two-beat stub output and idle word
+   * - ``mbist``
+     - core
+     - March C- on both ports of every macro, pass and fail per macro
+   * - ``ring_if``
+     - ring
+     - ring frames and the handshake into the core
+   * - ``reg_file``
+     - core
+     - configuration and status registers, counters, factor table port
+   * - ``clock_reset``
+     - all
+     - test clock muxes, reset bypasses, ring reset synchronizer and clock gates, each behind its wrapper
+
+The SRAM macros sit behind wrappers that tie ``A_DLY`` and ``B_DLY`` to 1, set every bit mask and put the BIST ports under ``mbist``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_bank0`` to ``u_bank7``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - port A writes, scrubs and clears, port B reads for the search
+   * - ``u_stub_ram``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - port A writes stubs, port B reads them
+   * - ``u_factor_a``, ``u_factor_b``
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - read when a search starts, written from the ring
+
+Search width
+------------
+
+``GROUPS_PER_CYCLE`` (*P*) sets the number of lanes and the width of the crossbar. A window of *W* half-strips that starts at offset *o* within a group of eight spans ceil((*o* + *W*)/8) groups. The worst offset is 7, so the window fits in *P* groups at every alignment when 7 + *W* <= 8\ *P*, which is *W* <= 8\ *P* - 7. The peak workload uses that width, and a wider window takes more than one cycle and is the design's contention case.
+
+A slot brings up to four seeds and lasts six core cycles. With windows that fit, the four searches take four cycles, so two cycles of each slot stay free and the queue never grows. *P* is set from the first cell count within the accepted range of 3 to 6.
+
+Latency budget
+--------------
+
+The budget runs in core cycles from the capture edge *C*\ :sub:`k` of the slot's second beat. Ten crossings are 30 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core edges after *C*\ :sub:`k`
+   * - hand-over to the core, parity, encode
+     - 1 to 2
+   * - bank writes on port A (two clusters can fall in one bank)
+     - 3 to 4
+   * - four searches started, one a cycle
+     - 5 to 8
+   * - bank read and capture, crossbar, correction, crossing and clip, scaling and window, reduction and merge
+     - search start + 1 to + 8
+   * - best stub of crossing 2\ *k* - 2 written (first seeds end at + 6)
+     - 15
+   * - head read for output slot *k* + 3, launched at *C*\ :sub:`k` + 18
+     - 16 to 17
+   * - beat 1 of that stub ends
+     - 24 (8 crossings)
+   * - best stub of crossing 2\ *k* - 1 written, sent in slot *k* + 4
+     - 17, 30 (10 crossings)
+
+The first crossing of a slot closes after its own seeds, so its best stub is written at edge 15, two cycles before the second crossing's and three cycles before its own output slot starts. The FIFO reader sees every stub written by the third edge before a slot starts, and the later crossing's stub still leaves by cycle 30. No stage can be added, because the one-cycle merge and the output slot are fixed.
+
+Read-path budget
+----------------
+
+At the slow corner a bank's read data arrives 6.56 to 6.70 ns after its clock (Liberty of ``RM_IHPSG13_2P_512x32_c2_bm_bist`` at 1.08 V and 125 C). With the 8.695 ns period, 0.261 ns of setup uncertainty and the 5% late derate on the macro (6.93 ns), about 1.3 ns remain for the capture register's setup, the wire from the pin and the early derate on the capture clock. The capture registers therefore sit at the bank pins with no logic in front of them, and the crossbar has the next cycle to itself. The FIFO (5.3 ns) and the factor tables (5.0 ns) leave more.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Modes
+   * - ``core_clk``
+     - ``clk_core``
+     - 8.695 ns
+     - func, bist
+   * - ``xing_clk``
+     - ``clk_xing``
+     - 26.085 ns (3 x 8.695)
+     - func, bist
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 100 ns
+     - func, bist
+   * - ``scan_clk``
+     - ``clk_core``
+     - 40 ns
+     - shift, capture
+
+The crossing period is derived in the constraints as three core periods from one value, since any other ratio leaves the timer a window of a few picoseconds between the two clocks. The 0.5 ns alignment between ``clk_core`` and ``clk_xing`` is added as inter-clock uncertainty in both directions, and paths between them are timed as synchronous over one core period. Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The stub output delay of 14.085 ns is derived from the same period (26.085 - 12).
+
+The ring domain reaches the core only through four-phase handshakes with two-flop synchronizers. The held address and data are qualified by the synchronized request, and the bound on those paths is one core period.
+
+Resets
+------
+
+``rst_n`` is timed as an input on ``xing_clk`` with the front-end budget. It is sampled by a crossing-domain register, and the core takes its reset from the crossing domain, so the release always falls on a known slot edge. A two-flop synchronizer would release on one of two crossing edges depending on 2 ns of board timing and swap the beats of every front-end word. ``ring_rst_n`` resets the ring domain through a reset synchronizer. The core-alone and crossing-alone resets and the BIST hold are applied by the crossing domain at slot boundaries.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Settings
+     - Timed
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - functional clocks, port budgets, ring crossings bounded
+   * - ``bist``
+     - as ``func``, BIST select held at 1
+     - functional clocks through the BIST ports of the macros
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - 25 MHz scan clock through every chain, 16 ns port budgets
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - 25 MHz scan clock on every functional path, without the asynchronous exceptions of ``func``
+
+In test mode every domain runs on ``clk_core``. A ring register that feeds a core register is then a synchronous path, and its capture cycle must meet hold like any other, which the ``capture`` mode checks.
+
+Die and pad ring
+----------------
+
+The die carries 78 pads: 55 signal pads, the monitor's 3 analog pads, 6 VDD and 6 VSS core supply pads and one IOVDD and IOVSS pair on each side. From the die edge inwards the seal ring takes about 40 um, the bond pads 70 um and the I/O cells 180 um. With about 50 um for the core ring and the escape from the pads, a core of 2,020 um gives a die of 2,700 um. The I/O row between the corner cells is then 2,700 - 2 x 110 - 2 x 180 = 2,120 um, room for 26 pads of 80 um, and the busiest side (west, 23 pads) uses 1,840 um of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads
+     - Signals
+   * - north
+     - 18
+     - ``fe_top0_data``, ``fe_top1_data``, core supply pairs at the middle and the west quarter point, I/O pair
+   * - south
+     - 21
+     - ``fe_rowa0_data``, ``fe_rowa1_data``, ``mon_vdd``, ``mon_out``, ``mon_vss`` beside the keep-out, core supply pairs at the middle and the west quarter point, I/O pair
+   * - west
+     - 23
+     - ``fe_rowb0_data``, ``fe_rowb1_data``, ``ring_clk``, ``ring_in``, ``ring_out``, ``ring_rst_n``, ``rst_n``, ``scan_en``, ``test_mode``, core supply pair at the middle, I/O pair
+   * - east
+     - 16
+     - ``stub_data``, ``clk_core``, ``clk_xing``, core supply pair at the middle, I/O pair
+
+The stub outputs drive 10 pF within 12 ns. A 4 mA pad needs up to 9.9 ns for that load at the slow corner, which leaves too little for the clock tree and the output register, so the stub pads are 16 mA cells.
+
+Utilization
+-----------
+
+Utilization is the area of the standard cells without fill plus that of every macro, the monitor included, over the core area, which is the figure that sign-off reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - eight banks, 685.49 x 219.77 um each
+     - 1,205,201
+   * - FIFO, 702.83 x 136.97 um
+     - 96,267
+   * - two factor tables, 236.80 x 118.78 um each
+     - 56,254
+   * - monitor keep-out, (2,020/5)\ :sup:`2`
+     - 163,216
+   * - macros together
+     - 1,520,938
+
+A 2,020 um core has 4,080,400 um\ :sup:`2`, so 52% utilization leaves about 600,000 um\ :sup:`2` for standard cells. The outline is fixed at RTL freeze from the placed cell area, by solving (macros + cells) / core = 0.52 with the keep-out growing with the core.
+
+Floorplan
+---------
+
+The eight banks fill the north part of the core in two columns of four, banks 0, 2, 4 and 6 in the west column and 1, 3, 5 and 7 in the east. Their pin edges face two horizontal channels of about 130 um, one between rows 1 and 2 and one between rows 3 and 4, with rows 1 and 3 unflipped and rows 2 and 4 mirrored. The capture registers and BIST comparators sit in those channels. A vertical spine of about 350 um between the columns holds the crossbar and the lanes, so every bank lies within about 800 um of a lane and no signal has to cross a bank. Two columns of 685 um and the spine take 1,720 um of the 2,020 um core width, and four rows of 220 um with two channels take about 1,140 um of its height.
+
+The top-sensor inputs enter at the north end of the spine along a 40 um strip above the banks. Row A input logic lies along the south edge, and row B input logic, the ring and the BIST control along the west edge above the keep-out. The seed queue, the search issue and the two tables sit below the spine, and ``best_two`` with the FIFO in the southeast beside the stub pads. The FIFO is not rotated, because its Metal4 supply pins would then run parallel to the Metal5 straps.
+
+The keep-out is a square a fifth of the core width on a side at the southwest corner of the core, empty through TopMetal1. It holds the abstract of the temperature and dose monitor ``tdmon``, whose three pads sit beside it on the south side.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps across the banks' Metal4 supply pins, TopMetal1 and TopMetal2, fed from the twelve core supply pads. Only TopMetal2 crosses the keep-out, so the southwest quarter is fed over TopMetal2 from the west middle and south quarter pads, and the strap pitch there is set by the drop. The drop limit is 1.6% of the supply at the peak workload's power, which is 2% at 1.25 times that power because static drop is linear in current. Current density in every strap, via and pad connection at 1.25 times the peak current must stay under 70% of the technology LEF's limit at 125 C.
+
+Test
+----
+
+Scan replaces every register but the synchronizers' first stages and stitches ten chains by location after the first global placement. The scan inputs share ten front-end input pads and the scan outputs are ``stub_data[9:0]``, whose output registers end the chains. Clock gates take ``scan_en`` as their test enable. ``mbist`` runs March C- on both ports of all eleven macros at 115 MHz and reports pass and fail per macro over the ring.
