@@ -235,14 +235,14 @@ Seeds are searched in order of slot, then crossing parity, then port (``rowa0``,
 
 1. The accepted seeds of slot *k* enter the seed queue at core edge *C*\ :sub:`k` + 2. The queue holds 16 seeds. A seed that finds it full is dropped and counted in ``SEEDS_DROPPED``. In each cycle the issue step acts before new seeds enter, and a seed leaves the queue in the cycle its search starts.
 2. A seed of slot *k* can start its search from core edge *C*\ :sub:`k` + 5, after the slot's bank writes. The issue step starts one search at the head of the queue in each free cycle. A search occupies as many consecutive cycles as it has issue cycles.
-3. A seed of slot *k* that has not started by cycle *C*\ :sub:`k` + 24 is dropped at the head of the queue in the next cycle it reaches, and counted in ``SEEDS_DROPPED``. Drops take no cycle. Its stubs could not leave within the age limit. (Cycle *t* is the core cycle that starts at core edge *t*.)
+3. A seed of slot *k* that has not started by cycle *C*\ :sub:`k` + 24 is dropped and counted in ``SEEDS_DROPPED`` in the first cycle in which it is at the head of the queue after that, also while an earlier search still occupies the issue step. Drops take no cycle, and several can happen in one cycle. Its stubs could not leave within the age limit. (Cycle *t* is the core cycle that starts at core edge *t*.)
 4. Each search started is counted in ``SEEDS_SEARCHED``.
 5. A factor table access from the ring takes the table's port for one cycle. A search that would start in that cycle starts one cycle later.
 6. Let *e*\ :sub:`p` be the last issue cycle of the seeds of crossing parity *p* of slot *k*. The stubs of slot *k* are written to the FIFO in this order: the best stub of crossing 2\ *k* - 2, the best stub of crossing 2\ *k* - 1, the second stub of crossing 2\ *k* - 2, the second stub of crossing 2\ *k* - 1, leaving out any that does not exist. The best stub of a crossing of parity *p* is ready at core edge *e*\ :sub:`p` + 9, and each second stub at *e*\ :sub:`1` + 9, or *e*\ :sub:`0` + 9 when crossing 2\ *k* - 1 has no seed. Writes follow one another no closer than one a cycle, each at its ready edge or at the edge after the previous write, whichever is later. Every stub written is counted in ``STUBS_WRITTEN``. A stub that finds 256 entries in the FIFO is dropped and counted in ``STUBS_DROPPED``.
-7. Output slot *m* is launched at crossing edges 2\ *m* + 1 (beat 0) and 2\ *m* + 2 (beat 1), so it starts at *C*\ :sub:`m`. For output slot *m* the FIFO reader first discards every entry at the head that was written at or before core edge *C*\ :sub:`m` - 3 and whose slot *k* has *m* - *k* > 6 (modulo 512), counting each in ``STUBS_DISCARDED``. Then, if the next entry was written at or before *C*\ :sub:`m` - 3, it is sent and counted in ``STUBS_SENT``. Otherwise the idle word is sent.
+7. Output slot *m* is launched at crossing edges 2\ *m* + 1 (beat 0) and 2\ *m* + 2 (beat 1), so it starts at *C*\ :sub:`m`. For output slot *m* the FIFO reader first discards every entry at the head that was written at or before core edge *C*\ :sub:`m` - 2 and whose slot *k* has *m* - *k* > 6 (modulo 512), counting each in ``STUBS_DISCARDED``. Then, if the next entry was written at or before *C*\ :sub:`m` - 2, it is sent and counted in ``STUBS_SENT``. Otherwise the idle word is sent.
 8. While the crossing domain is in reset, the reader neither sends nor discards.
 
-A stub therefore never leaves more than 14 crossings after the capture edge of its slot, and its tag names one crossing among the last 16. The latency of a crossing is counted from the capture edge of its slot to the edge that ends beat 1 of its first stub, 2(*m* - *k*) + 2 crossings. Without contention the best stub of crossing 2\ *k* - 2 leaves in output slot *k* + 3 and that of crossing 2\ *k* - 1 in slot *k* + 4, latencies of 8 and 10 crossings. The second stubs follow in later slots and are the first to be discarded when stubs arrive faster than one a slot.
+A stub therefore never leaves more than 14 crossings after the capture edge of its slot, and its tag names one crossing among the last 16. The latency of a crossing is counted from the capture edge of its slot to the edge that ends beat 1 of its first stub, 2(*m* - *k*) + 2 crossings. Without contention the best stub of crossing 2\ *k* - 2 leaves in output slot *k* + 3 when that crossing has at most three seeds, and in slot *k* + 4 otherwise, and that of crossing 2\ *k* - 1 leaves in slot *k* + 4. Every crossing's first stub therefore leaves within 10 crossings, whichever way the four seeds of a slot fall on its two crossings. The second stubs follow in later slots and are the first to be discarded when stubs arrive faster than one a slot.
 
 Register ring
 -------------
@@ -425,14 +425,14 @@ Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes, and the
      - 0x0000
      - frames received with bad parity
 
-Counters are 16 bits wide and stop at 0xFFFF. They are reset by ``rst_n`` and cleared by ``COUNTER_CLEAR``, and keep their values through the reset of one domain. ``RING_PARITY_ERRORS`` lives in the ring domain and is reset by ``ring_rst_n`` and cleared by ``COUNTER_CLEAR``.
+Counters are 16 bits wide and stop at 0xFFFF. They are reset by ``rst_n`` and cleared by ``COUNTER_CLEAR``, and keep their values through the reset of one domain. ``FE_PARITY_PORTS`` is cleared with them. Writes to read-only registers are acknowledged and ignored. ``RING_PARITY_ERRORS`` lives in the ring domain and is reset by ``ring_rst_n`` and cleared by ``COUNTER_CLEAR``.
 
 Configuration writes during traffic
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A configuration or table write takes effect for every search that starts after it reaches the core. A search that starts in the 8 ring cycles after the frame's parity bit may use the old or the new value, and the order is free. Software that needs a clean change writes while no seed is in flight. The factor table's port is shared with the search (rule 5), and the ring access always wins.
 
-``ECC_INJECT`` arms a one-shot error. The next top cluster written to a bank has its codeword XORed with ``{ECC_MASK_HIGH, ECC_MASK_LOW}``, and ``ECC_INJECT`` then clears itself. It serves tests of the bank code.
+``ECC_INJECT`` arms a one-shot error. The next top cluster written to a bank (top port 0 first when two are written in one cycle) has its codeword XORed with ``{ECC_MASK_HIGH, ECC_MASK_LOW}``, and ``ECC_INJECT`` then clears itself and reads 0. It serves tests of the bank code. The factor tables keep their contents through every reset and power up random, so they must be loaded before the first search that uses them.
 
 Resets
 ------
@@ -461,7 +461,7 @@ A reset that one domain applies to another is asserted and released at a slot bo
 Memory self-test
 ----------------
 
-Writing ``BIST_START`` while no test runs holds the core domain in reset from the next slot boundary and then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) through port A and then through port B of every two-port macro, and through the port of each single-port table, all eleven macros in parallel at the core clock. ``BIST_BUSY`` is 1 while it runs. At the end ``BIST_DONE`` is set, ``BIST_PASS`` and ``BIST_FAIL`` hold one bit for each macro and the core's reset is released at the next slot boundary, after which the banks are cleared as after any reset. No read or write reaches a macro in the cycle before and after its BIST enable changes. The test leaves every macro holding zeros, so the factor tables must be loaded again before use. ``BIST_START`` during traffic is allowed. The traffic of the slots from its start to acceptance is lost, as for a core reset.
+Writing ``BIST_START`` while no test runs holds the core domain in reset from the next slot boundary and then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) through port A and then through port B of every two-port macro, and through the port of each single-port table, all eleven macros in parallel at the core clock. ``BIST_BUSY`` is 1 while it runs. At the end ``BIST_DONE`` is set, ``BIST_PASS`` and ``BIST_FAIL`` hold one bit for each macro and the core's reset is released at the next slot boundary, after which the banks are cleared as after any reset. No read or write reaches a macro in the cycle before and after its BIST enable changes. The test takes at most 24,576 core cycles. The test leaves every macro holding zeros, so the factor tables must be loaded again before use. ``BIST_DONE`` stays set until the next ``BIST_START`` or ``rst_n``. A factor table access from the ring while the test runs is not allowed, and its result is undefined. ``BIST_START`` during traffic is allowed. The traffic of the slots from its start to acceptance is lost, as for a core reset.
 
 Test mode
 ---------

@@ -107,7 +107,7 @@ The budget runs in core cycles from the capture edge *C*\ :sub:`k` of the slot's
    * - best stub of crossing 2\ *k* - 1 written, sent in slot *k* + 4
      - 17, 30 (10 crossings)
 
-The first crossing of a slot closes after its own seeds, so its best stub is written at edge 15, two cycles before the second crossing's and three cycles before its own output slot starts. The FIFO reader sees every stub written by the third edge before a slot starts, and the later crossing's stub still leaves by cycle 30. No stage can be added, because the one-cycle merge and the output slot are fixed.
+The first crossing of a slot closes after its own seeds, so its best stub is written at edge 15, two cycles before the second crossing's and three cycles before its own output slot starts. The FIFO reader sees every stub written by the second edge before a slot starts, so a crossing with three seeds still makes its slot, and the later crossing's stub still leaves by cycle 30. No stage can be added, because the one-cycle merge and the output slot are fixed.
 
 Read-path budget
 ----------------

@@ -1,0 +1,865 @@
+#!/usr/bin/env python3
+import argparse
+import filecmp
+import random
+import sys
+import tempfile
+from pathlib import Path
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from maesteg_model import (ACCEPT_DELAY, IDLE_STUB, Chip, RingOp, Timebase, fe_word,
+                           frame_timing, groups_per_cycle, latency)
+
+COMMAND = "python3 model/gen_cases.py --out tests/cases"
+SPACING = 64
+ECHO_SLOTS = 130
+REGISTER_NAMES = {
+    0x00: "ID", 0x01: "CONTROL", 0x02: "STATUS", 0x03: "BIST_FAIL", 0x04: "BIST_PASS",
+    0x10: "ROWA_WINDOW", 0x11: "ROWA_GEOMETRY", 0x12: "ROWB_WINDOW", 0x13: "ROWB_GEOMETRY",
+    0x14: "PT_LIMIT", 0x18: "TABLE_ADDR", 0x19: "TABLE_DATA", 0x1A: "ECC_MASK_LOW",
+    0x1B: "ECC_MASK_HIGH", 0x20: "FE_CLUSTERS", 0x21: "FE_PARITY_ERRORS", 0x22: "FE_PARITY_PORTS",
+    0x23: "BANK_CORRECTED", 0x24: "BANK_UNCORRECTABLE", 0x25: "SEEDS_SEARCHED",
+    0x26: "SEEDS_DROPPED", 0x27: "STUBS_WRITTEN", 0x28: "STUBS_SENT", 0x29: "STUBS_DISCARDED",
+    0x2A: "STUBS_DROPPED", 0x2B: "RING_PARITY_ERRORS",
+}
+COUNTER_READS = (0x20, 0x21, 0x22, 0x23, 0x24, 0x25, 0x26, 0x27, 0x28, 0x29, 0x2A)
+
+OP_SLOT, OP_IDLE, OP_WRITE, OP_READ, OP_RESET, OP_RRESET, OP_MARK, OP_FIGURE, OP_WAITRING = range(1, 10)
+
+
+def window_register(start, width):
+    return (width & 0xFF) << 8 | (start & 0xFF)
+
+
+def geometry_register(offset, shift, zscale):
+    return (zscale & 3) << 14 | (shift & 0x3F) << 8 | (offset & 0xFF)
+
+
+class GenerationError(Exception):
+    pass
+
+
+class Segment:
+    def __init__(self, case, crossings, base):
+        self.case = case
+        self.crossings = crossings
+        self.base = base
+        self.words = []
+        self.ops = []
+        self.marks = {}
+
+    # traffic
+
+    def ensure(self, length):
+        while len(self.words) < length:
+            self.words.append([0] * 6)
+
+    def put(self, slot, port, word):
+        if not 0 <= port < 6:
+            raise GenerationError(f"{self.case.name}: no port {port} at slot {slot}")
+        self.ensure(slot + 1)
+        self.words[slot][port] = word
+
+    def top(self, slot, strip, width=1, xparity=0, bad=False):
+        if not 0 <= strip < 512:
+            raise GenerationError(f"{self.case.name}: top strip {strip} at slot {slot}")
+        self.put(slot, strip // 256, fe_word(strip % 256, width, xparity, bad))
+
+    def seed(self, slot, row, strip, width=1, xparity=0, bad=False):
+        if not 0 <= strip < 512:
+            raise GenerationError(f"{self.case.name}: seed strip {strip} at slot {slot}")
+        self.put(slot, 2 + 2 * row + strip // 256, fe_word(strip % 256, width, xparity, bad))
+
+    def clear(self, first, last, ports=range(6)):
+        for slot in range(max(first, 0), min(last + 1, len(self.words))):
+            for port in ports:
+                self.words[slot][port] = 0
+
+    # ring
+
+    def timing(self, slot, cycles=0):
+        chip = self.case.chip_options
+        return frame_timing(chip["timebase"], 3 * self.base, slot, chip["ring_margin"], cycles)
+
+    def add_op(self, op):
+        if self.ops and op.slot < self.ops[-1].slot + SPACING:
+            raise GenerationError(f"{self.case.name}: ring operation at slot {op.slot} too close")
+        # a ring reset must not cut the echo of the frame before it
+        if op.kind == "rreset" and self.ops and self.ops[-1].kind != "rreset" \
+                and op.slot < self.ops[-1].slot + ECHO_SLOTS:
+            raise GenerationError(f"{self.case.name}: ring reset at slot {op.slot} meets an echo")
+        self.ops.append(op)
+        self.ensure(op.slot + (ECHO_SLOTS if op.kind != "rreset" else 10))
+        return op
+
+    def write(self, slot, address, data, bad=False):
+        return self.add_op(RingOp("write", slot, address, data & 0xFFFF, bad))
+
+    def read(self, slot, address, mask=0xFFFF, bad=False):
+        return self.add_op(RingOp("read", slot, address, 0, bad, mask=mask))
+
+    def rreset(self, slot, cycles):
+        return self.add_op(RingOp("rreset", slot, cycles=cycles))
+
+    def configure(self, slot, registers):
+        for address, data in registers:
+            self.write(slot, address, data)
+            slot += SPACING
+        return slot
+
+    def load_table(self, slot, row, index, values):
+        self.write(slot, 0x18, row << 8 | index)
+        slot += SPACING
+        for value in values:
+            self.write(slot, 0x19, value)
+            slot += SPACING
+        return slot
+
+    def read_counters(self, slot, addresses=COUNTER_READS):
+        for address in addresses:
+            self.read(slot, address)
+            slot += SPACING
+        return slot
+
+    # quiet windows around uncertain ring effects
+
+    def quiet_seeds(self, low, high):
+        for slot in range(len(self.words)):
+            if 6 * slot + 8 <= high + 2 and 6 * slot + 3 + 40 >= low - 2:
+                self.clear(slot, slot, range(2, 6))
+
+    def quiet_tops(self, low, high):
+        for slot in range(len(self.words)):
+            if 6 * slot + 7 >= low - 2 and 6 * slot + 6 <= high + 2:
+                self.clear(slot, slot, range(0, 2))
+
+    def quiet_all(self, low, high):
+        for slot in range(len(self.words)):
+            if 6 * slot <= high + 2 and 6 * slot + 3 + 48 >= low - 2:
+                self.clear(slot, slot)
+
+    def quiet_ring(self):
+        for op in self.ops:
+            timing = self.timing(op.slot)
+            if op.kind == "write" or op.address == 0x19:
+                low, high = timing["port"] if op.kind == "read" else timing["effect"]
+                self.quiet_seeds(low, high)
+
+    def mark(self, slot, value):
+        self.marks.setdefault(slot, []).append(value)
+
+
+class Case:
+    def __init__(self, name, seed, **chip_options):
+        self.name = name
+        self.random = random.Random(seed)
+        self.segments = []
+        self.figure = None
+        self.chip_options = {"timebase": Timebase(), "ring_margin": 1, "bist_cycles": (5120, 24576)}
+        self.chip_options.update(chip_options)
+        self.summary = {}
+
+    def reset(self, crossings=4):
+        if self.segments:
+            last = self.segments[-1]
+            base = last.base + 2 * len(last.words) + crossings
+        else:
+            base = crossings
+        segment = Segment(self, crossings, base)
+        self.segments.append(segment)
+        return segment
+
+    # model runs
+
+    def simulate(self, mode):
+        chip = Chip(timebase=self.chip_options["timebase"], ring_margin=self.chip_options["ring_margin"],
+                    bist_cycles=self.chip_options["bist_cycles"])
+        runs = []
+        for segment in self.segments:
+            ops = [RingOp(op.kind, op.slot, op.address, op.data, op.bad_parity, op.cycles, op.mask)
+                   for op in segment.ops]
+            runs.append(chip.run(segment.words, ops, segment.base, mode))
+        return runs
+
+    def allowed(self, segment, early_ops):
+        ranges = []
+        low_bist, high_bist = self.chip_options["bist_cycles"]
+        for op in early_ops:
+            if op.kind == "rreset" or not op.executed:
+                continue
+            if op.kind == "write" or op.address == 0x19:
+                first, last = op.effect[0] // 6 - 1, op.effect[1] // 6 + 8
+                if op.kind == "write" and op.address == 0x01 and op.data & 0x07:
+                    last += ACCEPT_DELAY + 2
+                    if op.data & 0x04:
+                        first += low_bist // 6
+                        last += high_bist // 6 + 1
+                ranges.append((first, last))
+        return ranges
+
+    def build(self):
+        early_runs = self.simulate("early")
+        late_runs = self.simulate("late")
+        self.results = []
+        for segment, early, late in zip(self.segments, early_runs, late_runs):
+            ranges = self.allowed(segment, early.ops)
+            checks = []
+            for slot, (first, second) in enumerate(zip(early.outputs, late.outputs)):
+                same = first == second
+                if not same and not any(low <= slot <= high for low, high in ranges):
+                    raise GenerationError(f"{self.name}: output slot {slot} differs outside any ring window "
+                                          f"({first:05x} against {second:05x})")
+                checks.append(same)
+            for op_early, op_late in zip(early.ops, late.ops):
+                if op_early.kind != "read" or not op_early.executed:
+                    continue
+                name = REGISTER_NAMES.get(op_early.address, hex(op_early.address))
+                if not op_early.stable or not op_late.stable:
+                    raise GenerationError(f"{self.name}: read of {name} at slot {op_early.slot} is not stable")
+                if (op_early.result ^ op_late.result) & op_early.mask:
+                    raise GenerationError(f"{self.name}: read of {name} at slot {op_early.slot} differs "
+                                          f"({op_early.result:#x} against {op_late.result:#x})")
+            self.results.append((early, checks))
+
+    # records
+
+    def records(self):
+        lines = [f"// generated by {COMMAND}, do not edit"]
+
+        def record(opcode, value, comment=None):
+            text = f"{opcode << 120 | value:032x}"
+            lines.append(text + (f"  // {comment}" if comment else ""))
+
+        for segment, (run, checks) in zip(self.segments, self.results):
+            record(OP_RESET, segment.crossings & 0xFFFF, f"rst_n low for {segment.crossings} crossings")
+            emit_at = {}
+            for op in run.ops:
+                emit_at.setdefault(max(0, op.slot - 8), []).append(op)
+            idle = None
+
+            def flush():
+                nonlocal idle
+                if idle:
+                    count, check = idle
+                    record(OP_IDLE, check << 32 | count)
+                idle = None
+
+            for slot, words in enumerate(segment.words):
+                for op in emit_at.get(slot, []):
+                    flush()
+                    self.ring_record(record, op)
+                for value in segment.marks.get(slot, []):
+                    flush()
+                    record(OP_MARK, value, "measurement window " + ("opens" if value else "closes"))
+                expected = run.outputs[slot]
+                check = int(checks[slot])
+                if not any(words) and (expected == IDLE_STUB or not check):
+                    if idle and idle[1] == check:
+                        idle = (idle[0] + 1, check)
+                    else:
+                        flush()
+                        idle = (1, check)
+                    continue
+                flush()
+                value = 0
+                for word in words:
+                    value = value << 12 | word
+                value |= expected << 72 | check << 92
+                record(OP_SLOT, value)
+            flush()
+        record(OP_WAITRING, 1)
+        if self.figure:
+            record(OP_FIGURE, self.figure, "seeds_per_crossing" if self.figure == 1 else "latency_crossings")
+        record(0, 0, "end")
+        return "\n".join(lines) + "\n"
+
+    def ring_record(self, record, op):
+        name = REGISTER_NAMES.get(op.address, f"unmapped {op.address:#04x}")
+        bad = " with bad parity" if op.bad_parity else ""
+        if op.kind == "rreset":
+            record(OP_RRESET, op.slot << 64 | op.cycles, f"ring_rst_n low for {op.cycles} ring cycles")
+        elif op.kind == "write":
+            value = op.slot << 64 | int(op.bad_parity) << 33 | int(op.executed) << 32
+            record(OP_WRITE, value | op.address << 16 | op.data, f"write {name} {op.data:#06x}{bad}")
+        else:
+            mask = op.mask if op.executed else 0
+            data = op.result if op.executed else 0
+            value = op.slot << 64 | int(op.bad_parity) << 49 | int(op.executed) << 48 | mask << 32
+            record(OP_READ, value | op.address << 16 | data & mask, f"read {name} = {data & mask:#06x}{bad}")
+
+    def reads(self):
+        found = []
+        for run, _ in self.results:
+            for op in run.ops:
+                if op.kind == "read" and op.executed:
+                    found.append((REGISTER_NAMES.get(op.address, hex(op.address)), op.result))
+        return found
+
+
+# traffic builders
+
+def full_setup(segment, slot, windows, geometries, pt_limit, tables):
+    registers = [(0x10, window_register(*windows[0])), (0x12, window_register(*windows[1]))]
+    if geometries:
+        registers += [(0x11, geometry_register(*geometries[0])), (0x13, geometry_register(*geometries[1]))]
+    registers.append((0x14, pt_limit))
+    slot = segment.configure(slot, registers)
+    for row, index, values in tables:
+        slot = segment.load_table(slot, row, index, values)
+    return slot
+
+
+# first slot whose searches can no longer meet the effect of a frame sent from slot
+def after_ring(segment, slot):
+    return segment.timing(slot)["effect"][1] // 6 + 2
+
+
+# cases
+
+def case_workload(groups):
+    case = Case("workload", 101)
+    rng = case.random
+    segment = case.reset()
+    segment.rreset(0, 4)
+    width = 8 * groups - 7
+    factors = [rng.randrange(1500, 3000) for _ in range(8)]
+    slot = full_setup(segment, SPACING, [(-(width // 2), width)] * 2,
+                      [(0, 8, 1), (-2, 12, 2)], 40000,
+                      [(0, 126, factors[:4]), (1, 126, factors[4:])])
+    first = after_ring(segment, slot - SPACING)
+    length = 400
+    segment.mark(first, 1)
+    for slot in range(first, first + length):
+        for port in range(2):
+            strip = rng.randrange(236, 256) if port == 0 else rng.randrange(256, 276)
+            segment.top(slot, strip, rng.randrange(1, 4), rng.randrange(2))
+        for row in range(2):
+            for port in range(2):
+                strip = 256 * port + (rng.randrange(252, 256) if port == 0 else rng.randrange(0, 4))
+                segment.seed(slot, row, strip, rng.randrange(1, 4), port)
+    segment.mark(first + length + 8, 0)
+    read_slot = first + length + 10
+    segment.read_counters(read_slot, (0x25, 0x26, 0x20, 0x27, 0x28, 0x29, 0x2A))
+    case.figure = 1
+    case.window = (first, first + length)
+    return case
+
+
+def case_latency(groups):
+    case = Case("latency", 102)
+    rng = case.random
+    segment = case.reset()
+    segment.rreset(0, 4)
+    factors = [rng.randrange(1000, 4000) for _ in range(8)]
+    slot = full_setup(segment, SPACING, [(-16, 33), (48, 33)], [(0, 6, 1), (-56, 6, 1)], 0xFFFF,
+                      [(0, 126, factors[:4]), (1, 126, factors[4:])])
+    first = after_ring(segment, slot - SPACING)
+    count = 60
+    segment.mark(first, 1)
+    for index in range(count):
+        slot = first + 4 * index
+        # both top clusters in bank 7, one for each crossing of the slot
+        segment.top(slot, 248 + rng.randrange(8), rng.randrange(1, 4), 0)
+        segment.top(slot, 312 + rng.randrange(8), rng.randrange(1, 4), 1)
+        segment.seed(slot, 0, 252 + rng.randrange(4), rng.randrange(1, 4), 0)
+        segment.seed(slot, 1, 256 + rng.randrange(4), rng.randrange(1, 4), 1)
+        if index % 3 == 1:
+            segment.seed(slot, 0, 256 + rng.randrange(4), 1, 1)
+            segment.seed(slot, 1, 252 + rng.randrange(4), 1, 0)
+    last = first + 4 * count
+    segment.mark(last + 8, 0)
+    segment.read_counters(last + 10, (0x25, 0x27, 0x28, 0x29))
+    case.figure = 2
+    case.window = (first, last)
+    return case
+
+
+# random words in slots first to last - 1, seeds only at strips whose factors are loaded
+def fill(segment, rng, first, last, tops, seeds, top_rate=0.5, seed_rate=0.5, bad_rate=0.0):
+    for slot in range(first, last):
+        for port in range(2):
+            strips = [strip for strip in tops if strip // 256 == port]
+            if strips and rng.random() < top_rate:
+                segment.top(slot, rng.choice(strips), rng.randrange(1, 4), rng.randrange(2),
+                            rng.random() < bad_rate)
+        for row in range(2):
+            for port in range(2):
+                strips = [strip for strip in seeds[row] if strip // 256 == port]
+                if strips and rng.random() < seed_rate:
+                    segment.seed(slot, row, rng.choice(strips), rng.randrange(1, 4), rng.randrange(2),
+                                 rng.random() < bad_rate)
+
+
+def strips(indices):
+    return [2 * index + bit for index in indices for bit in (0, 1)]
+
+
+# earliest and latest slot boundary at which a control bit written from slot acts
+def control_slots(segment, slot):
+    low, high = segment.timing(slot)["effect"]
+    return -(-low // 6), -(-high // 6)
+
+
+def case_reset_chip(groups):
+    case = Case("reset_chip", 103)
+    rng = case.random
+    segment = case.reset()
+    segment.rreset(0, 4)
+    # clusters that a bank left uncleared would show to the same crossings after the next release,
+    # and the reset comes before the scrubber reaches their row
+    stale = range(ACCEPT_DELAY + 2, ACCEPT_DELAY + 30)
+    for slot in stale:
+        segment.top(slot, 256 + slot % 2, 1 + slot % 3, slot % 2)
+    segment.ensure(125)
+
+    near = {0: strips([127, 128]), 1: strips([127, 128])}
+    tops = list(range(236, 276))
+    factors = [rng.randrange(500, 3000) for _ in range(4)]
+    for crossings, tables in ((5, True), (6, False)):
+        segment = case.reset(crossings)
+        slot = full_setup(segment, 1, [(-12, 25), (-12, 25)], None, 30000,
+                          [(0, 127, factors[:2]), (1, 127, factors[2:])] if tables else [])
+        loaded = after_ring(segment, slot - SPACING)
+        length = loaded + 150
+        # ignored until the acceptance delay has passed, parity errors included
+        fill(segment, rng, 0, ACCEPT_DELAY, tops, near, 0.8, 0.8, 0.3)
+        for slot in range(ACCEPT_DELAY, length):
+            if slot in stale:
+                segment.seed(slot, 0, 256 + slot % 2, 1, slot % 2)
+            elif slot >= loaded or not tables:
+                fill(segment, rng, slot, slot + 1, tops, near, 0.9, 0.5)
+        # the first accepted slot, a match at zero bend that needs no factor
+        segment.clear(ACCEPT_DELAY, ACCEPT_DELAY)
+        segment.top(ACCEPT_DELAY, 255, 2, 1)
+        segment.seed(ACCEPT_DELAY, 0, 255, 1, 1)
+        segment.quiet_ring()
+    end = len(segment.words)
+    segment.read_counters(end, (0x20, 0x21, 0x25, 0x27, 0x28, 0x02))
+    return case
+
+
+# a slot and a length for ring_rst_n so that it rises just before the ring edge that samples the start bit
+# of a frame sent a spacing later
+def ring_reset_before(segment, slot):
+    timebase = segment.case.chip_options["timebase"]
+    margin = 30 * 2000
+    while True:
+        begin = timebase.core_time(3 * segment.base, 6 * slot)
+        later = timebase.core_time(3 * segment.base, 6 * (slot + SPACING))
+        fall = segment.timing(slot)["fall"]
+        start = timebase.ring_time(segment.timing(slot + SPACING)["start"])
+        if margin <= fall - begin <= timebase.ring - margin and margin <= start - later <= timebase.ring - margin:
+            return slot, (start - timebase.ring // 2 - fall) // timebase.ring
+        slot += 1
+
+
+def setup_common(case, segment, indices=(127, 128), windows=((-12, 25), (-12, 25)), geometries=None,
+                 pt_limit=30000, first=SPACING):
+    rng = case.random
+    tables = [(row, indices[0], [rng.randrange(500, 3000) for _ in indices]) for row in range(2)]
+    slot = full_setup(segment, first, list(windows), geometries, pt_limit, tables)
+    return slot - SPACING, {0: strips(indices), 1: strips(indices)}
+
+
+def case_reset_domains(groups):
+    case = Case("reset_domains", 104)
+    rng = case.random
+    segment = case.reset()
+    segment.rreset(0, 4)
+    last, near = setup_common(case, segment, geometries=[(0, 4, 0), (2, 8, 1)])
+    tops = list(range(236, 276))
+    first = after_ring(segment, last)
+    fill(segment, rng, first, first + 80, tops, near, 0.9, 0.7)
+
+    # core domain alone
+    slot = first + 90
+    segment.write(slot, 0x01, 0x0001)
+    segment.read(slot + SPACING, 0x02)
+    segment.write(slot + 2 * SPACING, 0x01, 0x0000)
+    asserted = control_slots(segment, slot)
+    released = control_slots(segment, slot + 2 * SPACING)
+    fill(segment, rng, asserted[1], released[0] + ACCEPT_DELAY, tops, near, 0.5, 0.5, 0.1)
+    accepted = released[1] + ACCEPT_DELAY
+    fill(segment, rng, accepted, accepted + 60, tops, near, 0.9, 0.7)
+    segment.top(accepted, 250, 2, 0)
+    segment.seed(accepted, 0, 254, 1, 0)
+    segment.quiet_all(*segment.timing(slot)["effect"])
+    segment.clear(released[0] + ACCEPT_DELAY, accepted - 1)
+
+    # crossing domain alone
+    slot = accepted + 70
+    segment.write(slot, 0x01, 0x0002)
+    segment.read(slot + SPACING, 0x02)
+    segment.write(slot + 2 * SPACING, 0x01, 0x0000)
+    segment.read(slot + 3 * SPACING, 0x01)
+    asserted = control_slots(segment, slot)
+    released = control_slots(segment, slot + 2 * SPACING)
+    fill(segment, rng, asserted[1], released[0], tops, near, 0.5, 0.5, 0.1)
+    fill(segment, rng, released[1], released[1] + 120, tops, near, 0.9, 0.7)
+    segment.top(released[1], 300, 3, 1)
+    segment.seed(released[1], 1, 257, 2, 1)
+    segment.quiet_all(*segment.timing(slot)["effect"])
+    segment.clear(released[0], released[1] - 1)
+
+    # ring domain alone, with traffic running through it
+    slot = slot + 4 * SPACING
+    segment.write(slot, 0x14, 0x0000, bad=True)
+    segment.read(slot + SPACING, 0x2B)
+    reset_slot, cycles = ring_reset_before(segment, slot + SPACING + ECHO_SLOTS)
+    segment.rreset(reset_slot, cycles)
+    segment.read(reset_slot + SPACING, 0x2B)
+    segment.read(reset_slot + 2 * SPACING, 0x14)
+    fill(segment, rng, released[1] + 120, reset_slot + 3 * SPACING, tops, near, 0.9, 0.7)
+    segment.quiet_ring()
+    end = reset_slot + 3 * SPACING + 10
+    segment.ensure(end)
+    segment.read_counters(end, (0x20, 0x21, 0x25, 0x26, 0x27, 0x28, 0x29, 0x02))
+    return case
+
+
+# arms the bank error injection from slot after writing the masks, and places the target cluster
+def inject(segment, slot, masks, target):
+    for address, value in masks:
+        segment.write(slot, address, value)
+        slot += SPACING
+    segment.write(slot, 0x01, 0x0010)
+    low, high = segment.timing(slot)["effect"]
+    hit = high // 6 + 2
+    segment.clear(low // 6 - 2, hit + 2, range(0, 2))
+    top, seeds = target
+    segment.clear(hit, hit)
+    segment.top(hit, top, 2, 0)
+    for row, strip in seeds:
+        segment.seed(hit, row, strip, 1, 0)
+    return slot + SPACING
+
+
+def case_errors(groups):
+    case = Case("errors", 105)
+    rng = case.random
+    segment = case.reset()
+    segment.rreset(0, 4)
+    last, near = setup_common(case, segment)
+    tops = list(range(236, 276))
+    first = after_ring(segment, last)
+
+    # front-end parity errors on every port, empty words with either parity
+    fill(segment, rng, first, first + 1400, tops, near, 0.7, 0.5)
+    for port in range(6):
+        for repeat in range(2):
+            slot = first + 4 + 6 * port + 3 * repeat
+            word = segment.words[slot][port] or fe_word(rng.randrange(256), rng.randrange(1, 4), 0)
+            segment.put(slot, port, word ^ 1 << rng.randrange(12))
+    for slot in range(first + 50, first + 60):
+        port = rng.randrange(6)
+        segment.put(slot, port, fe_word(rng.randrange(1, 256), 0, rng.randrange(2), slot % 2 == 0))
+
+    # bank errors: data bit, check bit, two bits, overall parity with a data bit, overall parity alone
+    slot = first + 80
+    targets = [(252, [(0, 254), (1, 255)]), (262, [(0, 257)]), (249, [(0, 254), (1, 254)]),
+               (258, [(0, 256), (1, 257)]), (250, [(0, 255)])]
+    sequences = [[(0x1A, 0x0004)], [(0x1A, 0x0001)], [(0x1A, 0x0005)], [(0x1A, 0x0004), (0x1B, 0x8000)],
+                 [(0x1A, 0x0000)]]
+    for masks, target in zip(sequences, targets):
+        slot = inject(segment, slot, masks, target)
+    segment.read(slot, 0x01)
+    segment.read(slot + SPACING, 0x1B)
+
+    # ring frames with bad parity, which leave the registers alone
+    slot += 2 * SPACING
+    segment.write(slot, 0x14, 0x0000, bad=True)
+    segment.read(slot + SPACING, 0x00, bad=True)
+    segment.read(slot + 2 * SPACING, 0x14)
+    segment.quiet_ring()
+    end = first + 1410
+    segment.ensure(end)
+    segment.read_counters(max(end, slot + 3 * SPACING), (0x20, 0x21, 0x22, 0x23, 0x24, 0x2B, 0x27))
+    return case
+
+
+def case_config(groups):
+    case = Case("config", 106)
+    rng = case.random
+    segment = case.reset()
+    segment.rreset(0, 4)
+    last, near = setup_common(case, segment, geometries=[(0, 8, 1), (0, 8, 1)])
+    tops = list(range(224, 290))
+    first = after_ring(segment, last)
+    slot = first + 20
+    changes = [
+        (0x10, window_register(-30, 20)), (0x11, geometry_register(-8, 20, 3)), (0x14, 5000),
+        (0x12, window_register(0, 0)), (0x13, geometry_register(10, 63, 0)), (0x12, window_register(5, 40)),
+        (0x10, window_register(-20, 41)), (0x11, geometry_register(6, 2, 2)),
+        (0x18, 0x017F), (0x19, 0x0123),
+    ]
+    for address, value in changes:
+        segment.write(slot, address, value)
+        slot += SPACING
+    segment.read(slot, 0x18)
+    segment.read(slot + SPACING, 0x19)
+    slot += 2 * SPACING
+    segment.write(slot, 0x18, 0x017F)
+    segment.read(slot + SPACING, 0x19)
+    slot += 2 * SPACING
+
+    # unmapped addresses and a read-only register
+    for kind, address, value in (("write", 0x30, 0xBEEF), ("read", 0x30, 0), ("read", 0x05, 0),
+                                 ("read", 0xFF, 0), ("write", 0x00, 0x1234), ("read", 0x00, 0)):
+        if kind == "write":
+            segment.write(slot, address, value)
+        else:
+            segment.read(slot, address)
+        slot += SPACING
+    for address in (0x10, 0x11, 0x12, 0x13, 0x14):
+        segment.read(slot, address)
+        slot += SPACING
+    segment.write(slot, 0x14, 0xFFFF)
+    slot += SPACING
+    fill(segment, rng, first, slot + 40, tops, near, 0.8, 0.6)
+    segment.quiet_ring()
+
+    # counter clear in a quiet stretch, then traffic counted from zero
+    clear = slot + 60
+    segment.write(clear, 0x01, 0x0008)
+    segment.quiet_all(*segment.timing(clear)["effect"])
+    restart = control_slots(segment, clear)[1] + 2
+    fill(segment, rng, restart, restart + 80, tops, near, 0.8, 0.6)
+    segment.ensure(restart + 90)
+    segment.read_counters(max(restart + 90, clear + SPACING), (0x20, 0x25, 0x27, 0x28, 0x29, 0x2B))
+    return case
+
+
+def case_bist(groups):
+    case = Case("bist", 107)
+    rng = case.random
+    segment = case.reset()
+    segment.rreset(0, 4)
+    last, near = setup_common(case, segment)
+    tops = list(range(236, 276))
+    first = after_ring(segment, last)
+    fill(segment, rng, first, first + 80, tops, near, 0.9, 0.6)
+
+    start = first + 70
+    segment.write(start, 0x01, 0x0004)
+    segment.read(start + 2 * SPACING, 0x02)
+    segment.quiet_all(*segment.timing(start)["effect"])
+    low, high = case.chip_options["bist_cycles"]
+    begun = control_slots(segment, start)
+    fill(segment, rng, begun[1], begun[1] + 100, tops, near, 0.8, 0.8, 0.05)
+    accepted = begun[1] + high // 6 + 2 + ACCEPT_DELAY
+    slot = accepted + 2
+    for address in (0x02, 0x04, 0x03, 0x19):
+        segment.read(slot, address)
+        slot += SPACING
+
+    # the self-test leaves the tables at zero
+    factors = [rng.randrange(500, 3000) for _ in range(4)]
+    slot = segment.load_table(slot, 0, 127, factors[:2])
+    slot = segment.load_table(slot, 1, 127, factors[2:])
+    resume = after_ring(segment, slot - SPACING)
+    fill(segment, rng, resume, resume + 100, tops, near, 0.9, 0.6)
+    segment.quiet_ring()
+    segment.ensure(resume + 110)
+    segment.read_counters(resume + 110, (0x20, 0x25, 0x27, 0x28, 0x29, 0x02))
+    return case
+
+
+def case_edges(groups):
+    case = Case("edges", 108)
+    rng = case.random
+    segment = case.reset()
+    segment.rreset(0, 4)
+    factors = [rng.randrange(300, 2000) for _ in range(6)]
+    slot = full_setup(segment, SPACING, [(-16, 33), (-16, 33)], [(0, 16, 2), (0, 16, 2)], 60000, [])
+    for row in range(2):
+        slot = segment.load_table(slot, row, 254, factors[:4])
+        slot = segment.load_table(slot, row, 127, factors[4:])
+    low_edge = strips([0, 1])
+    high_edge = strips([254, 255])
+    middle = strips([127, 128])
+    tops = list(range(0, 24)) + list(range(240, 272)) + list(range(488, 512))
+    first = after_ring(segment, slot - SPACING)
+
+    # seeds at both ends of both rows, the same strips in both rows at equal magnitude
+    for slot in range(first, first + 200):
+        fill(segment, rng, slot, slot + 1, tops, {0: [], 1: []}, 0.9, 0)
+        for xparity in (0, 1):
+            if rng.random() < 0.7:
+                strip = rng.choice(low_edge + high_edge + middle)
+                segment.seed(slot, 0, strip, rng.randrange(1, 4), xparity)
+                segment.seed(slot, 1, strip, rng.randrange(1, 4), xparity)
+        if slot % 4 == 0:
+            other = (slot + 1) % 2
+            segment.seed(slot, 0, rng.choice(low_edge), 1, other)
+            segment.seed(slot, 0, rng.choice(high_edge), 1, other)
+    segment.clear(first + 196, first + 200)
+
+    # ties on the top strip, then windows of several cycles
+    slot = first + 200
+    segment.write(slot, 0x11, geometry_register(0, 0, 0))
+    segment.write(slot + SPACING, 0x12, window_register(-40, 80))
+    segment.write(slot + 2 * SPACING, 0x10, window_register(-60, 120))
+    start = after_ring(segment, slot)
+    for slot in range(start, start + 300):
+        phase = (slot - start) % 3
+        if phase == 0:
+            offset = rng.randrange(1, 3)
+            segment.top(slot, 255 - offset, 1, 0)
+            segment.top(slot, 255 + offset, 1, 0)
+            segment.seed(slot, 0, 255, 1, 0)
+            segment.seed(slot, 1, rng.choice(middle), 1, 1)
+        else:
+            fill(segment, rng, slot, slot + 1, tops, {0: low_edge + high_edge + middle,
+                                                      1: low_edge + high_edge + middle}, 0.9, 0.4)
+    segment.quiet_ring()
+    end = start + 310
+    segment.ensure(end)
+    segment.read_counters(end, (0x25, 0x26, 0x27, 0x28, 0x29))
+    return case
+
+
+def case_overload(groups):
+    case = Case("overload", 109)
+    rng = case.random
+    segment = case.reset()
+    segment.rreset(0, 4)
+    width = 8 * groups - 7
+    last, near = setup_common(case, segment, windows=((-16, width), (-16, width)), pt_limit=0xFFFF)
+    tops = list(range(236, 276))
+    first = after_ring(segment, last)
+
+    # four stubs a slot against one sent
+    for slot in range(first, first + 120):
+        segment.top(slot, rng.randrange(244, 256), 1, 0)
+        segment.top(slot, rng.randrange(256, 268), 1, 1)
+        segment.seed(slot, 0, rng.choice(near[0][:2]), 1, 0)
+        segment.seed(slot, 1, rng.choice(near[1][:2]), 1, 0)
+        segment.seed(slot, 0, rng.choice(near[0][2:]), 1, 1)
+        segment.seed(slot, 1, rng.choice(near[1][2:]), 1, 1)
+
+    # windows wider than one cycle, so that seeds wait, grow old and fill the queue
+    slot = first + 130
+    segment.write(slot, 0x10, window_register(-24, 8 * groups + 9))
+    segment.write(slot + SPACING, 0x12, window_register(-32, 16 * groups + 1))
+    start = after_ring(segment, slot + SPACING)
+    fill(segment, rng, start, start + 150, tops, near, 1.0, 1.0)
+    segment.quiet_ring()
+    end = start + 160
+    segment.ensure(end)
+    segment.read_counters(end, (0x25, 0x26, 0x27, 0x28, 0x29, 0x2A))
+    return case
+
+
+def case_wrap(groups):
+    case = Case("wrap", 110)
+    rng = case.random
+    segment = case.reset()
+    segment.rreset(0, 4)
+    last, near = setup_common(case, segment, windows=((-16, 33), (-20, 8 * groups + 9)), pt_limit=60000)
+    first = after_ring(segment, last)
+    # two groups written only at the start, then searched again 1,024 crossings later
+    unhit = [29, 34]
+    busy = [strip for strip in range(228, 284) if strip // 8 not in unhit]
+    for slot in range(first, first + 12):
+        segment.top(slot, 8 * unhit[0] + rng.randrange(8), 2, slot % 2)
+        segment.top(slot, 8 * unhit[1] + rng.randrange(8), 2, (slot + 1) % 2)
+        segment.seed(slot, 0, rng.choice(near[0]), 1, slot % 2)
+        segment.seed(slot, 1, rng.choice(near[1]), 1, (slot + 1) % 2)
+    fill(segment, rng, first + 12, first + 540, busy, near, 0.9, 0.7)
+    for slot in range(first + 512, first + 524):
+        segment.clear(slot, slot, range(0, 2))
+    segment.quiet_ring()
+    end = first + 550
+    segment.ensure(end)
+    segment.read_counters(end, (0x20, 0x25, 0x26, 0x27, 0x28, 0x29))
+    return case
+
+
+def case_random(groups):
+    case = Case("random", 111)
+    rng = case.random
+    segment = case.reset()
+    segment.rreset(0, 4)
+    indices = (126, 127, 128, 129)
+    last, near = setup_common(case, segment, indices=indices, windows=((-14, 29), (-18, 37)),
+                              geometries=[(3, 10, 1), (-5, 20, 2)], pt_limit=45000)
+    tops = list(range(200, 312))
+    first = after_ring(segment, last)
+    fill(segment, rng, first, first + 600, tops, near, 0.6, 0.5, 0.02)
+    for slot in range(first, first + 600, 7):
+        segment.put(slot, rng.randrange(6), fe_word(rng.randrange(256), 0, rng.randrange(2)))
+    segment.write(first + 200, 0x14, 20000)
+    segment.write(first + 200 + SPACING, 0x13, geometry_register(-2, 33, 3))
+    segment.quiet_ring()
+    # a factor read while seeds are searched, which may delay one of them by a cycle
+    segment.write(first + 336, 0x18, 0x0080)
+    segment.read(first + 400, 0x19)
+    end = first + 610
+    segment.ensure(end)
+    segment.read_counters(end)
+    return case
+
+
+CASES = [case_workload, case_latency, case_reset_chip, case_reset_domains, case_errors, case_config,
+         case_bist, case_edges, case_overload, case_wrap, case_random]
+
+
+def generate(out):
+    groups = groups_per_cycle()
+    out.mkdir(parents=True, exist_ok=True)
+    cases = []
+    for make in CASES:
+        case = make(groups)
+        case.build()
+        (out / f"{case.name}.hex").write_text(case.records())
+        cases.append(case)
+    return cases
+
+
+def report(cases):
+    for case in cases:
+        run = case.results[0][0]
+        print(f"{case.name}: {sum(len(segment.words) for segment in case.segments)} slots")
+        if case.figure == 1:
+            searched = dict(case.reads())["SEEDS_SEARCHED"]
+            traffic = sum(1 for words in case.segments[0].words[case.window[0]:case.window[1]] if any(words))
+            print(f"  FIGURE seeds_per_crossing {searched / (2 * traffic):.4f}")
+        if case.figure == 2:
+            worst = latency(run.outputs, case.segments[0].words, case.window)
+            print(f"  FIGURE latency_crossings {worst}")
+        for name, value in case.reads():
+            print(f"  {name} = {value:#06x} ({value})")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=Path("tests/cases"))
+    parser.add_argument("--check", action="store_true")
+    parser.add_argument("--report", action="store_true")
+    args = parser.parse_args()
+    if args.check:
+        with tempfile.TemporaryDirectory() as folder:
+            cases = generate(Path(folder))
+            names = {f"{case.name}.hex" for case in cases}
+            different = [name for name in sorted(names)
+                         if not (args.out / name).exists()
+                         or not filecmp.cmp(args.out / name, Path(folder) / name, shallow=False)]
+            stale = sorted(path.name for path in args.out.glob("*.hex") if path.name not in names)
+            if different or stale:
+                print("case files differ from the generator: " + " ".join(different + stale))
+                sys.exit(1)
+            print(f"{len(cases)} case files match the generator")
+        return
+    cases = generate(args.out)
+    if args.report:
+        report(cases)
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except GenerationError as error:
+        print(f"error: {error}", file=sys.stderr)
+        sys.exit(1)
