@@ -347,6 +347,17 @@ def case_workload(groups):
     return case
 
 
+# crossing parity of the rowa0, rowa1, rowb0 and rowb1 seeds, None for no seed
+SEED_SPLITS = [
+    (0, None, None, 1),
+    (0, 1, 0, 1),
+    (0, 0, 0, 1),
+    (0, 0, 0, 0),
+    (1, 0, 1, 1),
+    (1, 1, 1, 1),
+]
+
+
 def case_latency(groups):
     case = Case("latency", 102)
     rng = case.random
@@ -363,11 +374,11 @@ def case_latency(groups):
         # both top clusters in bank 7, one for each crossing of the slot
         segment.top(slot, 248 + rng.randrange(8), rng.randrange(1, 4), 0)
         segment.top(slot, 312 + rng.randrange(8), rng.randrange(1, 4), 1)
-        segment.seed(slot, 0, 252 + rng.randrange(4), rng.randrange(1, 4), 0)
-        segment.seed(slot, 1, 256 + rng.randrange(4), rng.randrange(1, 4), 1)
-        if index % 3 == 1:
-            segment.seed(slot, 0, 256 + rng.randrange(4), 1, 1)
-            segment.seed(slot, 1, 252 + rng.randrange(4), 1, 0)
+        # every split of up to four seeds over the two crossings of the slot
+        split = SEED_SPLITS[index % len(SEED_SPLITS)]
+        for (row, base), xparity in zip(((0, 252), (0, 256), (1, 252), (1, 256)), split):
+            if xparity is not None:
+                segment.seed(slot, row, base + rng.randrange(4), rng.randrange(1, 4), xparity)
     last = first + 4 * count
     segment.mark(last + 8, 0)
     segment.read_counters(last + 10, (0x25, 0x27, 0x28, 0x29))
