@@ -1,0 +1,42 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+source $flow_dir/settings.tcl
+set_thread_count $threads
+
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$root_dir/build/flow"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$root_dir/build/synth/maesteg.v"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$root_dir/constraints/maesteg_func.sdc"}]
+file mkdir $build_dir
+
+proc read_views {} {
+  global tech_lef cell_lef io_lef bondpad_lef sram_masters pdk_dir root_dir corner io_corner
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $io_lef
+  read_lef $bondpad_lef
+  foreach macro $sram_masters {
+    read_lef $pdk_dir/sg13g2_sram/lef/$macro.lef
+  }
+  read_lef $root_dir/views/tdmon.lef
+  read_liberty $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+  read_liberty $pdk_dir/sg13g2_io/lib/sg13g2_io_$io_corner.lib
+  foreach macro $sram_masters {
+    read_liberty $pdk_dir/sg13g2_sram/lib/${macro}_$corner.lib
+  }
+  read_liberty $root_dir/views/tdmon_$corner.lib
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+  puts "stage $name saved"
+}
+
+proc load_stage {name} {
+  global build_dir sdc_file platform_dir
+  read_views
+  read_db $build_dir/$name.odb
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+}

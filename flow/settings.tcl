@@ -1,0 +1,77 @@
+# kit
+set pdk_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $pdk_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $pdk_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set io_lef $pdk_dir/sg13g2_io/lef/sg13g2_io.lef
+set bondpad_lef $platform_dir/lef/bondpad_70x70.lef
+set sram_masters {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x16_c2_bm_bist
+}
+set corner slow_1p08V_125C
+set io_corner slow_1p08V_3p0V_125C
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+
+# outline
+# The core is sized once, at rtl freeze, for 52% utilization. Cells are the
+# frozen estimate without fill, macros include the monitor, whose keep-out is
+# a fifth of the core side, so its share of the area is 1/25.
+set utilization 0.52
+set utilization_band 0.05
+set cell_area_frozen 600000.0
+set sram_area [expr {8 * 685.49 * 219.77 + 702.83 * 136.97 + 2 * 236.8 * 118.78}]
+set core_raw [expr {sqrt(($cell_area_frozen + $sram_area) / ($utilization - 1.0 / 25.0))}]
+set core_grid 30.24
+set core_side [expr {ceil($core_raw / $core_grid) * $core_grid}]
+set keepout_side [expr {ceil($core_side / 5.0 * 100.0) / 100.0}]
+
+# pad ring, from the die edge inwards
+set seal_ring 40.0
+set bondpad_size 70.0
+set io_height 180.0
+set pad_width 80.0
+set ring_to_core 47.0
+set io_offset [expr {$seal_ring + $bondpad_size}]
+set core_margin [expr {$io_offset + $io_height + $ring_to_core}]
+set die_side [expr {ceil(($core_side + 2 * $core_margin) / 10.0) * 10.0}]
+# rows start on the die's site and row grid, so the core's corner is snapped to it
+set core_offset [expr {round(($die_side - $core_side) / 2.0 / $core_grid) * $core_grid}]
+
+# banks and channels
+set bank_channel 130.0
+set bank_spine 350.0
+set bank_top_strip 40.0
+set bank_stack_gap 10.0
+set macro_halo 10.0
+
+# layers
+set signal_layers Metal1-Metal5
+set top_signal_layer Metal5
+set clock_layers Metal3-Metal5
+set pin_layer_h Metal3
+set pin_layer_v Metal2
+
+# power grid
+set rail_width 0.44
+set strap_m5_width 2.2
+set strap_m5_pitch 50.0
+set strap_tm1_width 10.0
+set strap_tm1_pitch 150.0
+set strap_tm2_width 10.0
+set strap_tm2_pitch 150.0
+set ring_width 10.0
+set ring_spacing 5.0
+# the ring keeps the wide-metal spacing to the keep-out's obstruction margin
+set ring_offset 10.0
+
+# synchronizers, whose first stages stay out of the scan chains
+set sync_modules {sync_2ff reset_sync}
+
+# placement
+set threads 6
+set place_density 0.60
+set scan_chains 10

@@ -1,0 +1,10 @@
+run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,record
+r01,synthesis,,,,,,443680,r01_first_synthesis.rst
+r02,detailed placement,-8.71,-20666,-0.42,0.099,not routed,556121,r02_first_placement.rst
+r03,detailed placement,-8.58,,-0.29,0.099,not routed,,r02_first_placement.rst
+r04,detailed placement,-7.88,-20096,-0.32,0.099,not routed,560163,r02_first_placement.rst
+r05,floorplan,,,,,,,r05_keepout_grid.rst
+r06,detailed placement,-7.83,-19994,-0.24,0.097,not routed,558363,r06_supply_pads.rst
+r07,global route (trial),,,,1521 tracks over adjusted capacity; 0 over real,not run,,r07_trial_global_route.rst
+r08,global placement (faulty inputs),,,,,,,r08_flow_checks.rst
+r09,detailed placement,-8.31,-20956,-0.24,0.097,not routed,555936,r02_first_placement.rst
