@@ -277,7 +277,7 @@ The chips of a module are daisy-chained on ``ring_in`` and ``ring_out``. Every c
      - ``parity``
      - even parity over all 32 bits
 
-A frame starts with the first 1 that arrives after the previous frame has passed completely, so frames may follow back to back. When a whole frame is in the shift register, the chip executes it if ``hop`` is 0, ``ack`` is 0, the parity is good and the chip is out of ``rst_n``. It then sets ``ack`` and, for a read, replaces ``data`` with the register's value. Every frame leaves with ``hop`` decremented by one (modulo 16), and with its parity bit changed so that a frame that arrived with good parity leaves with good parity and one with bad parity leaves with bad parity. A frame that arrives with bad parity is counted in ``RING_PARITY_ERRORS`` and is never executed.
+A frame starts with the first 1 that arrives after the previous frame has passed completely, so frames may follow back to back. When a whole frame is in the shift register, the chip executes it if ``hop`` is 0, ``ack`` is 0, the parity is good and the chip is out of ``rst_n``. It then sets ``ack`` and, for a read, replaces ``data`` with the register's value. Every frame leaves with ``hop`` decremented by one (modulo 16), and with its parity bit changed so that a frame that arrived with good parity leaves with good parity and one with bad parity leaves with bad parity. A frame that arrives with bad parity is counted in ``RING_PARITY_ERRORS``, whatever its ``hop``, and is never executed. A read whose value has not come back from the core by the parity bit, or a write that finds the previous write still being handed over, is passed on without ``ack`` and not executed.
 
 A write takes effect in the core no later than 8 ring cycles after the ring edge that samples the frame's parity bit. A read samples the register after the frame's address has arrived and before its parity bit, at least 15 ring cycles after the end of the previous frame, so a read that follows a write to the same register returns the new value. Reads have no side effects.
 
@@ -445,7 +445,7 @@ Resets
      - Effect
    * - chip
      - ``rst_n`` low
-     - resets the crossing and core domains, the slot and crossing counters, the configuration and the counters. Slot 0 starts at the first edge with ``rst_n`` high. Ring frames addressed to the chip are not executed while ``rst_n`` is low.
+     - resets the crossing and core domains, the slot and crossing counters, the configuration and the counters. Slot 0 starts at the first edge with ``rst_n`` high. ``stub_data`` holds 0x008 from the first edge that samples ``rst_n`` low, so a stub being sent then is cut. Ring frames addressed to the chip are not executed while ``rst_n`` is low.
    * - core domain alone
      - ``CONTROL.CORE_RESET``
      - from the next slot boundary the seed queue, search, best-two selection, FIFO and bank writer are held in reset, words are not accepted and the idle word is sent. After the bit is cleared the reset is released at the next slot boundary, the banks are cleared and words are accepted 88 slots later. Configuration, tables and counters are kept.
@@ -454,14 +454,14 @@ Resets
      - from the next slot boundary the front-end receivers and the stub transmitter are held in reset, words are not accepted and the idle word is sent. The slot and crossing counters keep running. Stubs stay in the FIFO and age there (rule 8). Release is at the next slot boundary after the bit is cleared.
    * - ring domain
      - ``ring_rst_n`` low
-     - clears the ring shift register and the frame in flight; ``ring_out`` is low. A write whose frame ended less than 8 ring cycles before may or may not take effect. Configuration, traffic and the core counters are unaffected.
+     - clears the ring shift register and the frame in flight; ``ring_out`` is low. A write whose frame ended less than 8 ring cycles before may or may not take effect. A start bit that arrives in the first three ring cycles after the release may be lost. Configuration, traffic and the core counters are unaffected.
 
 A reset that one domain applies to another is asserted and released at a slot boundary, the crossing edge 2\ *k*, so no word or stub is ever cut. ``CORE_RESET``, ``XING_RESET`` and ``BIST_START`` take effect at the next slot boundary after they reach the core.
 
 Memory self-test
 ----------------
 
-Writing ``BIST_START`` while no test runs holds the core domain in reset from the next slot boundary and then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) through port A and then through port B of every two-port macro, and through the port of each single-port table, all eleven macros in parallel at the core clock. ``BIST_BUSY`` is 1 while it runs. At the end ``BIST_DONE`` is set, ``BIST_PASS`` and ``BIST_FAIL`` hold one bit for each macro and the core's reset is released at the next slot boundary, after which the banks are cleared as after any reset. No read or write reaches a macro in the cycle before and after its BIST enable changes. The test takes at most 24,576 core cycles. The test leaves every macro holding zeros, so the factor tables must be loaded again before use. ``BIST_DONE`` stays set until the next ``BIST_START`` or ``rst_n``. A factor table access from the ring while the test runs is not allowed, and its result is undefined. ``BIST_START`` during traffic is allowed. The traffic of the slots from its start to acceptance is lost, as for a core reset.
+Writing ``BIST_START`` while no test runs holds the core domain in reset from the next slot boundary and then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) through port A and then through port B of every two-port macro, and through the port of each single-port table, all eleven macros in parallel at the core clock. ``BIST_BUSY`` is 1 while it runs. At the end ``BIST_DONE`` is set, ``BIST_PASS`` and ``BIST_FAIL`` hold one bit for each macro and the core's reset is released at the next slot boundary, after which the banks are cleared as after any reset. No read or write reaches a macro in the cycle before and after its BIST enable changes. The test takes at most 24,576 core cycles. The test leaves every macro holding zeros, so the factor tables must be loaded again before use. ``BIST_DONE`` stays set until the next ``BIST_START`` or ``rst_n``. ``BIST_FAIL`` bits are set as miscompares are found and cleared at the next start, and ``BIST_PASS`` is ``BIST_DONE`` with no fail bit. While the test runs, a ``TABLE_DATA`` write is acknowledged and advances ``INDEX`` but writes nothing, and a read returns 0. ``BIST_START`` during traffic is allowed. The traffic of the slots from its start to acceptance is lost, as for a core reset.
 
 Test mode
 ---------

@@ -462,7 +462,8 @@ def ring_reset_before(segment, slot):
         fall = segment.timing(slot)["fall"]
         start = timebase.ring_time(segment.timing(slot + SPACING)["start"])
         if margin <= fall - begin <= timebase.ring - margin and margin <= start - later <= timebase.ring - margin:
-            return slot, (start - timebase.ring // 2 - fall) // timebase.ring
+            # the first start bit after the release comes at the fourth ring edge, past the reset synchronizer
+            return slot, (start - timebase.ring // 2 - fall) // timebase.ring - 3
         slot += 1
 
 
