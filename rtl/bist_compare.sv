@@ -5,38 +5,30 @@ module bist_compare #(
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         clear,
+  input  logic                         port_select,
   input  logic                         expected,
   input  logic [PORTS-1:0]             check,
   input  logic [PORTS-1:0][WIDTH-1:0]  data,
   output logic                         fail
 );
 
-  localparam int Bytes = WIDTH / 8;
+  logic [WIDTH-1:0] captured;
+  logic             mismatch;
 
-  logic [PORTS-1:0][Bytes-1:0] mismatch;
-  logic [PORTS-1:0][Bytes-1:0] mismatch_held;
-
-  // read data arrives late in the cycle: each byte is judged beside its pins and registered
-  for (genvar port = 0; port < PORTS; port++) begin : g_port
-    for (genvar part = 0; part < Bytes; part++) begin : g_byte
-      assign mismatch[port][part] = check[port] & (expected ? ~&data[port][8 * part +: 8] : |data[port][8 * part +: 8]);
-    end
+  // The read data arrives late in the cycle, so it is registered beside the
+  // macro pins before it is judged. The select is static for a whole pass.
+  always_ff @(posedge clk) begin
+    captured <= port_select ? data[PORTS-1] : data[0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mismatch_held <= '0;
-    end else begin
-      mismatch_held <= mismatch;
-    end
-  end
+  assign mismatch = |check & (expected ? ~&captured : |captured);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
     end else if (clear) begin
       fail <= 1'b0;
-    end else if (|mismatch_held) begin
+    end else if (mismatch) begin
       fail <= 1'b1;
     end
   end

@@ -18,6 +18,7 @@ module clock_reset (
 );
 
   logic ring_reset_sync_n;
+  logic bist_gate_enable;
 
   // test clocks
   clock_mux u_xing_mux (
@@ -35,9 +36,14 @@ module clock_reset (
   );
 
   // memory test engine runs only while a test is on
+  // The gate is also open while the chip reset is asserted. The engine's
+  // registers then see a clock edge in reset even when the reset starts low
+  // and never falls, as after power-up.
+  assign bist_gate_enable = bist_clock_enable | ~chip_rst_n;
+
   clock_gate u_bist_gate (
     .clk         (clk_core),
-    .enable      (bist_clock_enable),
+    .enable      (bist_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (bist_clock)
   );
@@ -50,8 +56,28 @@ module clock_reset (
   );
 
   // test mode takes every reset from its pin
-  assign chip_rst_n = test_mode ? rst_n : chip_reset_n;
-  assign core_rst_n = test_mode ? rst_n : core_reset_n;
-  assign ring_reset_n = test_mode ? ring_rst_n : ring_reset_sync_n;
+  // The bypasses are kit mux cells, so that case analysis on test_mode cuts
+  // the reset pins off the reset trees. A synthesized mux kept a consensus
+  // term that left rst_n timed into every asynchronous reset in functional mode.
+  reset_mux u_chip_reset_mux (
+    .rst0_n (chip_reset_n),
+    .rst1_n (rst_n),
+    .select (test_mode),
+    .rst_n  (chip_rst_n)
+  );
+
+  reset_mux u_core_reset_mux (
+    .rst0_n (core_reset_n),
+    .rst1_n (rst_n),
+    .select (test_mode),
+    .rst_n  (core_rst_n)
+  );
+
+  reset_mux u_ring_reset_mux (
+    .rst0_n (ring_reset_sync_n),
+    .rst1_n (ring_rst_n),
+    .select (test_mode),
+    .rst_n  (ring_reset_n)
+  );
 
 endmodule

@@ -6,6 +6,7 @@ module fe_rx (
   input  logic [5:0] data,
   output logic       word_valid,
   output logic [7:0] word_centroid,
+  output logic [1:0] word_width,
   output logic       word_xparity,
   output logic       parity_error
 );
@@ -27,11 +28,13 @@ module fe_rx (
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_centroid <= '0;
+      word_width <= '0;
       word_xparity <= 1'b0;
       parity_error <= 1'b0;
     end else if (capture) begin
       word_valid <= accept & parity_good & (word[3:2] != 2'd0);
       word_centroid <= word[11:4];
+      word_width <= word[3:2];
       word_xparity <= word[1];
       parity_error <= accept & ~parity_good;
     end

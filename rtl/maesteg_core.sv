@@ -37,6 +37,7 @@ module maesteg_core (
   // front end and stubs
   logic [5:0]      word_valid;
   logic [5:0][7:0] word_centroid;
+  logic [5:0][1:0] word_width;
   logic [5:0]      word_xparity;
   logic [5:0]      parity_error;
   logic [19:0]     tx_word;
@@ -100,6 +101,7 @@ module maesteg_core (
   logic        bist_small_b_wen;
   logic        bist_small_b_ren;
   logic        compare_clear;
+  logic        read_port;
   logic        expected;
   logic        bank_check_a;
   logic        bank_check_b;
@@ -174,6 +176,7 @@ module maesteg_core (
     .data          (fe_top0_data),
     .word_valid    (word_valid[0]),
     .word_centroid (word_centroid[0]),
+    .word_width    (word_width[0]),
     .word_xparity  (word_xparity[0]),
     .parity_error  (parity_error[0])
   );
@@ -186,6 +189,7 @@ module maesteg_core (
     .data          (fe_top1_data),
     .word_valid    (word_valid[1]),
     .word_centroid (word_centroid[1]),
+    .word_width    (word_width[1]),
     .word_xparity  (word_xparity[1]),
     .parity_error  (parity_error[1])
   );
@@ -198,6 +202,7 @@ module maesteg_core (
     .data          (fe_rowa0_data),
     .word_valid    (word_valid[2]),
     .word_centroid (word_centroid[2]),
+    .word_width    (word_width[2]),
     .word_xparity  (word_xparity[2]),
     .parity_error  (parity_error[2])
   );
@@ -210,6 +215,7 @@ module maesteg_core (
     .data          (fe_rowa1_data),
     .word_valid    (word_valid[3]),
     .word_centroid (word_centroid[3]),
+    .word_width    (word_width[3]),
     .word_xparity  (word_xparity[3]),
     .parity_error  (parity_error[3])
   );
@@ -222,6 +228,7 @@ module maesteg_core (
     .data          (fe_rowb0_data),
     .word_valid    (word_valid[4]),
     .word_centroid (word_centroid[4]),
+    .word_width    (word_width[4]),
     .word_xparity  (word_xparity[4]),
     .parity_error  (parity_error[4])
   );
@@ -234,6 +241,7 @@ module maesteg_core (
     .data          (fe_rowb1_data),
     .word_valid    (word_valid[5]),
     .word_centroid (word_centroid[5]),
+    .word_width    (word_width[5]),
     .word_xparity  (word_xparity[5]),
     .parity_error  (parity_error[5])
   );
@@ -388,6 +396,7 @@ module maesteg_core (
     .small_b_wen   (bist_small_b_wen),
     .small_b_ren   (bist_small_b_ren),
     .compare_clear (compare_clear),
+    .read_port     (read_port),
     .expected      (expected),
     .bank_check_a  (bank_check_a),
     .bank_check_b  (bank_check_b),
@@ -400,143 +409,154 @@ module maesteg_core (
     .WIDTH (32),
     .PORTS (2)
   ) u_cmp_bank0 (
-    .clk      (bist_clock),
-    .rst_n    (chip_rst_n),
-    .clear    (compare_clear),
-    .expected (expected),
-    .check    ({bank_check_b, bank_check_a}),
-    .data     ({bank_b_dout[0], bank_a_dout[0]}),
-    .fail     (bist_fail[0])
+    .clk         (bist_clock),
+    .rst_n       (chip_rst_n),
+    .clear       (compare_clear),
+    .port_select (read_port),
+    .expected    (expected),
+    .check       ({bank_check_b, bank_check_a}),
+    .data        ({bank_b_dout[0], bank_a_dout[0]}),
+    .fail        (bist_fail[0])
   );
 
   bist_compare #(
     .WIDTH (32),
     .PORTS (2)
   ) u_cmp_bank1 (
-    .clk      (bist_clock),
-    .rst_n    (chip_rst_n),
-    .clear    (compare_clear),
-    .expected (expected),
-    .check    ({bank_check_b, bank_check_a}),
-    .data     ({bank_b_dout[1], bank_a_dout[1]}),
-    .fail     (bist_fail[1])
+    .clk         (bist_clock),
+    .rst_n       (chip_rst_n),
+    .clear       (compare_clear),
+    .port_select (read_port),
+    .expected    (expected),
+    .check       ({bank_check_b, bank_check_a}),
+    .data        ({bank_b_dout[1], bank_a_dout[1]}),
+    .fail        (bist_fail[1])
   );
 
   bist_compare #(
     .WIDTH (32),
     .PORTS (2)
   ) u_cmp_bank2 (
-    .clk      (bist_clock),
-    .rst_n    (chip_rst_n),
-    .clear    (compare_clear),
-    .expected (expected),
-    .check    ({bank_check_b, bank_check_a}),
-    .data     ({bank_b_dout[2], bank_a_dout[2]}),
-    .fail     (bist_fail[2])
+    .clk         (bist_clock),
+    .rst_n       (chip_rst_n),
+    .clear       (compare_clear),
+    .port_select (read_port),
+    .expected    (expected),
+    .check       ({bank_check_b, bank_check_a}),
+    .data        ({bank_b_dout[2], bank_a_dout[2]}),
+    .fail        (bist_fail[2])
   );
 
   bist_compare #(
     .WIDTH (32),
     .PORTS (2)
   ) u_cmp_bank3 (
-    .clk      (bist_clock),
-    .rst_n    (chip_rst_n),
-    .clear    (compare_clear),
-    .expected (expected),
-    .check    ({bank_check_b, bank_check_a}),
-    .data     ({bank_b_dout[3], bank_a_dout[3]}),
-    .fail     (bist_fail[3])
+    .clk         (bist_clock),
+    .rst_n       (chip_rst_n),
+    .clear       (compare_clear),
+    .port_select (read_port),
+    .expected    (expected),
+    .check       ({bank_check_b, bank_check_a}),
+    .data        ({bank_b_dout[3], bank_a_dout[3]}),
+    .fail        (bist_fail[3])
   );
 
   bist_compare #(
     .WIDTH (32),
     .PORTS (2)
   ) u_cmp_bank4 (
-    .clk      (bist_clock),
-    .rst_n    (chip_rst_n),
-    .clear    (compare_clear),
-    .expected (expected),
-    .check    ({bank_check_b, bank_check_a}),
-    .data     ({bank_b_dout[4], bank_a_dout[4]}),
-    .fail     (bist_fail[4])
+    .clk         (bist_clock),
+    .rst_n       (chip_rst_n),
+    .clear       (compare_clear),
+    .port_select (read_port),
+    .expected    (expected),
+    .check       ({bank_check_b, bank_check_a}),
+    .data        ({bank_b_dout[4], bank_a_dout[4]}),
+    .fail        (bist_fail[4])
   );
 
   bist_compare #(
     .WIDTH (32),
     .PORTS (2)
   ) u_cmp_bank5 (
-    .clk      (bist_clock),
-    .rst_n    (chip_rst_n),
-    .clear    (compare_clear),
-    .expected (expected),
-    .check    ({bank_check_b, bank_check_a}),
-    .data     ({bank_b_dout[5], bank_a_dout[5]}),
-    .fail     (bist_fail[5])
+    .clk         (bist_clock),
+    .rst_n       (chip_rst_n),
+    .clear       (compare_clear),
+    .port_select (read_port),
+    .expected    (expected),
+    .check       ({bank_check_b, bank_check_a}),
+    .data        ({bank_b_dout[5], bank_a_dout[5]}),
+    .fail        (bist_fail[5])
   );
 
   bist_compare #(
     .WIDTH (32),
     .PORTS (2)
   ) u_cmp_bank6 (
-    .clk      (bist_clock),
-    .rst_n    (chip_rst_n),
-    .clear    (compare_clear),
-    .expected (expected),
-    .check    ({bank_check_b, bank_check_a}),
-    .data     ({bank_b_dout[6], bank_a_dout[6]}),
-    .fail     (bist_fail[6])
+    .clk         (bist_clock),
+    .rst_n       (chip_rst_n),
+    .clear       (compare_clear),
+    .port_select (read_port),
+    .expected    (expected),
+    .check       ({bank_check_b, bank_check_a}),
+    .data        ({bank_b_dout[6], bank_a_dout[6]}),
+    .fail        (bist_fail[6])
   );
 
   bist_compare #(
     .WIDTH (32),
     .PORTS (2)
   ) u_cmp_bank7 (
-    .clk      (bist_clock),
-    .rst_n    (chip_rst_n),
-    .clear    (compare_clear),
-    .expected (expected),
-    .check    ({bank_check_b, bank_check_a}),
-    .data     ({bank_b_dout[7], bank_a_dout[7]}),
-    .fail     (bist_fail[7])
+    .clk         (bist_clock),
+    .rst_n       (chip_rst_n),
+    .clear       (compare_clear),
+    .port_select (read_port),
+    .expected    (expected),
+    .check       ({bank_check_b, bank_check_a}),
+    .data        ({bank_b_dout[7], bank_a_dout[7]}),
+    .fail        (bist_fail[7])
   );
 
   bist_compare #(
     .WIDTH (32),
     .PORTS (2)
   ) u_cmp_stub_ram (
-    .clk      (bist_clock),
-    .rst_n    (chip_rst_n),
-    .clear    (compare_clear),
-    .expected (expected),
-    .check    ({small_check_b, small_check_a}),
-    .data     ({stub_b_dout, stub_a_dout}),
-    .fail     (bist_fail[8])
+    .clk         (bist_clock),
+    .rst_n       (chip_rst_n),
+    .clear       (compare_clear),
+    .port_select (read_port),
+    .expected    (expected),
+    .check       ({small_check_b, small_check_a}),
+    .data        ({stub_b_dout, stub_a_dout}),
+    .fail        (bist_fail[8])
   );
 
   bist_compare #(
     .WIDTH (16),
     .PORTS (1)
   ) u_cmp_factor_a (
-    .clk      (bist_clock),
-    .rst_n    (chip_rst_n),
-    .clear    (compare_clear),
-    .expected (expected),
-    .check    (small_check_a),
-    .data     (factor_dout[0]),
-    .fail     (bist_fail[9])
+    .clk         (bist_clock),
+    .rst_n       (chip_rst_n),
+    .clear       (compare_clear),
+    .port_select (1'b0),
+    .expected    (expected),
+    .check       (small_check_a),
+    .data        (factor_dout[0]),
+    .fail        (bist_fail[9])
   );
 
   bist_compare #(
     .WIDTH (16),
     .PORTS (1)
   ) u_cmp_factor_b (
-    .clk      (bist_clock),
-    .rst_n    (chip_rst_n),
-    .clear    (compare_clear),
-    .expected (expected),
-    .check    (small_check_a),
-    .data     (factor_dout[1]),
-    .fail     (bist_fail[10])
+    .clk         (bist_clock),
+    .rst_n       (chip_rst_n),
+    .clear       (compare_clear),
+    .port_select (1'b0),
+    .expected    (expected),
+    .check       (small_check_a),
+    .data        (factor_dout[1]),
+    .fail        (bist_fail[10])
   );
 
   // top cluster banks: the datapath writes on port A and reads on port B

@@ -23,6 +23,7 @@ module mbist (
   output logic       small_b_wen,
   output logic       small_b_ren,
   output logic       compare_clear,
+  output logic       read_port,
   output logic       expected,
   output logic       bank_check_a,
   output logic       bank_check_b,
@@ -60,7 +61,13 @@ module mbist (
   logic       read_value;
   logic       write_value;
   logic       lower_half;
+  logic       port_issue;
   logic       expected_issue;
+  logic       expected_read;
+  logic       bank_read_a;
+  logic       bank_read_b;
+  logic       small_read_a;
+  logic       small_read_b;
 
   assign clock_enable = start | busy;
   assign compare_clear = (state == Hold);
@@ -187,6 +194,7 @@ module mbist (
       small_b_men <= 1'b0;
       small_b_wen <= 1'b0;
       small_b_ren <= 1'b0;
+      port_issue <= 1'b0;
       expected_issue <= 1'b0;
     end else begin
       bist_address <= address;
@@ -203,11 +211,31 @@ module mbist (
       small_b_men <= lower_half & pass & (reading | writing);
       small_b_wen <= lower_half & pass & writing;
       small_b_ren <= lower_half & pass & reading;
+      port_issue <= pass;
       expected_issue <= read_value;
     end
   end
 
-  // read data is compared in the cycle after the macro takes the read
+  // The macros answer in the cycle after they take a read and the comparators
+  // register the answer first, so the checks follow the read enables by two cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_port <= 1'b0;
+      expected_read <= 1'b0;
+      bank_read_a <= 1'b0;
+      bank_read_b <= 1'b0;
+      small_read_a <= 1'b0;
+      small_read_b <= 1'b0;
+    end else begin
+      read_port <= port_issue;
+      expected_read <= expected_issue;
+      bank_read_a <= bank_a_ren;
+      bank_read_b <= bank_b_ren;
+      small_read_a <= small_a_ren;
+      small_read_b <= small_b_ren;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expected <= 1'b0;
@@ -216,15 +244,17 @@ module mbist (
       small_check_a <= 1'b0;
       small_check_b <= 1'b0;
     end else begin
-      expected <= expected_issue;
-      bank_check_a <= bank_a_ren;
-      bank_check_b <= bank_b_ren;
-      small_check_a <= small_a_ren;
-      small_check_b <= small_b_ren;
+      expected <= expected_read;
+      bank_check_a <= bank_read_a;
+      bank_check_b <= bank_read_b;
+      small_check_a <= small_read_a;
+      small_check_b <= small_read_b;
     end
   end
 
   // no access next to a change of the select
-  assert property (@(posedge clk) busy && $changed(bist_select) |-> !(bank_a_men | bank_b_men | small_a_men | small_b_men) && !$past(bank_a_men | bank_b_men | small_a_men | small_b_men));
+  // Checked from the second edge with the reset high, because a random start can
+  // show the reset high at the first edge, before it has acted.
+  assert property (@(posedge clk) rst_n && $past(rst_n) && busy && $changed(bist_select) |-> !(bank_a_men | bank_b_men | small_a_men | small_b_men) && !$past(bank_a_men | bank_b_men | small_a_men | small_b_men));
 
 endmodule

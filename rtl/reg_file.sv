@@ -314,7 +314,9 @@ module reg_file (
   end
 
   // handshake rules
-  assert property (@(posedge clk) $rose(acknowledge) |-> request_sync);
-  assert property (@(posedge clk) table_req |-> !bist_busy);
+  // Checked from the second edge with the reset high, because a random start can
+  // show the reset high at the first edge, before it has acted.
+  assert property (@(posedge clk) rst_n && $past(rst_n) && $rose(acknowledge) |-> request_sync);
+  assert property (@(posedge clk) rst_n && $past(rst_n) && table_req |-> !bist_busy);
 
 endmodule

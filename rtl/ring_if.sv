@@ -160,7 +160,9 @@ module ring_if (
   end
 
   // handshake rules
-  assert property (@(posedge clk) request && $past(request) |-> $stable(command_address) && $stable(command_write) && $stable(command_data));
-  assert property (@(posedge clk) !request && acknowledge_sync |=> !request);
+  // Checked from the second edge with the reset high, because a random start can
+  // show the reset high at the first edge, before it has acted.
+  assert property (@(posedge clk) rst_n && $past(rst_n) && request && $past(request) |-> $stable(command_address) && $stable(command_write) && $stable(command_data));
+  assert property (@(posedge clk) rst_n && $past(rst_n) && !request && acknowledge_sync |=> !request);
 
 endmodule

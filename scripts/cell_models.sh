@@ -1,6 +1,6 @@
 #!/bin/sh
-# Simulation models of the kit cells that the RTL instantiates (clock mux and
-# clock gate), for simulators that cannot read the kit's own Verilog.
+# Simulation models of the kit cells that the RTL instantiates (clock and reset
+# muxes, clock gate), for simulators that cannot read the kit's own Verilog.
 # usage: scripts/cell_models.sh [OUT_DIR]   (default build/cell_models)
 set -e
 out=${1:-build/cell_models}
