@@ -184,7 +184,7 @@ Each row has a window start ``START`` (signed, half-strips), a window width ``WI
 Window
 ^^^^^^
 
-The window of a seed holds the top half-strips from *lo* = max(*b* + ``START``, 0) to *hi* = min(*b* + ``START`` + ``WIDTH`` - 1, 511). When ``WIDTH`` is 0 or *lo* > *hi*, the window is empty. Otherwise it covers groups *lo* div 8 to *hi* div 8, which is *n* groups. With *P* = ``GROUPS_PER_CYCLE`` groups read a cycle, a search takes max(1, ceil(*n*/*P*)) issue cycles. A window of at most 8\ *P* - 7 half-strips spans at most *P* groups at any alignment and always takes one cycle. At *P* = 5 that is 33 half-strips. Groups outside 0 to 63 are never read, so a seed near a sensor edge never sees the far end of the sensor.
+The window of a seed holds the top half-strips from *lo* = max(*b* + ``START``, 0) to *hi* = min(*b* + ``START`` + ``WIDTH`` - 1, 511). When ``WIDTH`` is 0 or *lo* > *hi*, the window is empty. Otherwise it covers groups *lo* div 8 to *hi* div 8, which is *n* groups. With *P* = ``GROUPS_PER_CYCLE`` groups read a cycle, a search takes max(1, ceil(*n*/*P*)) issue cycles. A window of at most 8\ *P* - 7 half-strips spans at most *P* groups at any alignment and always takes one cycle. The chip is built with *P* = 4, so that is 25 half-strips. Groups outside 0 to 63 are never read, so a seed near a sensor edge never sees the far end of the sensor.
 
 Candidates
 ^^^^^^^^^^

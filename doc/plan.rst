@@ -78,7 +78,35 @@ Search width
 
 ``GROUPS_PER_CYCLE`` (*P*) sets the number of lanes and the width of the crossbar. A window of *W* half-strips that starts at offset *o* within a group of eight spans ceil((*o* + *W*)/8) groups. The worst offset is 7, so the window fits in *P* groups at every alignment when 7 + *W* <= 8\ *P*, which is *W* <= 8\ *P* - 7. The peak workload uses that width, and a wider window takes more than one cycle and is the design's contention case.
 
-A slot brings up to four seeds and lasts six core cycles. With windows that fit, the four searches take four cycles, so two cycles of each slot stay free and the queue never grows. *P* is set from the first cell count within the accepted range of 3 to 6.
+A slot brings up to four seeds and lasts six core cycles. With windows that fit, the four searches take four cycles, so two cycles of each slot stay free and the queue never grows.
+
+*P* was set from the first synthesis of the whole chip at each accepted value, to come nearest the planned 30,000 placed instances. The first placement at *P* = 5 held 1.19 times the synthesized standard cells, and that ratio gives the placed estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - *P*
+     - Registers
+     - Standard cells
+     - Placed estimate
+   * - 3
+     - 4,200
+     - 23,138
+     - 27,500
+   * - 4
+     - 4,385
+     - 25,113
+     - 29,900
+   * - 5
+     - 4,570
+     - 26,995
+     - 32,100
+   * - 6
+     - 4,755
+     - 28,805
+     - 34,300
+
+The chip is built with *P* = 4, whose widest one-cycle window is 25 half-strips. The synthesized count is above the 19,800 cells that the plan estimated for *P* = 5, mostly in flip-flops (every flip-flop of the kit has a reset, and the scan twin is larger) and in the write queue of ``best_two``.
 
 Latency budget
 --------------

@@ -364,7 +364,9 @@ def case_latency(groups):
     segment = case.reset()
     segment.rreset(0, 4)
     factors = [rng.randrange(1000, 4000) for _ in range(8)]
-    slot = full_setup(segment, SPACING, [(-16, 33), (48, 33)], [(0, 6, 1), (-56, 6, 1)], 0xFFFF,
+    # windows as wide as fit the search width, so no search takes a second cycle
+    width = 8 * groups - 7
+    slot = full_setup(segment, SPACING, [(-(width // 2), width), (64 - width // 2, width)], [(0, 6, 1), (-56, 6, 1)], 0xFFFF,
                       [(0, 126, factors[:4]), (1, 126, factors[4:])])
     first = after_ring(segment, slot - SPACING)
     count = 60

@@ -1,7 +1,7 @@
 package maesteg_pkg;
 
   // search width
-  parameter int GROUPS_PER_CYCLE = 5;
+  parameter int GROUPS_PER_CYCLE = 4;
 
   // sensor and bank geometry
   parameter int HALF_STRIPS = 512;
