@@ -254,7 +254,22 @@ module best_two
   assign write_valid = (queue_count != 5'd0);
   assign write_word = queue[queue_head];
 
+  // assertions hold once a reset has been applied and released
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // the queue never overflows
-  assert property (@(posedge clk) 6'(queue_count) + 6'(push_total) - 6'(write_valid) <= 6'(QUEUE_DEPTH));
+  always_ff @(posedge clk) begin
+    if (checks_on && $past(checks_on)) begin
+      assert (6'(queue_count) + 6'(push_total) - 6'(write_valid) <= 6'(QUEUE_DEPTH));
+    end
+  end
 
 endmodule

@@ -12,6 +12,7 @@ module datapath
   // port order: 0 top0, 1 top1, 2 rowa0, 3 rowa1, 4 rowb0, 5 rowb1
   input  logic [5:0]           word_valid,       // accepted, good parity, width != 0
   input  logic [5:0][7:0]      word_centroid,
+  input  logic [5:0][1:0]      word_width,
   input  logic [5:0]           word_xparity,
 
   // stub to the transmitter: sampled by the crossing domain at every capture edge C_m (launch of output slot m beat 0)
@@ -78,6 +79,8 @@ module datapath
   localparam int LANES = GROUPS_PER_CYCLE;
 
   // top clusters into the banks
+  logic scrub_write;
+
   top_writer u_top_writer (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -85,6 +88,7 @@ module datapath
     .slot          (slot),
     .word_valid    (word_valid[1:0]),
     .word_centroid (word_centroid[1:0]),
+    .word_width    (word_width[1:0]),
     .word_xparity  (word_xparity[1:0]),
     .ecc_inject    (ecc_inject),
     .ecc_mask      (ecc_mask),
@@ -92,7 +96,8 @@ module datapath
     .bank_men      (bank_a_men),
     .bank_wen      (bank_a_wen),
     .bank_addr     (bank_a_addr),
-    .bank_din      (bank_a_din)
+    .bank_din      (bank_a_din),
+    .scrub_write   (scrub_write)
   );
 
   // seeds
@@ -313,5 +318,45 @@ module datapath
     .inc_stubs_discarded (inc_stubs_discarded),
     .inc_stubs_dropped   (inc_stubs_dropped)
   );
+
+  // assertions hold once a reset has been applied and released
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // scrub clear of live crossings
+  // Ages count back from crossing 2k - 1 of the current slot k. The crossings
+  // being written, the queue head and every bank read must be younger than
+  // the one whose ring index the scrubber clears.
+  logic [5:0] newest_index;
+  logic [5:0] scrub_age;
+  logic [5:0] live_age;
+
+  assign newest_index = {slot[4:0], 1'b0} - 6'd1;
+  assign scrub_age = newest_index - bank_a_addr[0][8:3];
+
+  always_comb begin
+    live_age = 6'd1;
+    if (candidate_valid && 6'(newest_index - candidate_crossing[5:0]) > live_age) begin
+      live_age = newest_index - candidate_crossing[5:0];
+    end
+    for (int j = 0; j < 8; j++) begin
+      if (bank_b_men[j] && 6'(newest_index - bank_b_addr[j][8:3]) > live_age) begin
+        live_age = newest_index - bank_b_addr[j][8:3];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && $past(checks_on)) begin
+      assert (!scrub_write || scrub_age > live_age);
+    end
+  end
 
 endmodule

@@ -323,6 +323,7 @@ module maesteg_core (
     .xing_run               (xing_run),
     .word_valid             (word_valid),
     .word_centroid          (word_centroid),
+    .word_width             (word_width),
     .word_xparity           (word_xparity),
     .tx_word                (tx_word),
     .cfg_start              (cfg_start),

@@ -367,12 +367,27 @@ module search_issue
   assign close = stage2_active && stage2_last && (stage2_crossing_last || (slot_dropped && !same_started));
   assign no_odd = !stage2_has_odd || (slot_dropped && !odd_started);
 
-  // the fate of the seeds behind a last issue cycle is known two cycles later
-  assert property (@(posedge clk) !(stage2_active && stage2_last && !stage2_crossing_last) || same_started || slot_dropped);
-  assert property (@(posedge clk) !(stage2_active && stage2_last && stage2_crossing_last && !stage2_crossing[0] && stage2_has_odd) || odd_started || slot_dropped);
+  // assertions hold once a reset has been applied and released
+  logic checks_on;
 
-  // a ring access never meets the factor read of a search
-  assert property (@(posedge clk) !(ring_access && issue_active && issue_first));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && $past(checks_on)) begin
+      // the fate of the seeds behind a last issue cycle is known two cycles later
+      assert (!(stage2_active && stage2_last && !stage2_crossing_last) || same_started || slot_dropped);
+      assert (!(stage2_active && stage2_last && stage2_crossing_last && !stage2_crossing[0] && stage2_has_odd) || odd_started || slot_dropped);
+
+      // a ring access never meets the factor read of a search
+      assert (!(ring_access && issue_active && issue_first));
+    end
+  end
 
   // stage 3
   logic       stage3_active;

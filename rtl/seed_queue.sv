@@ -261,8 +261,23 @@ module seed_queue
   assign candidate_slot = candidate_crossing[3:1] + 3'd1;
   assign candidate_valid = (count > 5'(drops)) && ((candidate_slot != slot_next) || phase5_next);
 
+  // assertions hold once a reset has been applied and released
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // expired seeds are a prefix of the queue
-  assert property (@(posedge clk) count <= 5'(DEPTH) && 5'(drops) <= count);
+  always_ff @(posedge clk) begin
+    if (checks_on && $past(checks_on)) begin
+      assert (count <= 5'(DEPTH) && 5'(drops) <= count);
+    end
+  end
 
   // pointers and counts
   always_ff @(posedge clk or negedge rst_n) begin

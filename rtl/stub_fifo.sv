@@ -42,6 +42,7 @@ module stub_fifo
 
   logic [8:0] write_pointer;
   logic [8:0] read_pointer;
+  logic [8:0] read_pointer_after;
   logic [8:0] occupancy;
   logic       full;
   logic       written;
@@ -55,7 +56,7 @@ module stub_fifo
   logic            write_expired;
 
   assign occupancy = write_pointer - read_pointer;
-  assign full = occupancy[8];
+  assign full = (write_pointer - read_pointer_after) > 9'd255;
   assign written = write_valid && !full;
   assign write_index = write_word[23:21] + 3'd1;
 
@@ -96,7 +97,7 @@ module stub_fifo
       early_first <= '0;
       early_write_live <= 1'b0;
       early_write_pointer <= '0;
-    end else if (core_phase == 3'd1) begin
+    end else if (core_phase == 3'd2) begin
       early_found <= record_found;
       early_first <= record_pointer;
       early_write_live <= written && !write_expired;
@@ -128,7 +129,7 @@ module stub_fifo
     end
   end
 
-  // reader, prepared in the cycle before core edge C_m - 3
+  // reader, prepared in the cycle before core edge C_m - 2
   logic [8:0] read_target;
   logic       read_live;
   logic       late_written;
@@ -138,8 +139,6 @@ module stub_fifo
   logic [8:0] read_pointer_next;
   logic [8:0] discarded;
   logic       send_flag;
-  logic       tx_valid;
-  logic [19:0] tx_capture;
   logic [9:0] discard_backlog;
   logic [9:0] discard_total;
   logic [2:0] discard_step;
@@ -150,7 +149,7 @@ module stub_fifo
       read_live <= 1'b0;
       late_written <= 1'b0;
       late_expired <= 1'b0;
-    end else if (core_phase == 3'd2) begin
+    end else if (core_phase == 3'd3) begin
       read_target <= target;
       read_live <= target_live;
       late_written <= written;
@@ -158,8 +157,8 @@ module stub_fifo
     end
   end
 
-  // entries written at or before C_m - 3 are seen in this cycle
-  assign pass = (core_phase == 3'd3) && xing_run;
+  // entries written at or before C_m - 2 are seen in this cycle
+  assign pass = (core_phase == 3'd4) && xing_run;
 
   always_comb begin
     if (late_written && late_expired) begin
@@ -172,6 +171,9 @@ module stub_fifo
   end
 
   assign discarded = pass ? (read_pointer_next - read_pointer - 9'(send)) : 9'd0;
+
+  // the write in the cycle of a pass already finds the space that the pass frees
+  assign read_pointer_after = pass ? read_pointer_next : read_pointer;
 
   // port B
   assign stub_b_men = pass && send;
@@ -188,7 +190,6 @@ module stub_fifo
       record_valid <= '0;
       record_first <= '0;
       send_flag <= 1'b0;
-      tx_valid <= 1'b0;
       discard_backlog <= '0;
       inc_stubs_written <= 1'b0;
       inc_stubs_sent <= 1'b0;
@@ -205,10 +206,9 @@ module stub_fifo
       end
       if (core_phase == 3'd3) begin
         record_valid[slot_held[2:0]] <= 1'b0;
-        send_flag <= pass && send;
       end
       if (core_phase == 3'd4) begin
-        tx_valid <= send_flag;
+        send_flag <= pass && send;
       end
       if (written) begin
         write_pointer <= write_pointer + 9'd1;
@@ -220,14 +220,26 @@ module stub_fifo
     end
   end
 
-  // read data captured at the pins
-  always_ff @(posedge clk) begin
-    tx_capture <= stub_b_dout[19:0];
+  // The read data goes to the transmitter without a register, so the head
+  // read at C_m - 1 leaves at C_m. Keep this path to the macro and one mux.
+  assign tx_word = send_flag ? stub_b_dout[19:0] : IDLE_STUB;
+
+  // assertions hold once a reset has been applied and released
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
+    end
   end
 
-  assign tx_word = tx_valid ? tx_capture : IDLE_STUB;
-
   // no read of the address being written
-  assert property (@(posedge clk) !(stub_a_men && stub_b_men && stub_a_addr == stub_b_addr));
+  always_ff @(posedge clk) begin
+    if (checks_on && $past(checks_on)) begin
+      assert (!(stub_a_men && stub_b_men && stub_a_addr == stub_b_addr));
+    end
+  end
 
 endmodule

@@ -8,6 +8,7 @@ module top_writer
 
   input  logic [1:0]         word_valid,
   input  logic [1:0][7:0]    word_centroid,
+  input  logic [1:0][1:0]    word_width,
   input  logic [1:0]         word_xparity,
 
   input  logic               ecc_inject,
@@ -17,14 +18,13 @@ module top_writer
   output logic [7:0]         bank_men,
   output logic [7:0]         bank_wen,
   output logic [7:0][8:0]    bank_addr,
-  output logic [7:0][31:0]   bank_din
+  output logic [7:0][31:0]   bank_din,
+  output logic               scrub_write
 );
-
-  // the data path gives no cluster width, so every stored cluster has width 1
-  localparam logic [1:0] STORED_WIDTH = 2'd1;
 
   logic [1:0]       captured_valid;
   logic [1:0][7:0]  captured_centroid;
+  logic [1:0][1:0]  captured_width;
   logic [1:0]       captured_xparity;
   logic [8:0]       captured_slot;
 
@@ -57,11 +57,13 @@ module top_writer
     if (!rst_n) begin
       captured_valid <= '0;
       captured_centroid <= '0;
+      captured_width <= '0;
       captured_xparity <= '0;
       captured_slot <= '0;
     end else if (core_phase == 3'd0) begin
       captured_valid <= word_valid;
       captured_centroid <= word_centroid;
+      captured_width <= word_width;
       captured_xparity <= word_xparity;
       captured_slot <= slot;
     end
@@ -72,7 +74,7 @@ module top_writer
     assign crossing[i] = {captured_slot, 1'b0} - 10'd2 + 10'(captured_xparity[i]);
     assign target_bank[i] = captured_centroid[i][5:3];
     assign target_addr[i] = {crossing[i][5:0], 1'(i), captured_centroid[i][7:6]};
-    assign entry[i] = {17'd0, crossing[i][9:6], captured_centroid[i][2:0], STORED_WIDTH};
+    assign entry[i] = {17'd0, crossing[i][9:6], captured_centroid[i][2:0], captured_width[i]};
 
     secded_encode u_encode (
       .data (entry[i]),
@@ -120,12 +122,14 @@ module top_writer
       second_pending <= 1'b0;
       second_bank <= '0;
       ecc_injected <= 1'b0;
+      scrub_write <= 1'b0;
     end else begin
       write_enable <= '0;
       select_second <= '0;
       write_empty <= 1'b0;
       second_pending <= 1'b0;
       ecc_injected <= 1'b0;
+      scrub_write <= 1'b0;
       if (clearing) begin
         write_enable <= '1;
         write_empty <= 1'b1;
@@ -134,6 +138,7 @@ module top_writer
         write_enable <= '1;
         write_empty <= 1'b1;
         empty_addr <= scrub_addr;
+        scrub_write <= 1'b1;
       end else if (core_phase == 3'd1) begin
         for (int j = 0; j < 8; j++) begin
           if (captured_valid[0] && target_bank[0] == 3'(j)) begin
