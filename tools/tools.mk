@@ -21,3 +21,5 @@ FLOW_TOOLS = gatesyn laypnr poppy eqcheck signoff verilator yosys openroad klayo
 tools-check:
 	@for tool in $(FLOW_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@test -d $(PDK_ROOT)/ihp-sg13g2 || { echo "missing PDK: $(PDK_ROOT)/ihp-sg13g2"; exit 1; }
+
+include tools/equiv.mk

@@ -1,0 +1,76 @@
+# reference and check
+REFERENCE = gatesyn ref
+EQUIVALENCE = eqcheck
+
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_STAGE := 2_3_global_timing
+EQUIV_THREADS := 4
+EQUIV_INPUTS := $(EQUIV_DIR)/in
+EQUIV_REF_FILES = $(filter-out rtl/tdmon.sv,$(RTL_FILES))
+
+# kit Liberty as it is, pads and monitor from the copies of equiv_views.py
+EQUIV_KIT_LIBS = $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib views/tdmon_slow_1p08V_125C.lib,$(SLOW_LIBS))
+EQUIV_VIEWS = $(EQUIV_INPUTS)/io.lib $(EQUIV_INPUTS)/tdmon.lib
+
+.PHONY: equiv equiv-fails
+
+$(EQUIV_VIEWS) &: tools/equiv_views.py $(SYNTH_DIR)/sg13g2_io_slow.lib views/tdmon_slow_1p08V_125C.lib
+	@mkdir -p $(EQUIV_INPUTS)
+	$(PYTHON) tools/equiv_views.py $(SYNTH_DIR)/sg13g2_io_slow.lib $(EQUIV_INPUTS)/io.lib \
+		views/tdmon_slow_1p08V_125C.lib $(EQUIV_INPUTS)/tdmon.lib
+
+# The monitor's shell in rtl/ has inout pins, so the reference takes the
+# monitor from the Liberty copy instead.
+$(EQUIV_INPUTS)/ref.v: $(EQUIV_REF_FILES) $(EQUIV_VIEWS) tools/equiv.mk
+	$(REFERENCE) --top maesteg $(foreach lib,$(EQUIV_KIT_LIBS) $(EQUIV_VIEWS),--lib $(lib)) \
+		-o $@ --findings $(EQUIV_INPUTS)/ref.findings $(EQUIV_REF_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+		|| (grep -v SV-265 $(EQUIV_DIR)/ref.log | tail -20; exit 1)
+
+$(EQUIV_INPUTS)/placed.v: $(FLOW_DIR)/$(EQUIV_STAGE).def flow/write_netlist.tcl
+	@mkdir -p $(EQUIV_INPUTS)
+	$(FLOW_ENV) STAGE=$(EQUIV_STAGE) STAGE_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+		|| (tail -20 $(EQUIV_DIR)/netlist.log; exit 1)
+
+# job file for one candidate netlist in the inputs folder
+# The pad outputs carry the scan chains' ends, so with scan_en held at 0 the
+# stub_data ports are compared as they are and none is removed. Both resets
+# are named because without them a fault behind registers can run out of
+# search time and end with no answer.
+equiv_job = printf '%s\n' \
+	"input_paths:" \
+	"  - ['in/ref.v', 'in/ref.v.boxes']" \
+	"  - ['in/$(1).v', 'in/ref.v.boxes']" \
+	"verilog_design1_top: 'maesteg'" \
+	"verilog_design2_top: 'maesteg'" \
+	"liberty_files:" \
+	$(foreach lib,$(EQUIV_KIT_LIBS) $(EQUIV_VIEWS:$(EQUIV_DIR)/%=%),"  - '$(lib)'") \
+	"mode: replace" \
+	"golden_x: free" \
+	"coarse_cells: true" \
+	"clock: ['clk_core', 'clk_xing', 'ring_clk']" \
+	"control_rule: off" \
+	"constants: {scan_en: 0}" \
+	"reset: {rst_n: 0, ring_rst_n: 0}" \
+	"reset_cycles: 4" \
+	"report_json: $(1).json" \
+	"log_file: $(1).log" \
+	"threads: $(EQUIV_THREADS)" \
+	"budget_wall_s: 150" > $(EQUIV_DIR)/$(1).yaml
+
+# eqcheck refuses a path through a symbolic link, so it runs in the real folder
+equiv: $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/placed.v
+	@$(call equiv_job,placed)
+	@cd -P $(EQUIV_DIR) && $(EQUIVALENCE) --config placed.yaml > placed.out 2>&1; status=$$?; \
+	grep 'Verdict:' placed.out | sed 's/.*Verdict: //'; \
+	test $$status -eq 0 || { tail -20 placed.out; echo "equivalence check failed (exit $$status)"; exit 1; }
+
+# the check must reject the placed netlist with one gate swapped
+equiv-fails: $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/placed.v
+	$(PYTHON) tests/cases/swap_gate.py $(EQUIV_INPUTS)/placed.v $(EQUIV_INPUTS)/swapped.v
+	@$(call equiv_job,swapped)
+	@cd -P $(EQUIV_DIR) && $(EQUIVALENCE) --config swapped.yaml > swapped.out 2>&1; status=$$?; \
+	grep 'Verdict:' swapped.out | sed 's/.*Verdict: //'; \
+	if [ $$status -eq 1 ]; then echo "equivalence check rejected the swapped gate, as it must"; \
+	else tail -20 swapped.out; echo "equivalence check did not reject the swapped gate (exit $$status)"; exit 1; fi
+
+CI_TARGETS += equiv equiv-fails
