@@ -72,6 +72,6 @@ set ring_offset 10.0
 set sync_modules {sync_2ff reset_sync}
 
 # placement
-set threads 6
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 set place_density 0.60
 set scan_chains 10
