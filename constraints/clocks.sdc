@@ -1,0 +1,34 @@
+# core clock
+set core_period 8.695
+create_clock -name core_clk -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup [format %.3f [expr {0.03 * $core_period}]] [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# crossing clock
+# The period is exactly three core periods from the same number, because a
+# ratio that is off by a picosecond leaves the timer a window of that size
+# between the two clocks.
+set xing_period [format %.3f [expr {3 * $core_period}]]
+create_clock -name xing_clk -period $xing_period [get_ports clk_xing]
+set_clock_uncertainty -setup [format %.3f [expr {0.03 * $xing_period}]] [get_clocks xing_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks xing_clk]
+
+# core and crossing clocks together
+# The board aligns clk_xing to clk_core within 0.5 ns. That misalignment is
+# added to the capturing clock's own uncertainty, for setup and hold, and the
+# paths between the two clocks stay timed as synchronous.
+set board_alignment 0.5
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks xing_clk] -setup \
+  [format %.3f [expr {$board_alignment + 0.03 * $xing_period}]]
+set_clock_uncertainty -from [get_clocks xing_clk] -to [get_clocks core_clk] -setup \
+  [format %.3f [expr {$board_alignment + 0.03 * $core_period}]]
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks xing_clk] -hold \
+  [format %.3f [expr {$board_alignment + 0.05}]]
+set_clock_uncertainty -from [get_clocks xing_clk] -to [get_clocks core_clk] -hold \
+  [format %.3f [expr {$board_alignment + 0.05}]]
+
+# ring clock
+set ring_period 100.0
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup [format %.3f [expr {0.03 * $ring_period}]] [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
