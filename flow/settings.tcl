@@ -1,9 +1,12 @@
 # kit
 set pdk_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $pdk_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $pdk_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set io_lef $pdk_dir/sg13g2_io/lef/sg13g2_io.lef
+# The layout takes the flow platform's technology and cell views, which the
+# sign-off tools read too; the kit's own technology file names its via rules
+# differently, and a DEF made with it cannot be read back by them.
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set io_lef $platform_dir/lef/sg13g2_io.lef
 set bondpad_lef $platform_dir/lef/bondpad_70x70.lef
 set sram_masters {
   RM_IHPSG13_2P_512x32_c2_bm_bist
