@@ -67,6 +67,18 @@ proc blocked {block layer box spacing own} {
 }
 
 # a via array between TopMetal1 and TopMetal2 that fills a box
+# the generate rule for a cut layer, whatever the technology file calls it
+proc cut_rule {tech cut_layer} {
+  foreach rule [$tech getViaGenerateRules] {
+    for {set index 0} {$index < [$rule getViaLayerRuleCount]} {incr index} {
+      if {[[[$rule getViaLayerRule $index] getLayer] getName] == $cut_layer} {
+        return $rule
+      }
+    }
+  }
+  error "no via rule for $cut_layer"
+}
+
 proc top_via {block tech box} {
   lassign $box x0 y0 x1 y1
   set dbu [$block getDbUnitsPerMicron]
@@ -79,7 +91,7 @@ proc top_via {block tech box} {
   set via [$block findVia $name]
   if {$via == "NULL"} {
     set via [odb::dbVia_create $block $name]
-    $via setViaGenerateRule [$tech findViaGenerateRule viaTop2Array]
+    $via setViaGenerateRule [cut_rule $tech TopVia2]
     set params [odb::new_dbViaParams]
     odb::dbViaParams_setBottomLayer $params [$tech findLayer TopMetal1]
     odb::dbViaParams_setCutLayer $params [$tech findLayer TopVia2]

@@ -21,8 +21,9 @@ proc pad_of {block entry} {
   error "port $entry has no pad"
 }
 
+# the platform's pad views place the corner cells on the pad site too
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
-  -corner_site sg13g2_cornerSite -offset $io_offset
+  -corner_site sg13g2_ioSite -offset $io_offset
 
 # pads spread evenly between the corners, lower left on the 1 um pad site
 set row_start [expr {$io_offset + $io_height}]

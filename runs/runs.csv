@@ -8,3 +8,4 @@ r06,detailed placement,-7.83,-19994,-0.24,0.097,not routed,558363,r06_supply_pad
 r07,global route (trial),,,,1521 tracks over adjusted capacity; 0 over real,not run,,r07_trial_global_route.rst
 r08,global placement (faulty inputs),,,,,,,r08_flow_checks.rst
 r09,detailed placement,-8.31,-20956,-0.24,0.097,not routed,555936,r02_first_placement.rst
+r10,detailed placement,-0.309,-0.368,-0.41,,not routed,509669,r10_p4_placement.rst
