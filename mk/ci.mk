@@ -1,0 +1,14 @@
+SIGNOFF_CONFIG = signoff/maesteg.toml
+SIGNOFF_CORES ?= 4
+
+.PHONY: signoff-function signoff-early
+
+# testbench, coverage and mutants on the RTL
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+
+# constraints of every mode on the placed design
+signoff-early: $(FLOW_DIR)/2_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
+
+CI_TARGETS := cases-check $(CI_TARGETS) signoff-early signoff-function
