@@ -205,7 +205,7 @@ In test mode every domain runs on ``clk_core``. A ring register that feeds a cor
 Die and pad ring
 ----------------
 
-The die carries 78 pads: 55 signal pads, the monitor's 3 analog pads, 6 VDD and 6 VSS core supply pads and one IOVDD and IOVSS pair on each side. From the die edge inwards the seal ring takes about 40 um, the bond pads 70 um and the I/O cells 180 um. With about 50 um for the core ring and the escape from the pads, a core of 2,020 um gives a die of 2,700 um. The I/O row between the corner cells is then 2,700 - 2 x 110 - 2 x 180 = 2,120 um, room for 26 pads of 80 um, and the busiest side (west, 23 pads) uses 1,840 um of it.
+The die carries 78 pads: 55 signal pads, the monitor's 3 analog pads, 6 VDD and 6 VSS core supply pads and one IOVDD and IOVSS pair on each side. From the die edge inwards the seal ring takes about 40 um, the bond pads 70 um and the I/O cells 180 um. With about 50 um for the core ring and the escape from the pads, the planned core of 2,020 um gave a die of 2,700 um. The core frozen at RTL freeze is 1,965.60 um and the die 2,640 um. The I/O row between the corner cells is then 2,640 - 2 x 110 - 2 x 180 = 2,060 um, room for 25 pads of 80 um, and the busiest side (west, 23 pads) uses 1,840 um of it.
 
 .. list-table::
    :header-rows: 1
@@ -244,12 +244,12 @@ Utilization is the area of the standard cells without fill plus that of every ma
      - 96,267
    * - two factor tables, 236.80 x 118.78 um each
      - 56,254
-   * - monitor keep-out, (2,020/5)\ :sup:`2`
-     - 163,216
+   * - monitor keep-out, (1,965.60/5)\ :sup:`2`
+     - 154,543
    * - macros together
-     - 1,520,938
+     - 1,512,265
 
-A 2,020 um core has 4,080,400 um\ :sup:`2`, so 52% utilization leaves about 600,000 um\ :sup:`2` for standard cells. The outline is fixed at RTL freeze from the placed cell area, by solving (macros + cells) / core = 0.52 with the keep-out growing with the core.
+The planned 2,020 um core left about 600,000 um\ :sup:`2` for standard cells at 52%. The outline was fixed at RTL freeze from the placed cell area of the freeze netlist, 509,669 um\ :sup:`2` (run r10), by solving (SRAMs + cells) / core = 0.52 - 1/25, since the keep-out is a twenty-fifth of the core. That gives 1,972 um, and the nearest multiple of 30.24 um (a whole number of sites and rows) is 1,965.60 um. The placed utilization on that outline is 52.2% (run r11).
 
 Floorplan
 ---------

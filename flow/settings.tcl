@@ -21,15 +21,16 @@ set row_height 3.78
 
 # outline
 # The core is sized once, at rtl freeze, for 52% utilization. Cells are the
-# frozen estimate without fill, macros include the monitor, whose keep-out is
-# a fifth of the core side, so its share of the area is 1/25.
+# standard-cell area without fill of the placed freeze netlist (run r10),
+# macros include the monitor, whose keep-out is a fifth of the core side, so
+# its share of the area is 1/25. The side goes to the nearest grid step.
 set utilization 0.52
 set utilization_band 0.05
-set cell_area_frozen 600000.0
+set cell_area_frozen 509669.0
 set sram_area [expr {8 * 685.49 * 219.77 + 702.83 * 136.97 + 2 * 236.8 * 118.78}]
 set core_raw [expr {sqrt(($cell_area_frozen + $sram_area) / ($utilization - 1.0 / 25.0))}]
 set core_grid 30.24
-set core_side [expr {ceil($core_raw / $core_grid) * $core_grid}]
+set core_side [expr {round($core_raw / $core_grid) * $core_grid}]
 set keepout_side [expr {ceil($core_side / 5.0 * 100.0) / 100.0}]
 
 # pad ring, from the die edge inwards
