@@ -4,6 +4,7 @@
     "rtl/maesteg_pkg.sv",
     "rtl/best_two.sv",
     "rtl/bist_compare.sv",
+    "rtl/bist_port.sv",
     "rtl/cand_lane.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",

@@ -88,6 +88,21 @@ module maesteg_core (
   logic [10:0] bist_fail;
   logic [8:0]  bist_address;
   logic        bist_data;
+  logic [7:0][1:0] bank_port_men;
+  logic [7:0][1:0] bank_port_wen;
+  logic [7:0][1:0] bank_port_ren;
+  logic [7:0][8:0] bank_port_address;
+  logic [7:0]      bank_port_data;
+  logic [1:0]      stub_port_men;
+  logic [1:0]      stub_port_wen;
+  logic [1:0]      stub_port_ren;
+  logic [7:0]      stub_port_address;
+  logic            stub_port_data;
+  logic [1:0]      factor_port_men;
+  logic [1:0]      factor_port_wen;
+  logic [1:0]      factor_port_ren;
+  logic [1:0][7:0] factor_port_address;
+  logic [1:0]      factor_port_data;
   logic        bist_bank_a_men;
   logic        bist_bank_a_wen;
   logic        bist_bank_a_ren;
@@ -561,6 +576,24 @@ module maesteg_core (
   );
 
   // top cluster banks: the datapath writes on port A and reads on port B
+  bist_port #(
+    .ADDRESS_WIDTH (9),
+    .PORTS         (2)
+  ) u_port_bank0 (
+    .clk           (bist_clock),
+    .rst_n         (chip_rst_n),
+    .men           ({bist_bank_b_men, bist_bank_a_men}),
+    .wen           ({bist_bank_b_wen, bist_bank_a_wen}),
+    .ren           ({bist_bank_b_ren, bist_bank_a_ren}),
+    .address       (bist_address),
+    .data          (bist_data),
+    .macro_men     (bank_port_men[0]),
+    .macro_wen     (bank_port_wen[0]),
+    .macro_ren     (bank_port_ren[0]),
+    .macro_address (bank_port_address[0]),
+    .macro_data    (bank_port_data[0])
+  );
+
   sram_2p_512x32 u_bank0 (
     .clk         (clk_core),
     .bist_en     (bist_select),
@@ -576,16 +609,34 @@ module maesteg_core (
     .b_addr      (bank_b_addr[0]),
     .b_din       ('0),
     .b_dout      (bank_b_dout[0]),
-    .bist_a_men  (bist_bank_a_men),
-    .bist_a_wen  (bist_bank_a_wen),
-    .bist_a_ren  (bist_bank_a_ren),
-    .bist_a_addr (bist_address),
-    .bist_a_din  ({32{bist_data}}),
-    .bist_b_men  (bist_bank_b_men),
-    .bist_b_wen  (bist_bank_b_wen),
-    .bist_b_ren  (bist_bank_b_ren),
-    .bist_b_addr (bist_address),
-    .bist_b_din  ({32{bist_data}})
+    .bist_a_men  (bank_port_men[0][0]),
+    .bist_a_wen  (bank_port_wen[0][0]),
+    .bist_a_ren  (bank_port_ren[0][0]),
+    .bist_a_addr (bank_port_address[0]),
+    .bist_a_din  ({32{bank_port_data[0]}}),
+    .bist_b_men  (bank_port_men[0][1]),
+    .bist_b_wen  (bank_port_wen[0][1]),
+    .bist_b_ren  (bank_port_ren[0][1]),
+    .bist_b_addr (bank_port_address[0]),
+    .bist_b_din  ({32{bank_port_data[0]}})
+  );
+
+  bist_port #(
+    .ADDRESS_WIDTH (9),
+    .PORTS         (2)
+  ) u_port_bank1 (
+    .clk           (bist_clock),
+    .rst_n         (chip_rst_n),
+    .men           ({bist_bank_b_men, bist_bank_a_men}),
+    .wen           ({bist_bank_b_wen, bist_bank_a_wen}),
+    .ren           ({bist_bank_b_ren, bist_bank_a_ren}),
+    .address       (bist_address),
+    .data          (bist_data),
+    .macro_men     (bank_port_men[1]),
+    .macro_wen     (bank_port_wen[1]),
+    .macro_ren     (bank_port_ren[1]),
+    .macro_address (bank_port_address[1]),
+    .macro_data    (bank_port_data[1])
   );
 
   sram_2p_512x32 u_bank1 (
@@ -603,16 +654,34 @@ module maesteg_core (
     .b_addr      (bank_b_addr[1]),
     .b_din       ('0),
     .b_dout      (bank_b_dout[1]),
-    .bist_a_men  (bist_bank_a_men),
-    .bist_a_wen  (bist_bank_a_wen),
-    .bist_a_ren  (bist_bank_a_ren),
-    .bist_a_addr (bist_address),
-    .bist_a_din  ({32{bist_data}}),
-    .bist_b_men  (bist_bank_b_men),
-    .bist_b_wen  (bist_bank_b_wen),
-    .bist_b_ren  (bist_bank_b_ren),
-    .bist_b_addr (bist_address),
-    .bist_b_din  ({32{bist_data}})
+    .bist_a_men  (bank_port_men[1][0]),
+    .bist_a_wen  (bank_port_wen[1][0]),
+    .bist_a_ren  (bank_port_ren[1][0]),
+    .bist_a_addr (bank_port_address[1]),
+    .bist_a_din  ({32{bank_port_data[1]}}),
+    .bist_b_men  (bank_port_men[1][1]),
+    .bist_b_wen  (bank_port_wen[1][1]),
+    .bist_b_ren  (bank_port_ren[1][1]),
+    .bist_b_addr (bank_port_address[1]),
+    .bist_b_din  ({32{bank_port_data[1]}})
+  );
+
+  bist_port #(
+    .ADDRESS_WIDTH (9),
+    .PORTS         (2)
+  ) u_port_bank2 (
+    .clk           (bist_clock),
+    .rst_n         (chip_rst_n),
+    .men           ({bist_bank_b_men, bist_bank_a_men}),
+    .wen           ({bist_bank_b_wen, bist_bank_a_wen}),
+    .ren           ({bist_bank_b_ren, bist_bank_a_ren}),
+    .address       (bist_address),
+    .data          (bist_data),
+    .macro_men     (bank_port_men[2]),
+    .macro_wen     (bank_port_wen[2]),
+    .macro_ren     (bank_port_ren[2]),
+    .macro_address (bank_port_address[2]),
+    .macro_data    (bank_port_data[2])
   );
 
   sram_2p_512x32 u_bank2 (
@@ -630,16 +699,34 @@ module maesteg_core (
     .b_addr      (bank_b_addr[2]),
     .b_din       ('0),
     .b_dout      (bank_b_dout[2]),
-    .bist_a_men  (bist_bank_a_men),
-    .bist_a_wen  (bist_bank_a_wen),
-    .bist_a_ren  (bist_bank_a_ren),
-    .bist_a_addr (bist_address),
-    .bist_a_din  ({32{bist_data}}),
-    .bist_b_men  (bist_bank_b_men),
-    .bist_b_wen  (bist_bank_b_wen),
-    .bist_b_ren  (bist_bank_b_ren),
-    .bist_b_addr (bist_address),
-    .bist_b_din  ({32{bist_data}})
+    .bist_a_men  (bank_port_men[2][0]),
+    .bist_a_wen  (bank_port_wen[2][0]),
+    .bist_a_ren  (bank_port_ren[2][0]),
+    .bist_a_addr (bank_port_address[2]),
+    .bist_a_din  ({32{bank_port_data[2]}}),
+    .bist_b_men  (bank_port_men[2][1]),
+    .bist_b_wen  (bank_port_wen[2][1]),
+    .bist_b_ren  (bank_port_ren[2][1]),
+    .bist_b_addr (bank_port_address[2]),
+    .bist_b_din  ({32{bank_port_data[2]}})
+  );
+
+  bist_port #(
+    .ADDRESS_WIDTH (9),
+    .PORTS         (2)
+  ) u_port_bank3 (
+    .clk           (bist_clock),
+    .rst_n         (chip_rst_n),
+    .men           ({bist_bank_b_men, bist_bank_a_men}),
+    .wen           ({bist_bank_b_wen, bist_bank_a_wen}),
+    .ren           ({bist_bank_b_ren, bist_bank_a_ren}),
+    .address       (bist_address),
+    .data          (bist_data),
+    .macro_men     (bank_port_men[3]),
+    .macro_wen     (bank_port_wen[3]),
+    .macro_ren     (bank_port_ren[3]),
+    .macro_address (bank_port_address[3]),
+    .macro_data    (bank_port_data[3])
   );
 
   sram_2p_512x32 u_bank3 (
@@ -657,16 +744,34 @@ module maesteg_core (
     .b_addr      (bank_b_addr[3]),
     .b_din       ('0),
     .b_dout      (bank_b_dout[3]),
-    .bist_a_men  (bist_bank_a_men),
-    .bist_a_wen  (bist_bank_a_wen),
-    .bist_a_ren  (bist_bank_a_ren),
-    .bist_a_addr (bist_address),
-    .bist_a_din  ({32{bist_data}}),
-    .bist_b_men  (bist_bank_b_men),
-    .bist_b_wen  (bist_bank_b_wen),
-    .bist_b_ren  (bist_bank_b_ren),
-    .bist_b_addr (bist_address),
-    .bist_b_din  ({32{bist_data}})
+    .bist_a_men  (bank_port_men[3][0]),
+    .bist_a_wen  (bank_port_wen[3][0]),
+    .bist_a_ren  (bank_port_ren[3][0]),
+    .bist_a_addr (bank_port_address[3]),
+    .bist_a_din  ({32{bank_port_data[3]}}),
+    .bist_b_men  (bank_port_men[3][1]),
+    .bist_b_wen  (bank_port_wen[3][1]),
+    .bist_b_ren  (bank_port_ren[3][1]),
+    .bist_b_addr (bank_port_address[3]),
+    .bist_b_din  ({32{bank_port_data[3]}})
+  );
+
+  bist_port #(
+    .ADDRESS_WIDTH (9),
+    .PORTS         (2)
+  ) u_port_bank4 (
+    .clk           (bist_clock),
+    .rst_n         (chip_rst_n),
+    .men           ({bist_bank_b_men, bist_bank_a_men}),
+    .wen           ({bist_bank_b_wen, bist_bank_a_wen}),
+    .ren           ({bist_bank_b_ren, bist_bank_a_ren}),
+    .address       (bist_address),
+    .data          (bist_data),
+    .macro_men     (bank_port_men[4]),
+    .macro_wen     (bank_port_wen[4]),
+    .macro_ren     (bank_port_ren[4]),
+    .macro_address (bank_port_address[4]),
+    .macro_data    (bank_port_data[4])
   );
 
   sram_2p_512x32 u_bank4 (
@@ -684,16 +789,34 @@ module maesteg_core (
     .b_addr      (bank_b_addr[4]),
     .b_din       ('0),
     .b_dout      (bank_b_dout[4]),
-    .bist_a_men  (bist_bank_a_men),
-    .bist_a_wen  (bist_bank_a_wen),
-    .bist_a_ren  (bist_bank_a_ren),
-    .bist_a_addr (bist_address),
-    .bist_a_din  ({32{bist_data}}),
-    .bist_b_men  (bist_bank_b_men),
-    .bist_b_wen  (bist_bank_b_wen),
-    .bist_b_ren  (bist_bank_b_ren),
-    .bist_b_addr (bist_address),
-    .bist_b_din  ({32{bist_data}})
+    .bist_a_men  (bank_port_men[4][0]),
+    .bist_a_wen  (bank_port_wen[4][0]),
+    .bist_a_ren  (bank_port_ren[4][0]),
+    .bist_a_addr (bank_port_address[4]),
+    .bist_a_din  ({32{bank_port_data[4]}}),
+    .bist_b_men  (bank_port_men[4][1]),
+    .bist_b_wen  (bank_port_wen[4][1]),
+    .bist_b_ren  (bank_port_ren[4][1]),
+    .bist_b_addr (bank_port_address[4]),
+    .bist_b_din  ({32{bank_port_data[4]}})
+  );
+
+  bist_port #(
+    .ADDRESS_WIDTH (9),
+    .PORTS         (2)
+  ) u_port_bank5 (
+    .clk           (bist_clock),
+    .rst_n         (chip_rst_n),
+    .men           ({bist_bank_b_men, bist_bank_a_men}),
+    .wen           ({bist_bank_b_wen, bist_bank_a_wen}),
+    .ren           ({bist_bank_b_ren, bist_bank_a_ren}),
+    .address       (bist_address),
+    .data          (bist_data),
+    .macro_men     (bank_port_men[5]),
+    .macro_wen     (bank_port_wen[5]),
+    .macro_ren     (bank_port_ren[5]),
+    .macro_address (bank_port_address[5]),
+    .macro_data    (bank_port_data[5])
   );
 
   sram_2p_512x32 u_bank5 (
@@ -711,16 +834,34 @@ module maesteg_core (
     .b_addr      (bank_b_addr[5]),
     .b_din       ('0),
     .b_dout      (bank_b_dout[5]),
-    .bist_a_men  (bist_bank_a_men),
-    .bist_a_wen  (bist_bank_a_wen),
-    .bist_a_ren  (bist_bank_a_ren),
-    .bist_a_addr (bist_address),
-    .bist_a_din  ({32{bist_data}}),
-    .bist_b_men  (bist_bank_b_men),
-    .bist_b_wen  (bist_bank_b_wen),
-    .bist_b_ren  (bist_bank_b_ren),
-    .bist_b_addr (bist_address),
-    .bist_b_din  ({32{bist_data}})
+    .bist_a_men  (bank_port_men[5][0]),
+    .bist_a_wen  (bank_port_wen[5][0]),
+    .bist_a_ren  (bank_port_ren[5][0]),
+    .bist_a_addr (bank_port_address[5]),
+    .bist_a_din  ({32{bank_port_data[5]}}),
+    .bist_b_men  (bank_port_men[5][1]),
+    .bist_b_wen  (bank_port_wen[5][1]),
+    .bist_b_ren  (bank_port_ren[5][1]),
+    .bist_b_addr (bank_port_address[5]),
+    .bist_b_din  ({32{bank_port_data[5]}})
+  );
+
+  bist_port #(
+    .ADDRESS_WIDTH (9),
+    .PORTS         (2)
+  ) u_port_bank6 (
+    .clk           (bist_clock),
+    .rst_n         (chip_rst_n),
+    .men           ({bist_bank_b_men, bist_bank_a_men}),
+    .wen           ({bist_bank_b_wen, bist_bank_a_wen}),
+    .ren           ({bist_bank_b_ren, bist_bank_a_ren}),
+    .address       (bist_address),
+    .data          (bist_data),
+    .macro_men     (bank_port_men[6]),
+    .macro_wen     (bank_port_wen[6]),
+    .macro_ren     (bank_port_ren[6]),
+    .macro_address (bank_port_address[6]),
+    .macro_data    (bank_port_data[6])
   );
 
   sram_2p_512x32 u_bank6 (
@@ -738,16 +879,34 @@ module maesteg_core (
     .b_addr      (bank_b_addr[6]),
     .b_din       ('0),
     .b_dout      (bank_b_dout[6]),
-    .bist_a_men  (bist_bank_a_men),
-    .bist_a_wen  (bist_bank_a_wen),
-    .bist_a_ren  (bist_bank_a_ren),
-    .bist_a_addr (bist_address),
-    .bist_a_din  ({32{bist_data}}),
-    .bist_b_men  (bist_bank_b_men),
-    .bist_b_wen  (bist_bank_b_wen),
-    .bist_b_ren  (bist_bank_b_ren),
-    .bist_b_addr (bist_address),
-    .bist_b_din  ({32{bist_data}})
+    .bist_a_men  (bank_port_men[6][0]),
+    .bist_a_wen  (bank_port_wen[6][0]),
+    .bist_a_ren  (bank_port_ren[6][0]),
+    .bist_a_addr (bank_port_address[6]),
+    .bist_a_din  ({32{bank_port_data[6]}}),
+    .bist_b_men  (bank_port_men[6][1]),
+    .bist_b_wen  (bank_port_wen[6][1]),
+    .bist_b_ren  (bank_port_ren[6][1]),
+    .bist_b_addr (bank_port_address[6]),
+    .bist_b_din  ({32{bank_port_data[6]}})
+  );
+
+  bist_port #(
+    .ADDRESS_WIDTH (9),
+    .PORTS         (2)
+  ) u_port_bank7 (
+    .clk           (bist_clock),
+    .rst_n         (chip_rst_n),
+    .men           ({bist_bank_b_men, bist_bank_a_men}),
+    .wen           ({bist_bank_b_wen, bist_bank_a_wen}),
+    .ren           ({bist_bank_b_ren, bist_bank_a_ren}),
+    .address       (bist_address),
+    .data          (bist_data),
+    .macro_men     (bank_port_men[7]),
+    .macro_wen     (bank_port_wen[7]),
+    .macro_ren     (bank_port_ren[7]),
+    .macro_address (bank_port_address[7]),
+    .macro_data    (bank_port_data[7])
   );
 
   sram_2p_512x32 u_bank7 (
@@ -765,19 +924,37 @@ module maesteg_core (
     .b_addr      (bank_b_addr[7]),
     .b_din       ('0),
     .b_dout      (bank_b_dout[7]),
-    .bist_a_men  (bist_bank_a_men),
-    .bist_a_wen  (bist_bank_a_wen),
-    .bist_a_ren  (bist_bank_a_ren),
-    .bist_a_addr (bist_address),
-    .bist_a_din  ({32{bist_data}}),
-    .bist_b_men  (bist_bank_b_men),
-    .bist_b_wen  (bist_bank_b_wen),
-    .bist_b_ren  (bist_bank_b_ren),
-    .bist_b_addr (bist_address),
-    .bist_b_din  ({32{bist_data}})
+    .bist_a_men  (bank_port_men[7][0]),
+    .bist_a_wen  (bank_port_wen[7][0]),
+    .bist_a_ren  (bank_port_ren[7][0]),
+    .bist_a_addr (bank_port_address[7]),
+    .bist_a_din  ({32{bank_port_data[7]}}),
+    .bist_b_men  (bank_port_men[7][1]),
+    .bist_b_wen  (bank_port_wen[7][1]),
+    .bist_b_ren  (bank_port_ren[7][1]),
+    .bist_b_addr (bank_port_address[7]),
+    .bist_b_din  ({32{bank_port_data[7]}})
   );
 
   // stub FIFO
+  bist_port #(
+    .ADDRESS_WIDTH (8),
+    .PORTS         (2)
+  ) u_port_stub_ram (
+    .clk           (bist_clock),
+    .rst_n         (chip_rst_n),
+    .men           ({bist_small_b_men, bist_small_a_men}),
+    .wen           ({bist_small_b_wen, bist_small_a_wen}),
+    .ren           ({bist_small_b_ren, bist_small_a_ren}),
+    .address       (bist_address[7:0]),
+    .data          (bist_data),
+    .macro_men     (stub_port_men),
+    .macro_wen     (stub_port_wen),
+    .macro_ren     (stub_port_ren),
+    .macro_address (stub_port_address),
+    .macro_data    (stub_port_data)
+  );
+
   sram_2p_256x32 u_stub_ram (
     .clk         (clk_core),
     .bist_en     (bist_select),
@@ -793,19 +970,37 @@ module maesteg_core (
     .b_addr      (stub_b_addr),
     .b_din       ('0),
     .b_dout      (stub_b_dout),
-    .bist_a_men  (bist_small_a_men),
-    .bist_a_wen  (bist_small_a_wen),
-    .bist_a_ren  (bist_small_a_ren),
-    .bist_a_addr (bist_address[7:0]),
-    .bist_a_din  ({32{bist_data}}),
-    .bist_b_men  (bist_small_b_men),
-    .bist_b_wen  (bist_small_b_wen),
-    .bist_b_ren  (bist_small_b_ren),
-    .bist_b_addr (bist_address[7:0]),
-    .bist_b_din  ({32{bist_data}})
+    .bist_a_men  (stub_port_men[0]),
+    .bist_a_wen  (stub_port_wen[0]),
+    .bist_a_ren  (stub_port_ren[0]),
+    .bist_a_addr (stub_port_address),
+    .bist_a_din  ({32{stub_port_data}}),
+    .bist_b_men  (stub_port_men[1]),
+    .bist_b_wen  (stub_port_wen[1]),
+    .bist_b_ren  (stub_port_ren[1]),
+    .bist_b_addr (stub_port_address),
+    .bist_b_din  ({32{stub_port_data}})
   );
 
   // factor tables
+  bist_port #(
+    .ADDRESS_WIDTH (8),
+    .PORTS         (1)
+  ) u_port_factor_a (
+    .clk           (bist_clock),
+    .rst_n         (chip_rst_n),
+    .men           (bist_small_a_men),
+    .wen           (bist_small_a_wen),
+    .ren           (bist_small_a_ren),
+    .address       (bist_address[7:0]),
+    .data          (bist_data),
+    .macro_men     (factor_port_men[0]),
+    .macro_wen     (factor_port_wen[0]),
+    .macro_ren     (factor_port_ren[0]),
+    .macro_address (factor_port_address[0]),
+    .macro_data    (factor_port_data[0])
+  );
+
   sram_1p_256x16 u_factor_a (
     .clk       (clk_core),
     .bist_en   (bist_select),
@@ -815,11 +1010,29 @@ module maesteg_core (
     .addr      (factor_addr[0]),
     .din       (factor_din[0]),
     .dout      (factor_dout[0]),
-    .bist_men  (bist_small_a_men),
-    .bist_wen  (bist_small_a_wen),
-    .bist_ren  (bist_small_a_ren),
-    .bist_addr (bist_address[7:0]),
-    .bist_din  ({16{bist_data}})
+    .bist_men  (factor_port_men[0]),
+    .bist_wen  (factor_port_wen[0]),
+    .bist_ren  (factor_port_ren[0]),
+    .bist_addr (factor_port_address[0]),
+    .bist_din  ({16{factor_port_data[0]}})
+  );
+
+  bist_port #(
+    .ADDRESS_WIDTH (8),
+    .PORTS         (1)
+  ) u_port_factor_b (
+    .clk           (bist_clock),
+    .rst_n         (chip_rst_n),
+    .men           (bist_small_a_men),
+    .wen           (bist_small_a_wen),
+    .ren           (bist_small_a_ren),
+    .address       (bist_address[7:0]),
+    .data          (bist_data),
+    .macro_men     (factor_port_men[1]),
+    .macro_wen     (factor_port_wen[1]),
+    .macro_ren     (factor_port_ren[1]),
+    .macro_address (factor_port_address[1]),
+    .macro_data    (factor_port_data[1])
   );
 
   sram_1p_256x16 u_factor_b (
@@ -831,11 +1044,11 @@ module maesteg_core (
     .addr      (factor_addr[1]),
     .din       (factor_din[1]),
     .dout      (factor_dout[1]),
-    .bist_men  (bist_small_a_men),
-    .bist_wen  (bist_small_a_wen),
-    .bist_ren  (bist_small_a_ren),
-    .bist_addr (bist_address[7:0]),
-    .bist_din  ({16{bist_data}})
+    .bist_men  (factor_port_men[1]),
+    .bist_wen  (factor_port_wen[1]),
+    .bist_ren  (factor_port_ren[1]),
+    .bist_addr (factor_port_address[1]),
+    .bist_din  ({16{factor_port_data[1]}})
   );
 
 endmodule

@@ -63,6 +63,12 @@ module mbist (
   logic       lower_half;
   logic       port_issue;
   logic       expected_issue;
+  logic       port_sent;
+  logic       expected_sent;
+  logic       bank_sent_a;
+  logic       bank_sent_b;
+  logic       small_sent_a;
+  logic       small_sent_b;
   logic       expected_read;
   logic       bank_read_a;
   logic       bank_read_b;
@@ -216,8 +222,27 @@ module mbist (
     end
   end
 
-  // The macros answer in the cycle after they take a read and the comparators
-  // register the answer first, so the checks follow the read enables by two cycles.
+  // Each macro takes the command through a register beside it, answers in the
+  // cycle after it takes a read, and its comparator registers the answer first,
+  // so the checks follow the read enables by three cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_sent <= 1'b0;
+      expected_sent <= 1'b0;
+      bank_sent_a <= 1'b0;
+      bank_sent_b <= 1'b0;
+      small_sent_a <= 1'b0;
+      small_sent_b <= 1'b0;
+    end else begin
+      port_sent <= port_issue;
+      expected_sent <= expected_issue;
+      bank_sent_a <= bank_a_ren;
+      bank_sent_b <= bank_b_ren;
+      small_sent_a <= small_a_ren;
+      small_sent_b <= small_b_ren;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_port <= 1'b0;
@@ -227,12 +252,12 @@ module mbist (
       small_read_a <= 1'b0;
       small_read_b <= 1'b0;
     end else begin
-      read_port <= port_issue;
-      expected_read <= expected_issue;
-      bank_read_a <= bank_a_ren;
-      bank_read_b <= bank_b_ren;
-      small_read_a <= small_a_ren;
-      small_read_b <= small_b_ren;
+      read_port <= port_sent;
+      expected_read <= expected_sent;
+      bank_read_a <= bank_sent_a;
+      bank_read_b <= bank_sent_b;
+      small_read_a <= small_sent_a;
+      small_read_b <= small_sent_b;
     end
   end
 
