@@ -128,7 +128,7 @@ module mbist (
         Run: begin
           if (last_step && element == LastElement && pass) begin
             state <= Drain;
-            timer <= 2'd2;
+            timer <= 2'd3;
           end
         end
         Drain: begin
