@@ -461,7 +461,7 @@ A reset that one domain applies to another is asserted and released at a slot bo
 Memory self-test
 ----------------
 
-Writing ``BIST_START`` while no test runs holds the core domain in reset from the next slot boundary and then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) through port A and then through port B of every two-port macro, and through the port of each single-port table, all eleven macros in parallel at the core clock. ``BIST_BUSY`` is 1 while it runs. At the end ``BIST_DONE`` is set, ``BIST_PASS`` and ``BIST_FAIL`` hold one bit for each macro and the core's reset is released at the next slot boundary, after which the banks are cleared as after any reset. No read or write reaches a macro in the cycle before and after its BIST enable changes. The test takes at most 24,576 core cycles. The test leaves every macro holding zeros, so the factor tables must be loaded again before use. ``BIST_DONE`` stays set until the next ``BIST_START`` or ``rst_n``. ``BIST_FAIL`` bits are set as miscompares are found and cleared at the next start, and ``BIST_PASS`` is ``BIST_DONE`` with no fail bit. While the test runs, a ``TABLE_DATA`` write is acknowledged and advances ``INDEX`` but writes nothing, and a read returns 0. ``BIST_START`` during traffic is allowed. The traffic of the slots from its start to acceptance is lost, as for a core reset.
+Writing ``BIST_START`` while no test runs holds the core domain in reset from the next slot boundary and then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) through port A and then through port B of every two-port macro, and through the port of each single-port table, all eleven macros in parallel at the core clock. ``BIST_BUSY`` is 1 while it runs. At the end ``BIST_DONE`` is set, ``BIST_PASS`` and ``BIST_FAIL`` hold one bit for each macro and the core's reset is released at the next slot boundary, after which the banks are cleared as after any reset. No read or write reaches a macro in the cycle before and after its BIST enable changes. ``BIST_BUSY`` rises one core cycle after the write reaches the core, and ``BIST_DONE`` is set exactly 10,249 core cycles after the slot boundary at which the core is held: 10,240 for the ten operations of March C- on each of 512 addresses through two ports in turn, and nine to enter and leave the test. The test leaves every macro holding zeros, so the factor tables must be loaded again before use. ``BIST_DONE`` stays set until the next ``BIST_START`` or ``rst_n``. ``BIST_FAIL`` bits are set as miscompares are found and cleared at the next start, and ``BIST_PASS`` is ``BIST_DONE`` with no fail bit. While the test runs, a ``TABLE_DATA`` write is acknowledged and advances ``INDEX`` but writes nothing, and a read returns 0. ``BIST_START`` during traffic is allowed. The traffic of the slots from its start to acceptance is lost, as for a core reset.
 
 Test mode
 ---------

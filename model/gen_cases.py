@@ -9,7 +9,7 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from maesteg_model import (ACCEPT_DELAY, IDLE_STUB, Chip, RingOp, Timebase, fe_word,
+from maesteg_model import (ACCEPT_DELAY, BIST_CYCLES, IDLE_STUB, Chip, RingOp, Timebase, fe_word,
                            frame_timing, groups_per_cycle, latency)
 
 COMMAND = "python3 model/gen_cases.py --out tests/cases"
@@ -26,7 +26,7 @@ REGISTER_NAMES = {
 }
 COUNTER_READS = (0x20, 0x21, 0x22, 0x23, 0x24, 0x25, 0x26, 0x27, 0x28, 0x29, 0x2A)
 
-OP_SLOT, OP_IDLE, OP_WRITE, OP_READ, OP_RESET, OP_RRESET, OP_MARK, OP_FIGURE, OP_WAITRING = range(1, 10)
+OP_SLOT, OP_IDLE, OP_WRITE, OP_READ, OP_RESET, OP_RRESET, OP_MARK, OP_FIGURE, OP_WAITRING, OP_TESTMODE = range(1, 11)
 
 
 def window_register(start, width):
@@ -49,6 +49,8 @@ class Segment:
         self.words = []
         self.ops = []
         self.marks = {}
+        self.modes = {}
+        self.unchecked = None
 
     # traffic
 
@@ -86,8 +88,8 @@ class Segment:
     def add_op(self, op):
         if self.ops and op.slot < self.ops[-1].slot + SPACING:
             raise GenerationError(f"{self.case.name}: ring operation at slot {op.slot} too close")
-        # a ring reset must not cut the echo of the frame before it
-        if op.kind == "rreset" and self.ops and self.ops[-1].kind != "rreset" \
+        # a ring reset cuts the echo of the frame before it only where that frame expects it
+        if op.kind == "rreset" and self.ops and self.ops[-1].kind != "rreset" and not self.ops[-1].cut \
                 and op.slot < self.ops[-1].slot + ECHO_SLOTS:
             raise GenerationError(f"{self.case.name}: ring reset at slot {op.slot} meets an echo")
         self.ops.append(op)
@@ -140,15 +142,47 @@ class Segment:
             if 6 * slot <= high + 2 and 6 * slot + 3 + 48 >= low - 2:
                 self.clear(slot, slot)
 
+    # a reset that traffic runs into is left out, since its uncertain outputs are not checked
     def quiet_ring(self):
         for op in self.ops:
             timing = self.timing(op.slot)
+            if getattr(op, "through", False):
+                continue
             if op.kind == "write" or op.address == 0x19:
                 low, high = timing["port"] if op.kind == "read" else timing["effect"]
                 self.quiet_seeds(low, high)
 
     def mark(self, slot, value):
         self.marks.setdefault(slot, []).append(value)
+
+    # test_mode high for slots from first, in a quiet stretch, with no output checked from then on
+    def test_mode(self, first, slots):
+        self.modes[first] = 1
+        self.modes[first + slots] = 0
+        self.ensure(first + slots + 1)
+        self.clear(first - 40, len(self.words))
+        self.unchecked = first
+
+    # a ring reset that falls into the echo of op, on an echo bit that is 1, at least position bits into it
+    def cut_echo(self, op, position, cycles=4):
+        timebase = self.case.chip_options["timebase"]
+        start = self.timing(op.slot)["start"]
+        echo = 1 << 31 | 15 << 27 | int(op.kind == "write") << 26 | 1 << 25 | op.address << 17
+        if op.kind == "write":
+            echo |= op.data << 1
+            echo |= bin(echo).count("1") & 1
+        last = 31 if op.kind == "write" else 14
+        slot = op.slot + SPACING
+        while True:
+            fall = self.timing(slot)["fall"]
+            edge = (fall + timebase.ring // 2 - timebase.ring_phase) // timebase.ring - 1
+            bit = edge - start - 31
+            if bit > last:
+                raise GenerationError(f"{self.case.name}: no ring reset cuts the echo of the frame at slot {op.slot}")
+            if bit >= position and echo >> (31 - bit) & 1:
+                op.cut = True
+                return self.rreset(slot, cycles)
+            slot += 1
 
 
 class Case:
@@ -157,7 +191,7 @@ class Case:
         self.random = random.Random(seed)
         self.segments = []
         self.figure = None
-        self.chip_options = {"timebase": Timebase(), "ring_margin": 1, "bist_cycles": (5120, 24576)}
+        self.chip_options = {"timebase": Timebase(), "ring_margin": 1, "bist_cycles": (BIST_CYCLES, BIST_CYCLES)}
         self.chip_options.update(chip_options)
         self.summary = {}
 
@@ -178,14 +212,14 @@ class Case:
                     bist_cycles=self.chip_options["bist_cycles"])
         runs = []
         for segment in self.segments:
-            ops = [RingOp(op.kind, op.slot, op.address, op.data, op.bad_parity, op.cycles, op.mask)
+            ops = [RingOp(op.kind, op.slot, op.address, op.data, op.bad_parity, op.cycles, op.mask, op.cut)
                    for op in segment.ops]
             runs.append(chip.run(segment.words, ops, segment.base, mode))
         return runs
 
     def allowed(self, segment, early_ops):
         ranges = []
-        low_bist, high_bist = self.chip_options["bist_cycles"]
+        high_bist = self.chip_options["bist_cycles"][1]
         for op in early_ops:
             if op.kind == "rreset" or not op.executed:
                 continue
@@ -194,7 +228,6 @@ class Case:
                 if op.kind == "write" and op.address == 0x01 and op.data & 0x07:
                     last += ACCEPT_DELAY + 2
                     if op.data & 0x04:
-                        first += low_bist // 6
                         last += high_bist // 6 + 1
                 ranges.append((first, last))
         return ranges
@@ -211,7 +244,7 @@ class Case:
                 if not same and not any(low <= slot <= high for low, high in ranges):
                     raise GenerationError(f"{self.name}: output slot {slot} differs outside any ring window "
                                           f"({first:05x} against {second:05x})")
-                checks.append(same)
+                checks.append(same and (segment.unchecked is None or slot < segment.unchecked))
             for op_early, op_late in zip(early.ops, late.ops):
                 if op_early.kind != "read" or not op_early.executed:
                     continue
@@ -253,6 +286,10 @@ class Case:
                 for value in segment.marks.get(slot, []):
                     flush()
                     record(OP_MARK, value, "measurement window " + ("opens" if value else "closes"))
+                if slot in segment.modes:
+                    flush()
+                    value = segment.modes[slot]
+                    record(OP_TESTMODE, value, "test_mode " + ("high" if value else "low"))
                 expected = run.outputs[slot]
                 check = int(checks[slot])
                 if not any(words) and (expected == IDLE_STUB or not check):
@@ -281,13 +318,15 @@ class Case:
         if op.kind == "rreset":
             record(OP_RRESET, op.slot << 64 | op.cycles, f"ring_rst_n low for {op.cycles} ring cycles")
         elif op.kind == "write":
-            value = op.slot << 64 | int(op.bad_parity) << 33 | int(op.executed) << 32
-            record(OP_WRITE, value | op.address << 16 | op.data, f"write {name} {op.data:#06x}{bad}")
+            value = op.slot << 64 | int(op.cut) << 34 | int(op.bad_parity) << 33 | int(op.executed) << 32
+            cut = ", echo cut" if op.cut else ""
+            record(OP_WRITE, value | op.address << 16 | op.data, f"write {name} {op.data:#06x}{bad}{cut}")
         else:
             mask = op.mask if op.executed else 0
             data = op.result if op.executed else 0
-            value = op.slot << 64 | int(op.bad_parity) << 49 | int(op.executed) << 48 | mask << 32
-            record(OP_READ, value | op.address << 16 | data & mask, f"read {name} = {data & mask:#06x}{bad}")
+            value = op.slot << 64 | int(op.cut) << 50 | int(op.bad_parity) << 49 | int(op.executed) << 48 | mask << 32
+            cut = ", echo cut" if op.cut else ""
+            record(OP_READ, value | op.address << 16 | data & mask, f"read {name} = {data & mask:#06x}{bad}{cut}")
 
     def reads(self):
         found = []
@@ -487,19 +526,23 @@ def case_reset_domains(groups):
     first = after_ring(segment, last)
     fill(segment, rng, first, first + 80, tops, near, 0.9, 0.7)
 
-    # core domain alone
+    # core domain alone, with traffic up to the reset and the counters cleared before acceptance,
+    # since the slot at which the reset acts is not exact
     slot = first + 90
-    segment.write(slot, 0x01, 0x0001)
+    segment.write(slot, 0x01, 0x0001).through = True
     segment.read(slot + SPACING, 0x02)
     segment.write(slot + 2 * SPACING, 0x01, 0x0000)
+    segment.write(slot + 3 * SPACING, 0x01, 0x0008)
     asserted = control_slots(segment, slot)
     released = control_slots(segment, slot + 2 * SPACING)
+    if control_slots(segment, slot + 3 * SPACING)[1] >= released[0] + ACCEPT_DELAY:
+        raise GenerationError(f"{case.name}: counter clear after the acceptance delay")
+    fill(segment, rng, first + 80, asserted[1], tops, near, 0.9, 0.7)
     fill(segment, rng, asserted[1], released[0] + ACCEPT_DELAY, tops, near, 0.5, 0.5, 0.1)
     accepted = released[1] + ACCEPT_DELAY
     fill(segment, rng, accepted, accepted + 60, tops, near, 0.9, 0.7)
     segment.top(accepted, 250, 2, 0)
     segment.seed(accepted, 0, 254, 1, 0)
-    segment.quiet_all(*segment.timing(slot)["effect"])
     segment.clear(released[0] + ACCEPT_DELAY, accepted - 1)
 
     # crossing domain alone
@@ -525,9 +568,16 @@ def case_reset_domains(groups):
     segment.rreset(reset_slot, cycles)
     segment.read(reset_slot + SPACING, 0x2B)
     segment.read(reset_slot + 2 * SPACING, 0x14)
-    fill(segment, rng, released[1] + 120, reset_slot + 3 * SPACING, tops, near, 0.9, 0.7)
+
+    # ring resets in the echo of a write, which has taken effect by then, and of a read
+    write = segment.write(reset_slot + 3 * SPACING, 0x1B, 0xFFFF)
+    cut = segment.cut_echo(write, 12)
+    segment.read(cut.slot + SPACING, 0x1B)
+    read = segment.read(cut.slot + 2 * SPACING, 0x00)
+    cut = segment.cut_echo(read, 1)
+    fill(segment, rng, released[1] + 120, cut.slot + SPACING, tops, near, 0.9, 0.7)
     segment.quiet_ring()
-    end = reset_slot + 3 * SPACING + 10
+    end = cut.slot + SPACING + 10
     segment.ensure(end)
     segment.read_counters(end, (0x20, 0x21, 0x25, 0x26, 0x27, 0x28, 0x29, 0x02))
     return case
@@ -570,12 +620,14 @@ def case_errors(groups):
         port = rng.randrange(6)
         segment.put(slot, port, fe_word(rng.randrange(1, 256), 0, rng.randrange(2), slot % 2 == 0))
 
-    # bank errors: data bit, check bit, two bits, overall parity with a data bit, overall parity alone
+    # bank errors: data bit, check bit, two bits, overall parity with a data bit, overall parity alone,
+    # then single errors in the first and the last group of a window
     slot = first + 80
     targets = [(252, [(0, 254), (1, 255)]), (262, [(0, 257)]), (249, [(0, 254), (1, 254)]),
-               (258, [(0, 256), (1, 257)]), (250, [(0, 255)])]
+               (258, [(0, 256), (1, 257)]), (250, [(0, 255)]), (246, [(0, 255), (1, 256)]),
+               (267, [(1, 256)]), (244, [(1, 254)])]
     sequences = [[(0x1A, 0x0004)], [(0x1A, 0x0001)], [(0x1A, 0x0005)], [(0x1A, 0x0004), (0x1B, 0x8000)],
-                 [(0x1A, 0x0000)]]
+                 [(0x1A, 0x0000)], [(0x1A, 0x0010), (0x1B, 0x0000)], [(0x1A, 0x0040)], [(0x1A, 0x0002)]]
     for masks, target in zip(sequences, targets):
         slot = inject(segment, slot, masks, target)
     segment.read(slot, 0x01)
@@ -606,7 +658,7 @@ def case_config(groups):
         (0x10, window_register(-30, 20)), (0x11, geometry_register(-8, 20, 3)), (0x14, 5000),
         (0x12, window_register(0, 0)), (0x13, geometry_register(10, 63, 0)), (0x12, window_register(5, 40)),
         (0x10, window_register(-20, 41)), (0x11, geometry_register(6, 2, 2)),
-        (0x18, 0x017F), (0x19, 0x0123),
+        (0x18, 0x017F), (0x19, 0x0123), (0x1A, 0x0000),
     ]
     for address, value in changes:
         segment.write(slot, address, value)
@@ -614,9 +666,12 @@ def case_config(groups):
     segment.read(slot, 0x18)
     segment.read(slot + SPACING, 0x19)
     slot += 2 * SPACING
-    segment.write(slot, 0x18, 0x017F)
-    segment.read(slot + SPACING, 0x19)
-    slot += 2 * SPACING
+
+    # consecutive factors of both rows, as loaded
+    for address in (0x017F, 0x007F, 0x0080):
+        segment.write(slot, 0x18, address)
+        segment.read(slot + SPACING, 0x19)
+        slot += 2 * SPACING
 
     # unmapped addresses and a read-only register
     for kind, address, value in (("write", 0x30, 0xBEEF), ("read", 0x30, 0), ("read", 0x05, 0),
@@ -641,8 +696,48 @@ def case_config(groups):
     restart = control_slots(segment, clear)[1] + 2
     fill(segment, rng, restart, restart + 80, tops, near, 0.8, 0.6)
     segment.ensure(restart + 90)
-    segment.read_counters(max(restart + 90, clear + SPACING), (0x20, 0x25, 0x27, 0x28, 0x29, 0x2B))
+    slot = segment.read_counters(max(restart + 90, clear + SPACING), (0x20, 0x25, 0x27, 0x28, 0x29, 0x2B))
+
+    # test mode in a quiet stretch keeps the configuration, which only rst_n resets
+    slot += ECHO_SLOTS
+    segment.test_mode(slot, 8)
+    segment.read(slot + 40, 0x14)
+    segment.read(slot + 40 + SPACING, 0x13)
     return case
+
+
+# earliest and latest slot boundary from which a self-test started from slot holds the core
+def bist_slots(segment, slot):
+    low, high = segment.timing(slot)["effect"]
+    return -(-(low + 2) // 6), -(-(high + 2) // 6)
+
+
+# last slot whose read is sampled wholly before core edge, and first whose read is sampled wholly after it
+def read_before(segment, edge):
+    slot = edge // 6
+    while segment.timing(slot)["sample"][1] >= edge - 2:
+        slot -= 1
+    return slot
+
+
+def read_after(segment, edge):
+    slot = edge // 6 - 60
+    while segment.timing(slot)["sample"][0] <= edge + 2:
+        slot += 1
+    return slot
+
+
+# starts a self-test from slot and reads STATUS just before and just after its end
+def self_test(segment, slot, quiet=True):
+    op = segment.write(slot, 0x01, 0x0004)
+    op.through = not quiet
+    if quiet:
+        segment.quiet_all(*segment.timing(slot)["effect"])
+    held = bist_slots(segment, slot)
+    cycles = segment.case.chip_options["bist_cycles"]
+    busy = read_before(segment, 6 * held[0] + cycles[0])
+    done = max(read_after(segment, 6 * held[1] + cycles[1]), busy + SPACING)
+    return held, busy, done
 
 
 def case_bist(groups):
@@ -653,17 +748,26 @@ def case_bist(groups):
     last, near = setup_common(case, segment)
     tops = list(range(236, 276))
     first = after_ring(segment, last)
-    fill(segment, rng, first, first + 80, tops, near, 0.9, 0.6)
 
+    # first test, with traffic up to it and the counters cleared while it runs,
+    # since the slot at which it acts is not exact
     start = first + 70
-    segment.write(start, 0x01, 0x0004)
-    segment.read(start + 2 * SPACING, 0x02)
-    segment.quiet_all(*segment.timing(start)["effect"])
-    low, high = case.chip_options["bist_cycles"]
-    begun = control_slots(segment, start)
-    fill(segment, rng, begun[1], begun[1] + 100, tops, near, 0.8, 0.8, 0.05)
-    accepted = begun[1] + high // 6 + 2 + ACCEPT_DELAY
-    slot = accepted + 2
+    held, busy, done = self_test(segment, start, quiet=False)
+    fill(segment, rng, first, held[1] + 100, tops, near, 0.9, 0.7, 0.05)
+
+    # table access while the test runs: TABLE_DATA writes advance the index and write nothing
+    slot = start + SPACING
+    segment.read(slot, 0x02)
+    for address, value in ((0x01, 0x0008), (0x18, 0x0105), (0x19, 0x1111), (0x19, 0x2222), (0x1B, 0x00C3)):
+        slot += SPACING
+        segment.write(slot, address, value)
+    segment.read(slot + SPACING, 0x18)
+    segment.read(slot + 2 * SPACING, 0x19)
+    segment.read(busy, 0x02)
+    segment.read(done, 0x02)
+
+    accepted = held[1] + case.chip_options["bist_cycles"][1] // 6 + 2 + ACCEPT_DELAY
+    slot = max(accepted + 2, done + SPACING)
     for address in (0x02, 0x04, 0x03, 0x19):
         segment.read(slot, address)
         slot += SPACING
@@ -674,9 +778,21 @@ def case_bist(groups):
     slot = segment.load_table(slot, 1, 127, factors[2:])
     resume = after_ring(segment, slot - SPACING)
     fill(segment, rng, resume, resume + 100, tops, near, 0.9, 0.6)
-    segment.quiet_ring()
     segment.ensure(resume + 110)
-    segment.read_counters(resume + 110, (0x20, 0x25, 0x27, 0x28, 0x29, 0x02))
+    slot = segment.read_counters(resume + 110, (0x20, 0x25, 0x27, 0x28, 0x29, 0x02))
+
+    # a second test clears BIST_DONE at its start
+    start = slot + SPACING
+    held, busy, done = self_test(segment, start)
+    segment.read(start + SPACING, 0x02)
+    segment.read(busy, 0x02)
+    segment.read(done, 0x04)
+    segment.quiet_ring()
+
+    # rst_n clears the results
+    segment = case.reset(6)
+    segment.read(1, 0x02)
+    segment.read(1 + SPACING, 0x04)
     return case
 
 

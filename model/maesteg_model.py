@@ -14,6 +14,7 @@ ACCEPT_DELAY = 88
 STUB_AGE = 6
 LAST_START = 24
 IDLE_STUB = 0x00008
+BIST_CYCLES = 10249
 CHIP_ID = 0x5AF1
 MACROS = 11
 
@@ -153,6 +154,7 @@ class RingOp:
     bad_parity: bool = False
     cycles: int = 0
     mask: int = 0xFFFF
+    cut: bool = False            # the echo is cut by the ring reset that follows
     # filled in by the model
     start_edge: int = 0
     executed: bool = False
@@ -217,7 +219,7 @@ CONFIG_REGISTERS = (0x10, 0x11, 0x12, 0x13, 0x14, 0x1A, 0x1B)
 
 # state that outlives rst_n: the macros and the ring domain
 class Chip:
-    def __init__(self, timebase=None, groups=None, bist_cycles=(5120, 24576), ring_margin=1):
+    def __init__(self, timebase=None, groups=None, bist_cycles=(BIST_CYCLES, BIST_CYCLES), ring_margin=1):
         self.timebase = timebase or Timebase()
         self.groups = groups or groups_per_cycle()
         self.bist_cycles = bist_cycles
@@ -361,6 +363,8 @@ class Segment:
         elif address == 0x1B:
             self.ecc_mask = (self.ecc_mask & 0xFFFF) | data << 16
         elif address == 0x19:
+            if self.bist_busy_now:
+                return
             row, index = op.table_target
             self.chip.tables[row][index] = data
             self.table_busy.add(edge)
@@ -382,8 +386,11 @@ class Segment:
             low, high = self.chip.bist_cycles
             length = high if self.late else low
             self.bist_busy = True
-            self.add_event(6 * boundary, ("bist_start",))
-            self.add_event(6 * boundary + length, ("bist_end",))
+            # the engine is busy from the cycle after the write and must be so before the boundary it holds
+            hold = -(-(edge + 2) // 6)
+            self.add_event(edge + 1, ("bist_start",))
+            self.add_event(6 * hold, ("bist_hold",))
+            self.add_event(6 * hold + length, ("bist_end",))
         self.add_event(6 * boundary, ("holds", bool(data & 1), bool(data & 2)))
 
     def read_value(self, op, edge):
@@ -397,6 +404,8 @@ class Segment:
         if address == 0x18:
             return self.table_address
         if address == 0x19:
+            if self.bist_busy_now:
+                return 0
             value = self.chip.tables[self.table_address >> 8 & 1][self.table_address & 0xFF]
             if value is None:
                 raise ValueError("read of a factor that was never loaded")
@@ -583,6 +592,8 @@ class Segment:
         self.bist_busy_now = False
         core_in_reset = False
         bist_active = False
+        bist_tail = None
+        ready = False
         self.timeline.set(0x2B, -1, chip.ring_parity_errors)
         for bank in chip.banks:
             bank[:] = [0] * 512
@@ -603,18 +614,22 @@ class Segment:
                 elif kind == "holds":
                     self.core_hold, self.xing_hold = event[1], event[2]
                 elif kind == "bist_start":
-                    bist_active = True
                     self.bist_busy_now = True
                     self.bist_done = False
                     self.bist_pass = self.bist_fail = 0
                     self.timeline.set(0x03, edge, 0)
                     self.timeline.set(0x04, edge, 0)
+                    self.status(edge, ready)
+                elif kind == "bist_hold":
+                    bist_active = True
                 elif kind == "bist_end":
                     bist_active = False
+                    bist_tail = edge
                     self.bist_busy = self.bist_busy_now = False
                     self.bist_done = True
                     self.bist_pass = (1 << MACROS) - 1
                     self.timeline.set(0x04, edge, self.bist_pass)
+                    self.status(edge, ready)
                     for bank in chip.banks:
                         bank[:] = [0] * 512
                     for table in chip.tables:
@@ -623,7 +638,8 @@ class Segment:
             # slot boundary
             if edge % 6 == 0:
                 slot = edge // 6
-                held = self.core_hold or bist_active
+                # the core leaves reset at the boundary after the one where the test ends
+                held = self.core_hold or bist_active or edge == bist_tail
                 if held and not core_in_reset:
                     core_in_reset = True
                     self.core_reset()
