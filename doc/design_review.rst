@@ -77,5 +77,50 @@ The plan was reviewed against the requirements by working concrete cases through
      - In test mode every domain runs on ``clk_core``. During the capture cycle a ring register feeding a core register is a real path, but the functional modes time it only as a bounded asynchronous crossing and shift mode times only the scan paths, so a hold failure there would go unseen.
      - A ``capture`` mode (``test_mode`` high, ``scan_en`` low, every register on ``scan_clk``) is timed at the sign-off corners without the functional asynchronous exceptions.
      - sign-off timing in the ``capture`` mode
+   * - S3
+     - medium
+     - A crossing-domain reset held for about 513 slots keeps FIFO entries whose slot then looks young again modulo 512, so stubs 1,026 crossings old leave with tags that name recent crossings.
+     - The reader discards by age at every output slot during that reset and only stops sending.
+     - reference model rule 8; the FIFO reader's per-slot records in the RTL
+   * - S4
+     - medium
+     - A start bit lost after ``ring_rst_n`` makes the chip frame the rest of the stream from a later 1, and a cut frame can pass its parity and execute as a write to ``CONTROL``.
+     - ``ring_rst_n`` resets the whole chain together, and ``ring_in`` must be idle from 32 ring cycles before the release to the fourth edge after it.
+     - ``reset_domains``: ring resets with idle input around the release
+   * - S5
+     - medium
+     - The read-path budget used the typical clock-to-output, and placement leaves the bank read 0.3 ns short, while an earlier bank clock costs the same on every bank input.
+     - The plan budgets a 0.5 ns bank clock advance and the paths into the banks against it, and the BIST command is registered beside each macro.
+     - placed timing (runs r10 and r11) and the clock tree run
+   * - S6
+     - low
+     - The text put a slot's only stub of crossing 2\ *k* - 1 in output slot *k* + 4, but with one seed it leaves in *k* + 3.
+     - The latency paragraph states when a stub makes slot *k* + 3.
+     - ``latency``, with every split of seeds over the two crossings
+   * - S7
+     - low
+     - The reason given for the seed deadline was off by one cycle.
+     - The deadline stays at *C*\ :sub:`k` + 24 and its reason is a cycle of margin.
+     - ``overload``: seeds dropped at the deadline
+   * - S8
+     - low
+     - The ready edge of a second stub was undefined when the other crossing's seeds were all dropped.
+     - Rule 6 counts searched seeds only.
+     - ``overload``
+   * - S9
+     - low
+     - The text said second stubs are discarded first at overload, while only the best stub of each slot's first crossing is sent.
+     - The text states what is sent.
+     - ``workload`` and ``overload``
+   * - S10
+     - low
+     - After the memory self-test the factor tables hold zero, every candidate passes the pT limit, and unfiltered stubs with bend 0 would leave.
+     - Software closes the windows before the test and reloads the tables before opening them.
+     - ``bist``: the tables read 0 after the test and are reloaded before traffic resumes
+   * - S11
+     - low
+     - A ring write that ends just before a short ``rst_n`` pulse could still execute after the release.
+     - The outcome is stated as free within 8 ring cycles.
+     - none; the order is free
 
 The plan left some behaviour to the designers. It is fixed in :doc:`interface`: BIST holds the core in reset and keeps every macro idle in the cycle before and after its BIST enable changes; the factor tables hold zeros after BIST and must be loaded again; a FIFO entry is read only after it has been written, so the reader never reads the address being written; a front-end parity error discards the word and is counted; a double bank error makes the entry empty and is counted; counters are 16 bits and saturate; a configuration write takes effect within 8 ring cycles of its frame; a slot's close needs no issue cycle of its own.

@@ -235,14 +235,14 @@ Seeds are searched in order of slot, then crossing parity, then port (``rowa0``,
 
 1. The accepted seeds of slot *k* enter the seed queue at core edge *C*\ :sub:`k` + 2. The queue holds 16 seeds. A seed that finds it full is dropped and counted in ``SEEDS_DROPPED``. In each cycle the issue step acts before new seeds enter, and a seed leaves the queue in the cycle its search starts.
 2. A seed of slot *k* can start its search from core edge *C*\ :sub:`k` + 5, after the slot's bank writes. The issue step starts one search at the head of the queue in each free cycle. A search occupies as many consecutive cycles as it has issue cycles.
-3. A seed of slot *k* that has not started by cycle *C*\ :sub:`k` + 24 is dropped and counted in ``SEEDS_DROPPED`` in the first cycle in which it is at the head of the queue after that, also while an earlier search still occupies the issue step. Drops take no cycle, and several can happen in one cycle. Its stubs could not leave within the age limit. (Cycle *t* is the core cycle that starts at core edge *t*.)
+3. A seed of slot *k* that has not started by cycle *C*\ :sub:`k` + 24 is dropped and counted in ``SEEDS_DROPPED`` in the first cycle in which it is at the head of the queue after that, also while an earlier search still occupies the issue step. Drops take no cycle, and several can happen in one cycle. The deadline leaves the search one cycle of margin before its stubs would meet the age limit. (Cycle *t* is the core cycle that starts at core edge *t*.)
 4. Each search started is counted in ``SEEDS_SEARCHED``.
 5. A factor table access from the ring takes the table's port for one cycle. A search that would start in that cycle starts one cycle later.
-6. Let *e*\ :sub:`p` be the last issue cycle of the seeds of crossing parity *p* of slot *k*. The stubs of slot *k* are written to the FIFO in this order: the best stub of crossing 2\ *k* - 2, the best stub of crossing 2\ *k* - 1, the second stub of crossing 2\ *k* - 2, the second stub of crossing 2\ *k* - 1, leaving out any that does not exist. The best stub of a crossing of parity *p* is ready at core edge *e*\ :sub:`p` + 9, and each second stub at *e*\ :sub:`1` + 9, or *e*\ :sub:`0` + 9 when crossing 2\ *k* - 1 has no seed. Writes follow one another no closer than one a cycle, each at its ready edge or at the edge after the previous write, whichever is later. Every stub written is counted in ``STUBS_WRITTEN``. A stub that finds 256 entries in the FIFO is dropped and counted in ``STUBS_DROPPED``.
+6. Let *e*\ :sub:`p` be the last issue cycle of the seeds of crossing parity *p* of slot *k*. The stubs of slot *k* are written to the FIFO in this order: the best stub of crossing 2\ *k* - 2, the best stub of crossing 2\ *k* - 1, the second stub of crossing 2\ *k* - 2, the second stub of crossing 2\ *k* - 1, leaving out any that does not exist. The best stub of a crossing of parity *p* is ready at core edge *e*\ :sub:`p` + 9, and each second stub at *e*\ :sub:`1` + 9, or *e*\ :sub:`0` + 9 when no seed of crossing 2\ *k* - 1 was searched. Writes follow one another no closer than one a cycle, each at its ready edge or at the edge after the previous write, whichever is later. Every stub written is counted in ``STUBS_WRITTEN``. A stub that finds 256 entries in the FIFO is dropped and counted in ``STUBS_DROPPED``.
 7. Output slot *m* is launched at crossing edges 2\ *m* + 1 (beat 0) and 2\ *m* + 2 (beat 1), so it starts at *C*\ :sub:`m`. For output slot *m* the FIFO reader first discards every entry at the head that was written at or before core edge *C*\ :sub:`m` - 2 and whose slot *k* has *m* - *k* > 6 (modulo 512), counting each in ``STUBS_DISCARDED``. Then, if the next entry was written at or before *C*\ :sub:`m` - 2, it is sent and counted in ``STUBS_SENT``. Otherwise the idle word is sent.
-8. While the crossing domain is in reset, the reader neither sends nor discards.
+8. While the crossing domain is in reset, the reader sends nothing but still discards by age at every output slot, so no entry outlives the age limit through a long reset.
 
-A stub therefore never leaves more than 14 crossings after the capture edge of its slot, and its tag names one crossing among the last 16. The latency of a crossing is counted from the capture edge of its slot to the edge that ends beat 1 of its first stub, 2(*m* - *k*) + 2 crossings. Without contention the best stub of crossing 2\ *k* - 2 leaves in output slot *k* + 3 when that crossing has at most three seeds, and in slot *k* + 4 otherwise, and that of crossing 2\ *k* - 1 leaves in slot *k* + 4. Every crossing's first stub therefore leaves within 10 crossings, whichever way the four seeds of a slot fall on its two crossings. The second stubs follow in later slots and are the first to be discarded when stubs arrive faster than one a slot.
+A stub therefore never leaves more than 14 crossings after the capture edge of its slot, and its tag names one crossing among the last 16. The latency of a crossing is counted from the capture edge of its slot to the edge that ends beat 1 of its first stub, 2(*m* - *k*) + 2 crossings. Without contention the first stub of a slot leaves in output slot *k* + 3 when it is ready by *C*\ :sub:`k` + 16, which holds whenever its crossing has at most three seeds, and otherwise in slot *k* + 4. A slot's second stub leaves in slot *k* + 4. Every crossing's first stub therefore leaves within 10 crossings, whichever way the four seeds of a slot fall on its two crossings. When stubs arrive faster than one a slot, every output slot sends the oldest stub still within the age limit, so the later stubs of each slot are the ones discarded. At the peak workload only the best stub of each slot's first crossing is then sent.
 
 Register ring
 -------------
@@ -445,7 +445,7 @@ Resets
      - Effect
    * - chip
      - ``rst_n`` low
-     - resets the crossing and core domains, the slot and crossing counters, the configuration and the counters. Slot 0 starts at the first edge with ``rst_n`` high. ``stub_data`` holds 0x008 from the first edge that samples ``rst_n`` low, so a stub being sent then is cut. Ring frames addressed to the chip are not executed while ``rst_n`` is low.
+     - resets the crossing and core domains, the slot and crossing counters, the configuration and the counters. Slot 0 starts at the first edge with ``rst_n`` high. ``stub_data`` holds 0x008 from the first edge that samples ``rst_n`` low, so a stub being sent then is cut. Ring frames addressed to the chip are not executed while ``rst_n`` is low. A write whose frame ended less than 8 ring cycles before ``rst_n`` falls may or may not take effect after the release.
    * - core domain alone
      - ``CONTROL.CORE_RESET``
      - from the next slot boundary the seed queue, search, best-two selection, FIFO and bank writer are held in reset, words are not accepted and the idle word is sent. After the bit is cleared the reset is released at the next slot boundary, the banks are cleared and words are accepted 88 slots later. Configuration, tables and counters are kept.
@@ -454,14 +454,14 @@ Resets
      - from the next slot boundary the front-end receivers and the stub transmitter are held in reset, words are not accepted and the idle word is sent. The slot and crossing counters keep running. Stubs stay in the FIFO and age there (rule 8). Release is at the next slot boundary after the bit is cleared.
    * - ring domain
      - ``ring_rst_n`` low
-     - clears the ring shift register and the frame in flight; ``ring_out`` is low. A write whose frame ended less than 8 ring cycles before may or may not take effect. A start bit that arrives in the first three ring cycles after the release may be lost. Configuration, traffic and the core counters are unaffected.
+     - clears the ring shift register and the frame in flight; ``ring_out`` is low. A write whose frame ended less than 8 ring cycles before may or may not take effect. Configuration, traffic and the core counters are unaffected. ``ring_rst_n`` is meant to reset every chip of a chain together, and ``ring_in`` must stay idle from 32 ring cycles before its release until the fourth rising ring edge after it. A start bit in the first three ring cycles after the release may be lost, and a frame cut by the release would be read from a wrong bit.
 
 A reset that one domain applies to another is asserted and released at a slot boundary, the crossing edge 2\ *k*, so no word or stub is ever cut. ``CORE_RESET``, ``XING_RESET`` and ``BIST_START`` take effect at the next slot boundary after they reach the core.
 
 Memory self-test
 ----------------
 
-Writing ``BIST_START`` while no test runs holds the core domain in reset from the next slot boundary and then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) through port A and then through port B of every two-port macro, and through the port of each single-port table, all eleven macros in parallel at the core clock. ``BIST_BUSY`` is 1 while it runs. At the end ``BIST_DONE`` is set, ``BIST_PASS`` and ``BIST_FAIL`` hold one bit for each macro and the core's reset is released at the next slot boundary, after which the banks are cleared as after any reset. No read or write reaches a macro in the cycle before and after its BIST enable changes. ``BIST_BUSY`` rises one core cycle after the write reaches the core, and ``BIST_DONE`` is set exactly 10,249 core cycles after the slot boundary at which the core is held: 10,240 for the ten operations of March C- on each of 512 addresses through two ports in turn, and nine to enter and leave the test. The test leaves every macro holding zeros, so the factor tables must be loaded again before use. ``BIST_DONE`` stays set until the next ``BIST_START`` or ``rst_n``. ``BIST_FAIL`` bits are set as miscompares are found and cleared at the next start, and ``BIST_PASS`` is ``BIST_DONE`` with no fail bit. While the test runs, a ``TABLE_DATA`` write is acknowledged and advances ``INDEX`` but writes nothing, and a read returns 0. ``BIST_START`` during traffic is allowed. The traffic of the slots from its start to acceptance is lost, as for a core reset.
+Writing ``BIST_START`` while no test runs holds the core domain in reset from the next slot boundary and then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) through port A and then through port B of every two-port macro, and through the port of each single-port table, all eleven macros in parallel at the core clock. ``BIST_BUSY`` is 1 while it runs. At the end ``BIST_DONE`` is set, ``BIST_PASS`` and ``BIST_FAIL`` hold one bit for each macro and the core's reset is released at the next slot boundary, after which the banks are cleared as after any reset. No read or write reaches a macro in the cycle before and after its BIST enable changes. ``BIST_BUSY`` rises one core cycle after the write reaches the core, and ``BIST_DONE`` is set exactly 10,249 core cycles after the slot boundary at which the core is held: 10,240 for the ten operations of March C- on each of 512 addresses through two ports in turn, and nine to enter and leave the test. The test leaves every macro holding zeros. With zero factors every candidate has *m* = 0 and passes any ``PT_LIMIT``, so software must set both ``WIDTH`` fields to 0 before ``BIST_START`` and load the tables again before it opens the windows. The chip does not stop traffic by itself after the test. ``BIST_DONE`` stays set until the next ``BIST_START`` or ``rst_n``. ``BIST_FAIL`` bits are set as miscompares are found and cleared at the next start, and ``BIST_PASS`` is ``BIST_DONE`` with no fail bit. While the test runs, a ``TABLE_DATA`` write is acknowledged and advances ``INDEX`` but writes nothing, and a read returns 0. ``BIST_START`` during traffic is allowed. The traffic of the slots from its start to acceptance is lost, as for a core reset.
 
 Test mode
 ---------

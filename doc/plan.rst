@@ -140,7 +140,7 @@ The first crossing of a slot closes after its own seeds, so its best stub is wri
 Read-path budget
 ----------------
 
-At the slow corner a bank's read data arrives 6.56 to 6.70 ns after its clock (Liberty of ``RM_IHPSG13_2P_512x32_c2_bm_bist`` at 1.08 V and 125 C). With the 8.695 ns period, 0.261 ns of setup uncertainty and the 5% late derate on the macro (6.93 ns), about 1.3 ns remain for the capture register's setup, the wire from the pin and the early derate on the capture clock. The capture registers therefore sit at the bank pins with no logic in front of them, and the crossbar has the next cycle to itself. The FIFO (5.3 ns) and the factor tables (5.0 ns) leave more.
+At the slow corner a bank's read data arrives 6.56 to 6.70 ns after its clock (Liberty of ``RM_IHPSG13_2P_512x32_c2_bm_bist`` at 1.08 V and 125 C). With the 8.695 ns period, 0.261 ns of setup uncertainty and the 5% late derate on the worst output (7.04 ns), 1.40 ns remain for the capture register's setup, the wire from the pin and the early derate on the capture clock. The capture registers therefore sit at the bank pins with no logic in front of them, and the crossbar has the next cycle to itself. Placement alone leaves this path about 0.3 ns short (run r10), so the clock tree clocks the banks about 0.5 ns ahead of their capture registers. That advance is taken from every path into the banks: the search's port-B addresses (4.2 ns of logic), the top writer's port-A writes and the BIST command, which is registered beside each macro for that reason, while the macros' inputs need up to 1.4 ns of setup. The FIFO (5.3 ns) and the factor tables (5.0 ns) leave more.
 
 Clocks
 ------

@@ -562,12 +562,12 @@ class Segment:
             else:
                 self.fifo.append((edge, slot % 512, word))
 
-    def read_fifo(self, slot, edge):
+    def read_fifo(self, slot, edge, send=True):
         limit = 6 * slot + 1
         while self.fifo and self.fifo[0][0] <= limit and (slot - self.fifo[0][1]) % 512 > STUB_AGE:
             self.fifo.popleft()
             self.count("STUBS_DISCARDED", edge)
-        if self.fifo and self.fifo[0][0] <= limit:
+        if send and self.fifo and self.fifo[0][0] <= limit:
             self.count("STUBS_SENT", edge)
             return self.fifo.popleft()[2]
         return IDLE_STUB
@@ -667,7 +667,10 @@ class Segment:
                     self.writes.popleft()
             if edge % 6 == 1 and edge // 6 < count:
                 slot = edge // 6
-                if slot in self.xing_reset_slots or core_in_reset:
+                if core_in_reset:
+                    self.outputs.append(IDLE_STUB)
+                elif slot in self.xing_reset_slots:
+                    self.read_fifo(slot, edge, send=False)
                     self.outputs.append(IDLE_STUB)
                 else:
                     self.outputs.append(self.read_fifo(slot, edge))
