@@ -10,3 +10,4 @@ r08,global placement (faulty inputs),,,,,,,r08_flow_checks.rst
 r09,detailed placement,-8.31,-20956,-0.24,0.097,not routed,555936,r02_first_placement.rst
 r10,detailed placement,-0.309,-0.368,-0.41,,not routed,509669,r10_p4_placement.rst
 r11,detailed placement,-0.541,-1.520,-0.42,,not routed,505853,r11_frozen_outline.rst
+r12,detailed placement,-0.040,-0.055,-0.49,,not routed,519243,r12_bist_register.rst
