@@ -1,0 +1,115 @@
+include tools/own.mk
+
+OWN_DIR := $(BUILD)/own
+OWN_CHECKS = scan-shift four-state ir-em figures
+
+# inputs, each replaceable on the command line
+# The supply and figure checks read the whole sign-off run of the top.
+SIGNOFF_RUN = $(or $(SIGNOFF_OUT),$(BUILD)/signoff/full)
+NETLIST ?= $(OWN_DIR)/placed.v
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.json
+IR_RUN ?= $(SIGNOFF_RUN)
+TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+FIGURE_REPORTS ?= $(SIGNOFF_RUN)/report.json
+
+SRAM_MODELS = $(foreach model,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist,$(LIB_DIR)/sg13g2_sram/verilog/$(model).v)
+KIT_MODELS = $(LIB_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(LIB_DIR)/sg13g2_io/verilog/sg13g2_io.v $(SRAM_MODELS) views/tdmon_model.sv
+
+.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS))
+
+own-checks: $(OWN_CHECKS)
+
+# placed netlist
+$(OWN_DIR)/placed.v: $(FLOW_DIR)/2_place.def flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	FLOW_BUILD=$(FLOW_DIR) STAGE=2_place STAGE_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl > $(OWN_DIR)/netlist.log 2>&1 \
+		|| (tail -20 $(OWN_DIR)/netlist.log; exit 1)
+
+# scan shift through every chain
+SCAN_DIR := $(OWN_DIR)/scan
+SCAN_MODELS = $(SCAN_DIR)/sg13g2_stdcell.v $(KIT_MODELS)
+
+$(SCAN_DIR)/sg13g2_stdcell.v: scripts/delayed_cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/delayed_cell_models.py $(LIB_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $@
+
+# one run: netlist, name
+scan_run = rm -f $(SCAN_DIR)/$(2).log \
+	&& $(PYTHON) scripts/scan_chains.py --chains $(SCAN_CHAINS) --netlist $(1) --out $(SCAN_DIR)/$(2).args \
+	&& printf '%s\n' $(1) $(SCAN_MODELS) tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/$(2).f \
+	&& $(call own_sim,$(SCAN_DIR)/$(2).f,scan_shift_tb,$(SCAN_DIR)/$(2).args,$(SCAN_DIR)/$(2).log)
+
+scan-shift: $(NETLIST) $(SCAN_CHAINS) $(SCAN_MODELS) tests/scan/scan_shift_tb.sv
+	@$(call scan_run,$(NETLIST),netlist); status=$$?; \
+	grep -h '^chain [0-9]*: [0-9]* flops' $(SCAN_DIR)/netlist.log; \
+	if [ $$status -eq 0 ] && tail -n 1 $(SCAN_DIR)/netlist.log | grep -q '^SCAN SHIFT PASS'; then tail -n 1 $(SCAN_DIR)/netlist.log; \
+	else tail -n 20 $(SCAN_DIR)/netlist.log; echo "SCAN SHIFT FAIL: $(NETLIST) (exit $$status)"; exit 1; fi
+
+# the check must reject a cut chain and two flops swapped between chains
+scan-shift-fails: $(NETLIST) $(SCAN_CHAINS) $(SCAN_MODELS) tests/scan/scan_shift_tb.sv tests/cases/break_scan_chain.py
+	@for kind in cut swap; do \
+		$(PYTHON) tests/cases/break_scan_chain.py $$kind $(NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/$$kind.v || exit 1; \
+		$(call scan_run,$(SCAN_DIR)/$$kind.v,$$kind); status=$$?; \
+		if [ $$status -ne 0 ] && grep -q '^SCAN SHIFT FAIL: .* chains wrong' $(SCAN_DIR)/$$kind.log; then \
+			grep -h '^SCAN SHIFT FAIL' $(SCAN_DIR)/$$kind.log; echo "scan-shift rejected the $$kind netlist, as it must"; \
+		else tail -n 20 $(SCAN_DIR)/$$kind.log; echo "scan-shift did not reject the $$kind netlist (exit $$status)"; exit 1; fi; \
+	done
+
+# four states from reset
+FOUR_STATE_DIR := $(OWN_DIR)/four_state
+FOUR_STATE_MODELS = $(LIB_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_MODELS)
+
+# one run: design files and models, name, define or nothing
+four_state_run = mkdir -p $(FOUR_STATE_DIR) && rm -f $(FOUR_STATE_DIR)/$(2).log \
+	&& printf '%s\n' $(filter-out %/tdmon.sv,$(1)) tests/four_state/four_state_tb.sv > $(FOUR_STATE_DIR)/$(2).f \
+	&& $(call own_sim,$(FOUR_STATE_DIR)/$(2).f,four_state_tb,,$(FOUR_STATE_DIR)/$(2).log,$(3))
+
+# the RTL with its registers watched, then the netlist at its pins
+four-state: $(RTL_FILES) $(NETLIST) $(SCAN_MODELS) tests/four_state/four_state_tb.sv
+	@for run in rtl netlist; do \
+		if [ $$run = rtl ]; then $(call four_state_run,$(RTL_FILES) $(FOUR_STATE_MODELS),rtl); \
+		else $(call four_state_run,$(NETLIST) $(SCAN_MODELS),netlist,NETLIST); fi; status=$$?; \
+		if [ $$status -eq 0 ] && tail -n 1 $(FOUR_STATE_DIR)/$$run.log | grep -q '^FOUR STATE PASS'; then \
+			echo "$$run: $$(tail -n 1 $(FOUR_STATE_DIR)/$$run.log)"; \
+		else tail -n 20 $(FOUR_STATE_DIR)/$$run.log; echo "FOUR STATE FAIL: $$run (exit $$status)"; exit 1; fi; \
+	done
+
+# the check must reject the RTL with the FIFO's read pointer left out of reset
+FOUR_STATE_BAD = $(FOUR_STATE_DIR)/no_reset
+four-state-fails: $(RTL_FILES) tests/four_state/four_state_tb.sv tests/cases/stub_fifo_no_reset.patch
+	@rm -rf $(FOUR_STATE_BAD) && mkdir -p $(FOUR_STATE_BAD) && cp -r rtl $(FOUR_STATE_BAD)/ \
+		&& patch -s -p1 -d $(FOUR_STATE_BAD) < tests/cases/stub_fifo_no_reset.patch || exit 1; \
+	$(call four_state_run,$(RTL_FILES:%=$(FOUR_STATE_BAD)/%) $(FOUR_STATE_MODELS),no_reset); status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^stub_fifo.read_pointer: unknown' $(FOUR_STATE_DIR)/no_reset.log; then \
+		grep -h '^FOUR STATE FAIL' $(FOUR_STATE_DIR)/no_reset.log; echo "four-state rejected the RTL without the read pointer reset, as it must"; \
+	else tail -n 20 $(FOUR_STATE_DIR)/no_reset.log; echo "four-state did not reject the RTL without the read pointer reset (exit $$status)"; exit 1; fi
+
+# static drop and current density of the supply grid
+PAD_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+supply_check = $(PYTHON) scripts/check_supply.py --run $(1) --lef $(TECH_LEF) $(addprefix --pad-lef ,$(PAD_LEFS))
+
+ir-em:
+	@$(call supply_check,$(IR_RUN))
+
+# the check must reject the run's results with one strap carrying 1 A
+ir-em-fails:
+	@rm -rf $(OWN_DIR)/cases/hot_ir
+	@$(PYTHON) tests/cases/raise_current.py $(IR_RUN) $(OWN_DIR)/cases/hot_ir || exit 1; \
+	$(call supply_check,$(OWN_DIR)/cases/hot_ir) > $(OWN_DIR)/cases/hot_ir.txt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^VDD: .* 1 over 70 %' $(OWN_DIR)/cases/hot_ir.txt; then \
+		tail -n 1 $(OWN_DIR)/cases/hot_ir.txt; echo "ir-em rejected the raised strap current, as it must"; \
+	else cat $(OWN_DIR)/cases/hot_ir.txt; echo "ir-em did not reject the raised strap current (exit $$status)"; exit 1; fi
+
+# throughput, latency and utilization against their targets
+figures:
+	@$(PYTHON) scripts/check_figures.py $(FIGURE_REPORTS)
+
+# the check must reject a report whose latency is one crossing over
+figures-fails:
+	@mkdir -p $(OWN_DIR)/cases
+	@$(PYTHON) tests/cases/miss_figures.py $(firstword $(FIGURE_REPORTS)) $(OWN_DIR)/cases/late_report.json || exit 1; \
+	$(PYTHON) scripts/check_figures.py $(OWN_DIR)/cases/late_report.json $(wordlist 2,99,$(FIGURE_REPORTS)) > $(OWN_DIR)/cases/late_report.txt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^bench_latency_crossings .* FAIL' $(OWN_DIR)/cases/late_report.txt; then \
+		tail -n 1 $(OWN_DIR)/cases/late_report.txt; echo "figures rejected the late report, as it must"; \
+	else cat $(OWN_DIR)/cases/late_report.txt; echo "figures did not reject the late report (exit $$status)"; exit 1; fi
