@@ -1,0 +1,183 @@
+Sign-off
+========
+
+The design is signed off by the command ``signoff``, configured in ``signoff/maesteg.toml`` with the specification's limits in ``signoff/maesteg.limits.toml``. Items that are not met yet stand in ``signoff/pending`` with their figures. ``make signoff`` rebuilds the design from a clean checkout to the filled GDS, runs the command and then the project's own checks below.
+
+Project checks
+--------------
+
+Four checks of the project cover what the sign-off command does not measure. Each is a make target that prints one verdict line and exits non-zero on a miss, and also when it cannot run (a missing or unreadable file, a time-out or a crash). Each has a target ``CHECK-fails`` that writes a known bad input under ``build/own/`` and passes only when the check rejects it. ``OWN_CHECKS`` in ``mk/own.mk`` lists the four checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Passes when
+   * - ``scan-shift``
+     - ``NETLIST`` (default: the netlist written from ``2_place``), ``build/flow/scan_chains.json``
+     - every chain carries a 128-bit pattern from its scan input to its ``stub_data`` pin in exactly its recorded length
+   * - ``four-state``
+     - the RTL, then ``NETLIST``
+     - no control output or listed control register is unknown once reset has acted
+   * - ``ir-em``
+     - ``IR_RUN`` (default: the sign-off run of the top), its DEF and the technology LEF
+     - static drop and current density hold at 1.25 times the peak power
+   * - ``figures``
+     - ``FIGURE_REPORTS`` (default: the report of the sign-off run of the top), the limits file, ``flow/settings.tcl``
+     - throughput, latency and utilization meet their targets
+
+Scan shift
+^^^^^^^^^^
+
+The testbench ``tests/scan/scan_shift_tb.sv`` holds ``test_mode``, ``scan_en``, ``rst_n`` and ``ring_rst_n`` high and clocks ``clk_core`` at 25 MHz. Every register starts unknown. Each chain is loaded from its scan input with 16 bits of 0011 pairs, a single one that walks through 16 zeros at a place of its own, and 96 pseudo-random bits of its own. Every bit must appear at ``stub_data[i]`` exactly the chain's length of clock edges after it entered, so a lost, extra, unknown or foreign bit fails the chain. Lock-up latches add no edge. ``scripts/scan_chains.py`` takes the lengths from the layout's record and first checks that the scan inputs and outputs are those of the integration notes and that every scan flop of the netlist is in a chain. The netlist runs with the PDK's cell, pad and SRAM models, as ``tools/README.rst`` describes.
+
+``scan-shift-fails`` runs two netlists from ``tests/cases/break_scan_chain.py``. In the first, the scan input of the middle flop of chain 4 is tied low. In the second, the scan inputs of flop 100 of chain 2 and flop 300 of chain 7 are exchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Chains
+     - Result
+   * - ``2_place``, 4,541 scan flops, 23 lock-up latches
+     - 10, of 454 and 455 flops
+     - pass, 128 bits through every chain (2 s)
+   * - ``3_1_tree`` (clock trees built)
+     - 10, of 454 and 455 flops
+     - pass
+   * - chain 4 cut at flop 227
+     - 
+     - fail, chain 4 wrong in 44 of 129 bits
+   * - flops exchanged between chains 2 and 7
+     - 
+     - fail, chains 2 and 7 wrong
+
+The routed netlist has not been run, because the layout has no routed database yet.
+
+Four-state simulation
+^^^^^^^^^^^^^^^^^^^^^
+
+The testbench ``tests/four_state/four_state_tb.sv`` starts with every register unknown and the reset pins unknown. ``rst_n`` and ``ring_rst_n`` fall at 1 ns. ``rst_n`` rises after four crossing edges and ``ring_rst_n`` after four ring cycles, and the chip then runs for 240 crossings with idle inputs and ``test_mode`` low. From the second crossing edge on, every falling edge of ``clk_core`` samples the signals below, and none may be unknown or floating. On a netlist only the pins are sampled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Signals
+   * - pins
+     - ``stub_data``, ``ring_out``
+   * - ``slot_timer``
+     - ``chip_reset_n``, ``core_reset_n``, ``xing_run``, ``capture``, ``core_phase``, ``slot``, ``ready_count``, ``accept`` (``STATUS.READY``)
+   * - ``clock_reset``
+     - ``chip_rst_n``, ``core_rst_n``, ``ring_reset_n``
+   * - ``reg_file``
+     - ``core_reset_request``, ``xing_reset_request``, ``bist_start``
+   * - ``mbist``
+     - ``state``, ``busy``, ``done``, ``core_hold``
+   * - ``stub_fifo``
+     - ``write_pointer``, ``read_pointer``, ``occupancy``
+   * - ``seed_queue``
+     - ``head``, ``count``
+   * - ``best_two``
+     - ``queue_head``, ``queue_count``
+
+``four-state-fails`` applies ``tests/cases/stub_fifo_no_reset.patch``, which removes the reset of the FIFO read pointer, to a copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Result
+   * - RTL
+     - pass, 27 signals known in 714 core cycles
+   * - netlist of ``2_place`` and of ``3_1_tree``
+     - pass, pins known in 714 core cycles
+   * - RTL without the read pointer reset
+     - fail, ``read_pointer`` and ``occupancy`` unknown in the first 10 samples
+
+Supply grid
+^^^^^^^^^^^
+
+``scripts/check_supply.py`` reads ``report.json`` of a sign-off run whose ``ir`` check ran, the DEF named there (which must still match the digest that the report records) and ``ir/NET.voltage.csv`` and ``ir/NET.current.csv`` for VDD and VSS. The static drop is 1.2 V less the lowest pin voltage of VDD, or the highest pin voltage of VSS, times 1.25, and its limit is 2% of 1.2 V. Each resistor of the analysis carries 1.25 times its current in the file. A wire segment is held to 70% of the layer's ``DCCURRENTDENSITY`` in ``sg13g2_tech.lef`` times the width of the wire that holds it. Widths are those of the special wires in the DEF, and for the pad ring those of the pad cells' supply pins in their LEF. A via array is held to 70% of the per-cut limit, with the current of every resistor inside it shared over its cuts. The LEF gives one value a layer without a temperature, and the check takes it as the limit at 125 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - LEF limit
+     - Allowed at 70%
+   * - Metal1
+     - 1 mA/um
+     - 0.7 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.4 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 10.5 mA/um
+   * - TopMetal2
+     - 16 mA/um
+     - 11.2 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.28 mA a cut
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.98 mA a cut
+   * - TopVia2
+     - 10 mA a cut
+     - 7 mA a cut
+
+Segments are reported as rails, straps, rings, pad connections (outside the core ring) and pad ring. Resistors inside standard cells and SRAMs, and the joins between a pad cell's own pin layers, are left to the ratings of those cells, and their largest currents are printed. A resistor outside the core ring that lies on no wire and no pad pin fails the check, as does a column, number or LEF value that cannot be read. ``ir-em-fails`` copies the run's results with one TopMetal1 strap segment of VDD set to 1 A (``tests/cases/raise_current.py``).
+
+The layout has no routed database yet. The sign-off run on ``2_place`` stops at power with "extraction found no routed net", so ``ir-em`` fails on the current design. As an estimate, the clock tree database ``3_1_tree`` was routed with the router's defaults outside the flow and run through sign-off's power and ir checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (``3_1_tree``, routed outside the flow, 37.47 mW)
+     - VDD
+     - VSS
+   * - static drop at 1.25 times
+     - 4.10 mV x 1.25, 0.43%
+     - 3.73 mV x 1.25, 0.39%
+   * - worst rail (Metal1, 0.44 um)
+     - 36% of the allowed
+     - 27% of the allowed
+   * - worst strap
+     - 3.9% (Metal5, 2.2 um)
+     - 4.6% (Metal5, 2.2 um)
+   * - worst via array
+     - 2.0% (TopVia2, 30 cuts)
+     - 4.0% (TopVia2, 21 cuts)
+   * - worst pad connection and pad ring
+     - 5.6% (TopMetal2 pad pin, 9.4 mA)
+     - 3.2% (TopMetal1, 20 um, 6.8 mA)
+   * - strap raised to 1 A
+     - fail, 1 item over
+     -
+
+Figures
+^^^^^^^
+
+``scripts/check_figures.py`` reads ``report.json`` of one or more sign-off runs and takes each figure from a check that passed. It holds ``bench_seeds_per_crossing`` and ``bench_latency_crossings`` to the goals of ``signoff/maesteg.limits.toml``, and ``utilisation_pct`` to the utilization of ``flow/settings.tcl`` within its band. ``figures-fails`` raises the latency in a copy of the report to 11 crossings (``tests/cases/miss_figures.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Target
+   * - ``bench_seeds_per_crossing``
+     - 2.0
+     - at least 2.0
+   * - ``bench_latency_crossings``
+     - 10
+     - at most 10
+   * - ``utilisation_pct`` (``2_place``)
+     - 52.58
+     - 47 to 57
+   * - latency raised to 11
+     - fail
+     -
