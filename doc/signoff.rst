@@ -3,6 +3,8 @@ Sign-off
 
 The design is signed off by the command ``signoff``, configured in ``signoff/maesteg.toml`` with the specification's limits in ``signoff/maesteg.limits.toml``. Items that are not met yet stand in ``signoff/pending`` with their figures. ``make signoff`` rebuilds the design from a clean checkout to the filled GDS, runs the command and then the project's own checks below.
 
+The chip is laid out flat as one level, so the command's timing of that level is the flat timing of the whole die and no separate flat-timing script is needed.
+
 Project checks
 --------------
 
