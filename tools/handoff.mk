@@ -1,0 +1,2 @@
+# hand-off views, with OpenROAD's commands
+HANDOFF_LAYOUT = laypnr -exit
