@@ -1,0 +1,89 @@
+include tools/handoff.mk
+
+# views for chip integration, from the last stage of the layout
+# The filled GDS is made from 7_eco alone, so FINAL_GDS must follow an
+# earlier FINAL_STAGE by hand.
+FINAL_STAGE ?= 7_eco
+FINAL_GDS ?= $(FLOW_DIR)/maesteg.gds
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_THREADS ?= 3
+HANDOFF_READER ?= openroad -exit
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(HANDOFF_THREADS)
+
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func shift capture bist
+HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/maesteg_%.spef)
+HANDOFF_LIB := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/maesteg_%.lib)
+HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/maesteg_%.sdc)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/maesteg.,gds def v lef) $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
+HANDOFF_CHECKS := $(HANDOFF_CORNERS:%=$(HANDOFF_LOGS)/check_%.txt)
+HANDOFF_COMMON := flow/handoff_views.tcl flow/settings.tcl
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+	cmp $(FLOW_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/maesteg.def
+	cmp $(FINAL_GDS) $(HANDOFF_DIR)/maesteg.gds
+	@for check in $(HANDOFF_CHECKS); do echo "$$(basename $$check .txt):"; cat $$check; done
+
+# outputs that are missing or empty fail the step and are removed, so that
+# the next run makes them again
+handoff_outputs = for file in $(1); do \
+	test -s $$file || { echo "hand-off: $$file is missing or empty"; rm -f $(1); exit 1; }; done
+
+# one session: script, log name, outputs, more environment
+handoff_run = $(HANDOFF_ENV) $(4) $(HANDOFF_LAYOUT) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 \
+	|| { grep "ERROR\|CHECK FAIL" $(HANDOFF_LOGS)/$(2).log | tail -20; rm -f $(3); exit 1; }; \
+	$(call handoff_outputs,$(3))
+
+# copies
+# The stage files are usually held back with make -o while the layout is
+# rebuilt elsewhere, which hides their changes from make, so the copies are
+# compared on every run and replaced only when their source has changed.
+# A DEF older than the monitor views that the layout reads is refused. So is
+# a GDS that is older than that DEF or than the stream that it is filled
+# from, and a stream older than the DEF.
+.PHONY: handoff-sources
+handoff-sources: ;
+FINAL_STREAM = $(FLOW_DIR)/$(FINAL_STAGE).gds
+
+$(HANDOFF_DIR)/maesteg.def: $(FLOW_DIR)/$(FINAL_STAGE).def handoff-sources
+	@mkdir -p $(HANDOFF_LOGS)
+	@for view in $(TDMON_VIEWS); do test ! $$view -nt $< || { echo "hand-off: $$view is newer than $(FINAL_STAGE).def"; exit 1; }; done
+	@cmp -s $< $@ || { echo "cp $< $@"; cp $< $@; }
+	@$(call handoff_outputs,$@)
+
+$(HANDOFF_DIR)/maesteg.gds: $(FINAL_GDS) $(FLOW_DIR)/$(FINAL_STAGE).def handoff-sources
+	@mkdir -p $(HANDOFF_LOGS)
+	@test $< -nt $(FLOW_DIR)/$(FINAL_STAGE).def || { echo "hand-off: $< is older than $(FINAL_STAGE).def"; exit 1; }
+	@test ! -e $(FINAL_STREAM) -o \( $(FINAL_STREAM) -nt $(FLOW_DIR)/$(FINAL_STAGE).def -a ! $(FINAL_STREAM) -nt $< \) \
+		|| { echo "hand-off: $< is not filled from a stream of $(FINAL_STAGE).def"; exit 1; }
+	@cmp -s $< $@ || { echo "cp $< $@"; cp $< $@; }
+	@$(call handoff_outputs,$@)
+
+# netlist and die abstract
+$(HANDOFF_DIR)/maesteg.v $(HANDOFF_DIR)/maesteg.lef &: $(HANDOFF_DIR)/maesteg.def flow/handoff_abstract.tcl $(HANDOFF_COMMON)
+	$(call handoff_run,flow/handoff_abstract.tcl,abstract,$(HANDOFF_DIR)/maesteg.v $(HANDOFF_DIR)/maesteg.lef)
+
+# parasitics of every corner from one extraction
+$(HANDOFF_SPEF) &: $(HANDOFF_DIR)/maesteg.def flow/handoff_parasitics.tcl flow/stage_settings.tcl $(HANDOFF_COMMON)
+	$(call handoff_run,flow/handoff_parasitics.tcl,parasitics,$(HANDOFF_SPEF))
+
+# constraints of each mode
+$(HANDOFF_DIR)/maesteg_%.sdc: $(HANDOFF_DIR)/maesteg.v $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl flow/checks.tcl $(HANDOFF_COMMON)
+	$(call handoff_run,flow/handoff_sdc.tcl,sdc_$*,$@,MODE=$*)
+
+# timing model of each corner, in a session of its own
+$(HANDOFF_DIR)/maesteg_%.lib: $(HANDOFF_DIR)/maesteg_%.spef $(HANDOFF_DIR)/maesteg_func.sdc $(HANDOFF_DIR)/maesteg.v \
+		flow/handoff_model.tcl $(HANDOFF_COMMON)
+	$(call handoff_run,flow/handoff_model.tcl,model_$*,$@,CORNER=$*)
+
+# every view read back at each corner by the open tools
+# The SPEF names the bond pads, which the netlist leaves out, so warnings
+# about them are expected and any other fails the check.
+$(HANDOFF_LOGS)/check_%.txt: $(HANDOFF_VIEWS) flow/handoff_check.tcl flow/checks.tcl
+	$(HANDOFF_ENV) CORNER=$* MODES="$(HANDOFF_MODES)" $(HANDOFF_READER) flow/handoff_check.tcl \
+		> $(HANDOFF_LOGS)/check_$*.log 2>&1 || (grep "ERROR\|CHECK FAIL" $(HANDOFF_LOGS)/check_$*.log | tail -20; exit 1)
+	@! grep "STA-1[0-9]*\]" $(HANDOFF_LOGS)/check_$*.log | grep -v IO_BOND | head -5 | grep .
+	@grep "^netlist\|^sdc\|^spef\|^lib\|^lef\|^CHECKS" $(HANDOFF_LOGS)/check_$*.log > $@
