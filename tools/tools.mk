@@ -4,8 +4,9 @@ SYNTHESIS = gatesyn tools/synth.tcl
 # layout, with OpenROAD's commands
 LAYOUT = REPAIR_HOOK=tools/repair_hook.tcl laypnr -exit
 
-# pictures
+# pictures, and the final database for the sign-off tools
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit
+OPENROAD = openroad -exit
 
 # The kit's pad Liberty gives the analog pad a pad-to-pad arc that synthesis
 # refuses, so synthesis reads a run-time copy without it.
@@ -23,3 +24,6 @@ tools-check:
 	@test -d $(PDK_ROOT)/ihp-sg13g2 || { echo "missing PDK: $(PDK_ROOT)/ihp-sg13g2"; exit 1; }
 
 include tools/equiv.mk
+
+# layout streaming, seal ring and fill
+KLAYOUT_BATCH = klayout -n sg13g2 -zz
