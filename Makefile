@@ -15,11 +15,15 @@ SLOW_LIBS := $(LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(LIB_DIR)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(LIB_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
 	views/tdmon_slow_1p08V_125C.lib
-FLOW_SCRIPTS := $(filter-out flow/picture.tcl flow/report_mode.tcl flow/global.tcl flow/detail.tcl,$(wildcard flow/*.tcl)) flow/pad_order.tcl
+STAGE_SCRIPTS := flow/cts.tcl flow/test_hold.tcl flow/route.tcl flow/detail_route.tcl flow/finish.tcl flow/eco.tcl \
+	flow/power_sources.tcl flow/die_side.tcl flow/export_odb.tcl flow/keepout_box.tcl
+FLOW_SCRIPTS := $(filter-out flow/picture.tcl flow/report_mode.tcl flow/global.tcl flow/detail.tcl flow/stage_settings.tcl flow/handoff_%.tcl \
+	$(STAGE_SCRIPTS),$(wildcard flow/*.tcl)) flow/pad_order.tcl
 FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/maesteg.v FLOW_SDC=$(FLOW_SDC)
 TDMON_VIEWS := views/tdmon.lef views/tdmon_slow_1p08V_125C.lib views/tdmon_typ_1p20V_25C.lib views/tdmon_fast_1p32V_m40C.lib
 
-.PHONY: all synth floorplan place place-global timing picture views check-floorplan check-floorplan-fails ci clean-flow
+.PHONY: all synth floorplan place place-global timing picture views check-floorplan check-floorplan-fails ci clean-flow \
+	cts route finish eco gds signoff
 
 all: place
 
@@ -55,12 +59,82 @@ place: $(FLOW_DIR)/2_place.def
 $(FLOW_DIR)/2_place.def: $(FLOW_DIR)/2_3_global_timing.def flow/detail.tcl
 	$(FLOW_ENV) $(LAYOUT) flow/detail.tcl > $(FLOW_DIR)/detail.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/detail.log | head -40; exit 1)
 
-# placed timing of every mode at the slow corner
+# timing of every mode at a stage: placed at the slow corner, later stages
+# with propagated clocks at both corners (make timing TIMING_STAGE=6_final)
 MODES := func shift capture bist
-timing: $(foreach mode,$(MODES),$(FLOW_DIR)/timing_$(mode).txt)
+TIMING_STAGE ?= 2_place
+timing: $(foreach mode,$(MODES),$(FLOW_DIR)/timing_$(TIMING_STAGE)_$(mode).txt)
 	@cat $^
-$(FLOW_DIR)/timing_%.txt: $(FLOW_DIR)/2_place.def flow/report_mode.tcl
-	$(FLOW_ENV) MODE=$* $(LAYOUT) flow/report_mode.tcl > $(FLOW_DIR)/timing_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/timing_$*.log; exit 1)
+$(FLOW_DIR)/timing_$(TIMING_STAGE)_%.txt: $(FLOW_DIR)/$(TIMING_STAGE).def flow/report_mode.tcl
+	$(FLOW_ENV) STAGE=$(TIMING_STAGE) MODE=$* $(LAYOUT) flow/report_mode.tcl > $(FLOW_DIR)/timing_$(TIMING_STAGE)_$*.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/timing_$(TIMING_STAGE)_$*.log; exit 1)
+
+# clock trees and repair at both corners, then hold in the two test modes
+cts: $(FLOW_DIR)/3_cts.def
+$(FLOW_DIR)/3_cts.def: $(FLOW_DIR)/2_place.def flow/cts.tcl flow/test_hold.tcl flow/stage_settings.tcl $(FLOW_SDC)
+	$(FLOW_ENV) $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/cts.log | head -40; exit 1)
+	$(FLOW_ENV) MODE=shift FROM=3_2_repaired TO=3_3_shift_hold $(LAYOUT) flow/test_hold.tcl \
+		> $(FLOW_DIR)/hold_shift.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/hold_shift.log | head -40; exit 1)
+	$(FLOW_ENV) MODE=capture FROM=3_3_shift_hold TO=3_cts $(LAYOUT) flow/test_hold.tcl \
+		> $(FLOW_DIR)/hold_capture.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/hold_capture.log | head -40; exit 1)
+
+# global route with repair and antennas, then detailed route
+route: $(FLOW_DIR)/5_route.def
+$(FLOW_DIR)/4_global.def: $(FLOW_DIR)/3_cts.def flow/route.tcl flow/stage_settings.tcl
+	$(FLOW_ENV) $(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/route.log | head -40; exit 1)
+$(FLOW_DIR)/5_route.def: $(FLOW_DIR)/4_global.def flow/detail_route.tcl
+	$(FLOW_ENV) $(LAYOUT) flow/detail_route.tcl > $(FLOW_DIR)/detail_route.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/detail_route.log | head -40; exit 1)
+
+# filler cells, final checks, netlist and timing
+finish: $(FLOW_DIR)/6_final.def
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_route.def flow/finish.tcl
+	$(FLOW_ENV) $(LAYOUT) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/finish.log | head -40; exit 1)
+
+# repairs on the routed database: timing, macro pin limits, lockup latch clocks
+eco: $(FLOW_DIR)/7_eco.def
+$(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/6_final.def flow/eco.tcl
+	$(FLOW_ENV) $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/eco.log | head -40; exit 1)
+
+# layout with seal ring and fill
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+	$(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+	$(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(LIB_DIR)/sg13g2_sram/lef/$(macro).lef) \
+	views/tdmon.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+	$(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(LIB_DIR)/sg13g2_sram/gds/$(macro).gds)
+DIE_SIDE = $(shell tclsh flow/die_side.tcl)
+KEEPOUT_BOX = $(shell tclsh flow/keepout_box.tcl)
+
+FINAL_DIR := $(BUILD)/final
+gds: $(FINAL_DIR)/maesteg.gds
+$(FLOW_DIR)/sealring.gds: flow/settings.tcl
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) $(KLAYOUT_BATCH) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
+		-rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd output=$(abspath $@) > $(FLOW_DIR)/sealring.log 2>&1 || (tail -20 $(FLOW_DIR)/sealring.log; exit 1)
+$(FLOW_DIR)/7_eco.gds: $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/sealring.gds flow/stream.py
+	$(KLAYOUT_BATCH) -r flow/stream.py -rd design=$(abspath $<) -rd lefs="$(abspath $(GDS_LEFS))" -rd cells="$(GDS_CELLS)" \
+		-rd map=$(PLATFORM_DIR)/sg13g2.map -rd seal=$(abspath $(FLOW_DIR)/sealring.gds) -rd out=$(abspath $@) \
+		> $(FLOW_DIR)/stream.log 2>&1 || (tail -20 $(FLOW_DIR)/stream.log; exit 1)
+$(FLOW_DIR)/maesteg.gds: $(FLOW_DIR)/7_eco.gds flow/fill.py flow/settings.tcl
+	$(KLAYOUT_BATCH) -r flow/fill.py -rd source=$(abspath $<) -rd target=$(abspath $@) -rd keepout=$(KEEPOUT_BOX) \
+		> $(FLOW_DIR)/fill.log 2>&1 || (tail -20 $(FLOW_DIR)/fill.log; exit 1)
+
+# final views, apart from the stage files, for sign-off and hand-off
+$(FINAL_DIR)/maesteg.gds: $(FLOW_DIR)/maesteg.gds
+	@mkdir -p $(FINAL_DIR)
+	$(FLOW_ENV) STAGE=7_eco OUT=$(FINAL_DIR)/maesteg.odb $(OPENROAD) flow/export_odb.tcl \
+		> $(FLOW_DIR)/export_odb.log 2>&1 || (tail -20 $(FLOW_DIR)/export_odb.log; exit 1)
+	cp $(FLOW_DIR)/7_eco.def $(FINAL_DIR)/maesteg.def
+	cp $(FLOW_DIR)/7_eco.v $(FINAL_DIR)/maesteg.v
+	cp $(FLOW_DIR)/maesteg.gds $@
+
+# the whole chip from a clean checkout, then sign-off and the project's own checks
+OWN_CHECKS ?=
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+signoff: $(FINAL_DIR)/maesteg.gds
+	signoff run signoff/maesteg.toml -j 8 --out $(SIGNOFF_OUT)
+	$(foreach check,$(OWN_CHECKS),$(MAKE) $(check) &&) true
 
 picture: doc/layout.png
 doc/layout.png: $(FLOW_DIR)/2_place.def flow/picture.tcl

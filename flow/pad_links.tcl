@@ -110,6 +110,35 @@ proc top_via {block tech box} {
   return $via
 }
 
+# the widest part of x0..x1 that keeps clear of the net's vias in a row
+proc clear_span {net x0 x1 y0 y1 clearance} {
+  set taken {}
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {![$shape isVia] || [$shape yMax] <= $y0 || [$shape yMin] >= $y1} {
+        continue
+      }
+      if {[$shape xMax] + $clearance > $x0 && [$shape xMin] - $clearance < $x1} {
+        lappend taken [list [expr {[$shape xMin] - $clearance}] [expr {[$shape xMax] + $clearance}]]
+      }
+    }
+  }
+  set best [list $x0 $x0]
+  set start $x0
+  foreach span [lsort -integer -index 0 $taken] {
+    lassign $span left right
+    if {$left - $start > [lindex $best 1] - [lindex $best 0]} {
+      set best [list $start $left]
+    }
+    set start [expr {max($start, $right)}]
+  }
+  if {$x1 - $start > [lindex $best 1] - [lindex $best 0]} {
+    set best [list $start $x1]
+  }
+  return $best
+}
+
+set via_clearance [expr {round(2.0 * $dbu)}]
 set links 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -169,9 +198,12 @@ foreach inst [$block getInsts] {
   set wire [odb::dbSWire_create $net ROUTED]
   odb::dbSBox_create $wire $layer {*}$box STRIPE
   if {$layer == $top1} {
-    set via_box [list $x [lindex $ring 1] [expr {$x + $link_width}] [lindex $ring 3]]
+    # A grid strap of the same net can cross the ring under the link and
+    # bring its own via array, so the link's array keeps clear of it.
+    lassign [clear_span $net $x [expr {$x + $link_width}] [lindex $ring 1] [lindex $ring 3] $via_clearance] via_x0 via_x1
+    set via_box [list $via_x0 [lindex $ring 1] $via_x1 [lindex $ring 3]]
     set via [top_via $block $tech $via_box]
-    odb::dbSBox_create $wire $via [expr {$x + $link_width / 2}] \
+    odb::dbSBox_create $wire $via [expr {($via_x0 + $via_x1) / 2}] \
       [expr {([lindex $ring 1] + [lindex $ring 3]) / 2}] STRIPE
   }
   incr links

@@ -60,4 +60,31 @@ foreach inst [$block getInsts] {
 place_bondpad -bond bondpad_70x70 -offset [list [expr {($pad_width - $bondpad_size) / 2.0}] -$bondpad_size] {*}$pad_cells
 place_io_terminals */pad
 
+# one pin a signal port, on its bond pad's Metal5
+# The terminals land on the pad cell's pin and on the bond pad, both on
+# TopMetal2. Signals stay on Metal1 to Metal5 and the router takes one pin a
+# port, so each signal port keeps a single pin on the bond pad's Metal5.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bond ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] == "bondpad_70x70"} {
+      set bond [$iterm getInst]
+    }
+  }
+  if {$bond == ""} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set box [$bond getBBox]
+  odb::dbBox_create $bpin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $bpin setPlacementStatus FIRM
+}
+
 remove_io_rows

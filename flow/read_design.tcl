@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname $flow_dir]
 source $flow_dir/settings.tcl
+source $flow_dir/stage_settings.tcl
 set_thread_count $threads
 
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$root_dir/build/flow"}]
@@ -26,6 +27,35 @@ proc read_views {} {
   read_liberty $root_dir/views/tdmon_$corner.lib
 }
 
+# slow and fast corners, for the stages from the clock tree on
+set corner_names {slow fast}
+set corner_suffix {
+  slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C fast_1p32V_m40C}
+}
+
+proc read_views_corners {} {
+  global tech_lef cell_lef io_lef bondpad_lef sram_masters pdk_dir root_dir corner_names corner_suffix
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $io_lef
+  read_lef $bondpad_lef
+  foreach macro $sram_masters {
+    read_lef $pdk_dir/sg13g2_sram/lef/$macro.lef
+  }
+  read_lef $root_dir/views/tdmon.lef
+  define_corners {*}$corner_names
+  foreach name $corner_names {
+    lassign [dict get $corner_suffix $name] cells pads srams monitor
+    read_liberty -corner $name $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+    read_liberty -corner $name $pdk_dir/sg13g2_io/lib/sg13g2_io_$pads.lib
+    foreach macro $sram_masters {
+      read_liberty -corner $name $pdk_dir/sg13g2_sram/lib/${macro}_$srams.lib
+    }
+    read_liberty -corner $name $root_dir/views/tdmon_$monitor.lib
+  }
+}
+
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
@@ -33,9 +63,13 @@ proc save_stage {name} {
   puts "stage $name saved"
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners single}} {
   global build_dir sdc_file platform_dir
-  read_views
+  if {$corners == "both"} {
+    read_views_corners
+  } else {
+    read_views
+  }
   read_db $build_dir/$name.odb
   read_sdc $sdc_file
   source $platform_dir/setRC.tcl

@@ -5,14 +5,29 @@ source $flow_dir/checks.tcl
 set mode $::env(MODE)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "2_place"}]
 set sdc_file $root_dir/constraints/maesteg_$mode.sdc
-load_stage $stage
+# stages behind the clock tree are timed with propagated clocks at both
+# corners, and routed ones on extracted wires
+set stage_number [scan $stage %d]
+if {$stage_number >= 3} {
+  set ::clock_tree_built 1
+  load_stage $stage both
+} else {
+  load_stage $stage
+}
 check_constraints $sdc_file
-estimate_parasitics -placement
+if {$stage_number >= 3} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage_number >= 5} {
+  extract_parasitics -for_timing -ext_model_file $rc_rules
+} else {
+  estimate_parasitics -placement
+}
 
-set report $build_dir/timing_$mode.rpt
+set report $build_dir/timing_${stage}_$mode.rpt
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $report
 report_checks -path_delay min -group_path_count 3 >> $report
-set summary [open $build_dir/timing_$mode.txt w]
+set summary [open $build_dir/timing_${stage}_$mode.txt w]
 puts $summary "mode $mode"
 puts $summary "setup_wns_ns [format %.3f [worst_slack -max]]"
 puts $summary "setup_tns_ns [format %.3f [total_negative_slack -max]]"
@@ -26,5 +41,5 @@ foreach miss $::strict_misses {
   puts $summary "constraint_matches_nothing {$miss}"
 }
 close $summary
-puts [read [set file [open $build_dir/timing_$mode.txt]]]
+puts [read [set file [open $build_dir/timing_${stage}_$mode.txt]]]
 close $file

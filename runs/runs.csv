@@ -11,3 +11,7 @@ r09,detailed placement,-8.31,-20956,-0.24,0.097,not routed,555936,r02_first_plac
 r10,detailed placement,-0.309,-0.368,-0.41,,not routed,509669,r10_p4_placement.rst
 r11,detailed placement,-0.541,-1.520,-0.42,,not routed,505853,r11_frozen_outline.rst
 r12,detailed placement,-0.040,-0.055,-0.49,,not routed,519243,r12_bist_register.rst
+r13,clock tree and repair (3_cts),+0.142,0.000,+0.099,,not routed,553624,r13_clock_trees.rst
+r14,detailed route (5_route),-0.913,-35.028,+0.068,515 tracks over adjusted capacity; 0 over real,0,558173,r14_routing.rst
+r15,ECO on the routed database (7_eco),+0.060,0.000,+0.125,,0,565532,r15_eco.rst
+r16,sign-off run C (7_eco + fill),+0.211,0.000,+0.127,0 over real,drc: 7 rules on fill (fixed after the run; not re-run) + Pad.dR 78,565530,r16_signoff.rst

@@ -5,7 +5,13 @@ related_clocks = [["core_clk", "xing_clk"]]
 
 [files]
 synth = "build/synth/maesteg.v"
-def = "build/flow/2_place.def"
+odb = "build/final/maesteg.odb"
+gds = "build/final/maesteg.gds"
+
+# feed points on the links of the twelve core supply pads (flow/power_sources.tcl)
+[power]
+sources.VDD = [["TopMetal2", 2355.62, 1363.99], ["TopMetal2", 1240.50, 2366.25], ["TopMetal2", 669.50, 2366.25], ["TopMetal2", 1199.50, 273.75], ["TopMetal2", 710.50, 273.75], ["TopMetal2", 279.82, 1388.99]]
+sources.VSS = [["TopMetal2", 2357.00, 1390.65], ["TopMetal1", 1347.00, 2357.00], ["TopMetal1", 776.00, 2357.00], ["TopMetal1", 1328.00, 283.00], ["TopMetal1", 800.00, 283.00], ["TopMetal2", 283.00, 1415.65]]
 
 # pad and monitor views at each corner
 [[corner]]
@@ -111,3 +117,9 @@ scheme = "other"
 from = ["ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers, and ring_rst_n is then a tester input timed on the scan clock"
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join the parts of a scan chain that lie in different clock trees; they are transparent in function mode, where scan_en is held low"

@@ -1,0 +1,35 @@
+# clock tree
+set clock_root_cell sg13g2_buf_16
+set clock_split_cell sg13g2_buf_16
+set clock_buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_max_skew 0.2
+set clock_delay_cell sg13g2_buf_4
+set clock_cell_inset 20.0
+set lockup_clock_cell sg13g2_buf_4
+set clock_delay_step 0.1
+# The banks lead the registers, because their read data arrives 6.6 ns after
+# their clock at the slow corner and crosses a channel to its capture register.
+set bank_clock_lead 1.3
+
+# ECO: read data capture registers keep this much setup on the ECO's own extraction
+set read_capture_margin 0.2
+
+# buffers in front of macro pins, outside the halo
+set macro_pin_cell sg13g2_buf_4
+set macro_pin_gap 12.0
+
+# repair after the tree
+# IHP's SRAM inputs need about 0.1 ns of hold beyond their Liberty figure.
+set setup_margin 0.05
+set hold_margin 0.1
+
+# routing
+set route_layers Metal2-Metal5
+# Metal5 is the least used layer and the only one over the banks, so it keeps
+# nearly all of its tracks. The crowded places are the bank channels' mouths.
+set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.1}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rc_rules $platform_dir/rcx_patterns.rules
