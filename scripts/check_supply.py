@@ -342,12 +342,26 @@ def read_report(run):
     if ir is None or ir.get("status") not in ("pass", "fail"):
         reasons = "; ".join(item.get("text", "") for item in (ir or {}).get("items", []))
         raise CheckError(f"the run's ir check did not run ({reasons or 'not in the report'})")
-    layouts = [path for path in report.get("inputs", {}) if path.endswith(".def")]
-    if len(layouts) != 1:
-        raise CheckError(f"{run}/report.json names {len(layouts)} DEF files")
-    digest = hashlib.sha256(pathlib.Path(layouts[0]).read_bytes()).hexdigest()
-    if digest != report["inputs"][layouts[0]]:
-        raise CheckError(f"{layouts[0]} has changed since the run")
+    inputs = report.get("inputs", {})
+    layouts = [path for path in inputs if path.endswith(".def")]
+    databases = [path for path in inputs if path.endswith(".odb")]
+    if len(layouts) == 1:
+        digest = hashlib.sha256(pathlib.Path(layouts[0]).read_bytes()).hexdigest()
+        if digest != inputs[layouts[0]]:
+            raise CheckError(f"{layouts[0]} has changed since the run")
+    elif not layouts and len(databases) == 1:
+        # The database for sign-off is written from the DEF beside it, and
+        # both are copied into place by one step, within seconds.
+        database = pathlib.Path(databases[0])
+        digest = hashlib.sha256(database.read_bytes()).hexdigest()
+        if digest != inputs[databases[0]]:
+            raise CheckError(f"{database} has changed since the run")
+        layout = database.with_suffix(".def")
+        if not layout.exists() or abs(layout.stat().st_mtime - database.stat().st_mtime) > 10.0:
+            raise CheckError(f"{layout} is missing or was not written with the database {database}")
+        layouts = [str(layout)]
+    else:
+        raise CheckError(f"{run}/report.json names {len(layouts)} DEF files and {len(databases)} databases")
     power_mw = report.get("figures", {}).get("power_mw")
     if not isinstance(power_mw, (int, float)):
         raise CheckError(f"{run}/report.json has no power_mw")
