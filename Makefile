@@ -132,9 +132,13 @@ $(FINAL_DIR)/maesteg.gds: $(FLOW_DIR)/maesteg.gds
 # the whole chip from a clean checkout, then sign-off and the project's own checks
 OWN_CHECKS ?=
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
+# The project's checks run on the final netlist even when sign-off fails, and
+# the target fails if any of them does.
 signoff: $(FINAL_DIR)/maesteg.gds
-	signoff run signoff/maesteg.toml -j 8 --out $(SIGNOFF_OUT)
-	$(foreach check,$(OWN_CHECKS),$(MAKE) $(check) &&) true
+	@status=0; \
+	signoff run signoff/maesteg.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check NETLIST=$(FINAL_DIR)/maesteg.v || status=1; done; \
+	exit $$status
 
 picture: doc/layout.png
 doc/layout.png: $(FLOW_DIR)/2_place.def flow/picture.tcl
