@@ -35,12 +35,39 @@ $monitor setPlacementStatus FIRM
 # The grid ends its straps a little inside a macro's obstruction, so the
 # keep-out gets a TopMetal1 obstruction of its own with a margin. The lower
 # layers stay open beside it for the monitor's pins and the rows' rails.
+# The monitor's own supply bars on TopMetal1 stay open, with the gap that its
+# abstract leaves beside them, so that the grid's TopMetal2 straps can drop
+# vias onto them.
 set keepout_margin 5.0
 set tech [[ord::get_db] getTech]
-odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
-  [expr {[$core xMin] - round($keepout_margin * $dbu)}] [expr {[$core yMin] - round($keepout_margin * $dbu)}] \
-  [expr {[$core xMin] + round(($keepout_side + $keepout_margin) * $dbu)}] \
-  [expr {[$core yMin] + round(($keepout_side + $keepout_margin) * $dbu)}]
+set topmetal1 [$tech findLayer TopMetal1]
+set keepout_x0 [expr {[$core xMin] - round($keepout_margin * $dbu)}]
+set keepout_x1 [expr {[$core xMin] + round(($keepout_side + $keepout_margin) * $dbu)}]
+set keepout_y0 [expr {[$core yMin] - round($keepout_margin * $dbu)}]
+set keepout_y1 [expr {[$core yMin] + round(($keepout_side + $keepout_margin) * $dbu)}]
+set supply_gap [expr {round(2.0 * $dbu)}]
+set openings {}
+foreach iterm [$monitor getITerms] {
+  if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] == $topmetal1} {
+        lappend openings [list [expr {[$core xMin] + [$box xMin] - $supply_gap}] [expr {[$core xMin] + [$box xMax] + $supply_gap}]]
+      }
+    }
+  }
+}
+if {[llength $openings] != 2} {
+  error "the monitor abstract has [llength $openings] supply bars on TopMetal1, not 2"
+}
+set left $keepout_x0
+foreach opening [lsort -integer -index 0 $openings] {
+  odb::dbObstruction_create $block $topmetal1 $left $keepout_y0 [lindex $opening 0] $keepout_y1
+  set left [lindex $opening 1]
+}
+odb::dbObstruction_create $block $topmetal1 $left $keepout_y0 $keepout_x1 $keepout_y1
 
 # banks: two columns of four around the spine, pin edges paired across two channels
 lassign [master_size $block RM_IHPSG13_2P_512x32*] bank_width bank_height

@@ -26,6 +26,10 @@ add_pdn_stripe -grid sram -layer Metal5 -width $strap_m5_width -pitch [expr {$st
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
+# monitor: its supply bars on TopMetal1 take vias from the straps that cross it
+define_pdn_grid -name monitor -macro -cells {tdmon} -voltage_domains CORE -starts_with POWER
+add_pdn_connect -grid monitor -layers {TopMetal1 TopMetal2}
+
 # only the twelve core supply pads feed the ring
 # The other pads and the fillers take the core supply over their own abutting
 # rails, so their supply pins are let go while the grid is built, or each would

@@ -36,7 +36,50 @@ for path in cells.split():
     layout.read(path, merge)
 
 print(f"cells with a layout: {len(used)}")
-print(f"cells without a layout: {sorted(set(layout.cell(index).name for index in top.each_child_cell()) - library_cells)}")
+without = sorted(set(layout.cell(index).name for index in top.each_child_cell()) - library_cells)
+print(f"cells without a layout: {without}")
+
+# abstract pins of the cells without a layout
+# The grid's vias land on the monitor's supply bars and the routed wires end
+# on its signal pins, so these are drawn from its LEF to keep the vias
+# enclosed and the nets joined until the analog group's layout replaces it.
+drawing = {}
+for line in open(map):
+    fields = line.split()
+    if len(fields) == 4 and "NET" in fields[1].split(","):
+        drawing[fields[0]] = (int(fields[2]), int(fields[3]))
+
+def abstract_pins(name):
+    shapes = []
+    for path in lefs.split():
+        macro = None
+        pin = None
+        layer = None
+        for raw in open(path):
+            words = raw.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif macro == name and words[0] == "PIN":
+                pin = words[1]
+            elif macro == name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif macro == name and pin and words[0] == "LAYER":
+                layer = words[1]
+            elif macro == name and pin and words[0] == "RECT":
+                shapes.append((layer, [float(value) for value in words[1:5]]))
+    return shapes
+
+for name in without:
+    cell = layout.cell(name)
+    shapes = abstract_pins(name)
+    if not shapes:
+        continue
+    for layer_name, (x0, y0, x1, y1) in shapes:
+        number, datatype = drawing[layer_name]
+        cell.shapes(layout.layer(number, datatype)).insert(pya.DBox(x0, y0, x1, y1))
+    print(f"{name}: {len(shapes)} pin shapes drawn from its abstract")
 
 # seal ring at the origin, in the top cell
 seal_layout = pya.Layout()

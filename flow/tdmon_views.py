@@ -12,6 +12,8 @@ BLOCKED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 PIN_LAYER = "Metal2"
 PIN_WIDTH = 2.0
 PIN_DEPTH = 2.0
+SUPPLY_LAYER = "TopMetal1"
+SUPPLY_GAP = 2.0
 CORNERS = {
     "slow_1p08V_125C": (1.08, 125.0),
     "typ_1p20V_25C": (1.20, 25.0),
@@ -52,7 +54,23 @@ def pin_centres(values):
     return centres
 
 
-def lef(side, centres):
+def supply_columns(values, side):
+    """Core supply pins, upright TopMetal1 bars under the TopMetal2 straps.
+
+    The core grid's TopMetal1 straps sit half a pitch apart from the core
+    corner (VDD at a half pitch, VSS at a whole one). The bars take the
+    middles of the first two gaps between them, so that no core strap runs
+    into a bar where the keep-out's obstruction is opened for it.
+    """
+    pitch = float(values["strap_tm1_pitch"])
+    width = float(values["strap_tm1_width"])
+    columns = {"VDD": 0.75 * pitch, "VSS": 1.25 * pitch}
+    if any(not (SUPPLY_GAP + width < c < side - width - SUPPLY_GAP) for c in columns.values()):
+        sys.exit(f"monitor supply bars {columns} fall outside the keep-out")
+    return columns, width
+
+
+def lef(side, centres, supplies, supply_width):
     lines = [f"# {STAMP}", "VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "",
              "MACRO tdmon", "  CLASS BLOCK ;", "  ORIGIN 0 0 ;", "  FOREIGN tdmon 0 0 ;",
              f"  SIZE {side:.3f} BY {side:.3f} ;", "  SYMMETRY X Y R90 ;"]
@@ -61,11 +79,28 @@ def lef(side, centres):
                   f"      LAYER {PIN_LAYER} ;",
                   f"        RECT {centre - PIN_WIDTH / 2:.3f} 0.000 {centre + PIN_WIDTH / 2:.3f} {PIN_DEPTH:.3f} ;",
                   "    END", f"  END {pin}"]
+    # substrate and well ties, on the core supply
+    for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        centre = supplies[net]
+        lines += [f"  PIN {net}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT",
+                  f"      LAYER {SUPPLY_LAYER} ;",
+                  f"        RECT {centre - supply_width / 2:.3f} 0.000 {centre + supply_width / 2:.3f} {side:.3f} ;",
+                  "    END", f"  END {net}"]
     lines.append("  OBS")
     for layer in BLOCKED:
         # the pin layer stays open along the south edge so that the pins can be reached
         bottom = PIN_DEPTH if layer == PIN_LAYER else 0.0
-        lines += [f"    LAYER {layer} ;", f"      RECT 0.000 {bottom:.3f} {side:.3f} {side:.3f} ;"]
+        if layer != SUPPLY_LAYER:
+            lines += [f"    LAYER {layer} ;", f"      RECT 0.000 {bottom:.3f} {side:.3f} {side:.3f} ;"]
+            continue
+        # the supply bars and a gap beside each stay open for the grid's vias
+        edges = [0.0]
+        for centre in sorted(supplies.values()):
+            edges += [centre - supply_width / 2 - SUPPLY_GAP, centre + supply_width / 2 + SUPPLY_GAP]
+        edges.append(side)
+        lines.append(f"    LAYER {layer} ;")
+        for left, right in zip(edges[0::2], edges[1::2]):
+            lines.append(f"      RECT {left:.3f} 0.000 {right:.3f} {side:.3f} ;")
     lines += ["  END", "END tdmon", "", "END LIBRARY", ""]
     return "\n".join(lines)
 
@@ -102,10 +137,20 @@ library (tdmon_{corner}) {{
     temperature : {temp} ;
   }}
   default_operating_conditions : {corner} ;
+  voltage_map (VDD, {volts}) ;
+  voltage_map (VSS, 0.0) ;
   cell (tdmon) {{
     area : {side * side:.4f} ;
     dont_use : true ;
-    dont_touch : true ;{pins}
+    dont_touch : true ;
+    pg_pin (VDD) {{
+      pg_type : primary_power ;
+      voltage_name : VDD ;
+    }}
+    pg_pin (VSS) {{
+      pg_type : primary_ground ;
+      voltage_name : VSS ;
+    }}{pins}
   }}
 }}
 """
@@ -118,7 +163,8 @@ def main():
     centres = pin_centres(values)
     if not all(PIN_WIDTH < c < side - PIN_WIDTH for c in centres):
         sys.exit(f"monitor pins {centres} fall outside the keep-out")
-    (VIEWS / "tdmon.lef").write_text(lef(side, centres))
+    supplies, supply_width = supply_columns(values, side)
+    (VIEWS / "tdmon.lef").write_text(lef(side, centres, supplies, supply_width))
     for corner, (volts, temp) in CORNERS.items():
         (VIEWS / f"tdmon_{corner}.lib").write_text(liberty(corner, volts, temp, side))
     print(f"tdmon {side:.2f} um square, views in {VIEWS}")
