@@ -34,13 +34,15 @@ set core_side [expr {round($core_raw / $core_grid) * $core_grid}]
 set keepout_side [expr {ceil($core_side / 5.0 * 100.0) / 100.0}]
 
 # pad ring, from the die edge inwards
-# The kit's seal ring reaches 36.4 um in from the die edge, and a bond pad
-# keeps 5 um of TopMetal2 from it (TM2.bR).
-set seal_ring 42.0
+# The kit's seal ring reaches 36.4 um in from the die edge, and a bond pad's
+# opening keeps the recommended 7.5 um from it (Pad.dR). The 2 um that this
+# takes from the frozen outline come out of the gap between the I/O cells
+# and the core ring.
+set seal_ring 44.0
 set bondpad_size 70.0
 set io_height 180.0
 set pad_width 80.0
-set ring_to_core 45.0
+set ring_to_core 43.0
 set io_offset [expr {$seal_ring + $bondpad_size}]
 set core_margin [expr {$io_offset + $io_height + $ring_to_core}]
 set die_side [expr {ceil(($core_side + 2 * $core_margin) / 10.0) * 10.0}]
