@@ -16,8 +16,11 @@ set bank_clock_lead 1.3
 set read_capture_margin 0.2
 
 # buffers in front of macro pins, outside the halo
+# A read data output allows 64 fF, about 250 um of routed wire, so an output
+# whose loads lie farther than macro_pin_reach gets its buffer at placement.
 set macro_pin_cell sg13g2_buf_4
 set macro_pin_gap 12.0
+set macro_pin_reach 100.0
 
 # repair after the tree
 # IHP's SRAM inputs need about 0.1 ns of hold beyond their Liberty figure.
