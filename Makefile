@@ -132,11 +132,13 @@ $(FINAL_DIR)/maesteg.gds: $(FLOW_DIR)/maesteg.gds
 # the whole chip from a clean checkout, then sign-off and the project's own checks
 OWN_CHECKS ?=
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
+# --record renews runs/signoff.csv from this run, to be committed
+SIGNOFF_FLAGS ?=
 # The project's checks run on the final netlist even when sign-off fails, and
 # the target fails if any of them does.
 signoff: $(FINAL_DIR)/maesteg.gds
 	@status=0; \
-	signoff run signoff/maesteg.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/maesteg.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check NETLIST=$(FINAL_DIR)/maesteg.v || status=1; done; \
 	exit $$status
 

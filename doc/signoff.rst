@@ -8,7 +8,7 @@ The chip is laid out flat as one level, so the command's timing of that level is
 Project checks
 --------------
 
-Four checks of the project cover what the sign-off command does not measure. Each is a make target that prints one verdict line and exits non-zero on a miss, and also when it cannot run (a missing or unreadable file, a time-out or a crash). Each has a target ``CHECK-fails`` that writes a known bad input under ``build/own/`` and passes only when the check rejects it. ``OWN_CHECKS`` in ``mk/own.mk`` lists the four checks.
+Five checks of the project cover what the sign-off command does not measure. Each is a make target that prints one verdict line and exits non-zero on a miss, and also when it cannot run (a missing or unreadable file, a time-out or a crash). Each has a target ``CHECK-fails`` that writes a known bad input under ``build/own/`` and passes only when the check rejects it. ``OWN_CHECKS`` in ``mk/own.mk`` lists the five checks.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +22,9 @@ Four checks of the project cover what the sign-off command does not measure. Eac
    * - ``four-state``
      - the RTL, then ``NETLIST``
      - no control output or listed control register is unknown once reset has acted
+   * - ``bist-netlist``
+     - ``NETLIST``, the testbench and ``tests/cases/bist.hex``
+     - the testbench's ``bist`` case passes on the netlist: March C- on both ports of all eleven macros, started and read over the ring, every macro reported passing
    * - ``ir-em``
      - ``IR_RUN`` (default: the sign-off run of the top), its DEF and the technology LEF
      - static drop and current density hold at 1.25 times the peak power
@@ -56,6 +59,11 @@ The testbench ``tests/scan/scan_shift_tb.sv`` holds ``test_mode``, ``scan_en``, 
      - fail, chains 2 and 7 wrong
 
 The routed netlist has not been run, because the layout has no routed database yet.
+
+BIST on the netlist
+^^^^^^^^^^^^^^^^^^^
+
+The testbench ``tb/maesteg_tb.sv`` runs its ``bist`` case on ``NETLIST`` with the PDK's cell, pad and SRAM models, in four states. The case configures the chip over the ring, starts the BIST, waits the 10,249 core cycles of the run and reads the pass and fail status of every macro. The check passes on ``BENCH PASS`` with a clean exit. ``bist-netlist-fails`` runs the same netlist on a copy of the PDK's two-port SRAM model whose port A read data bit 0 is stuck at 0 (``tests/cases/stuck_read_bit.py``), so every two-port macro must report a fail. Both run in CI on the placed netlist.
 
 Four-state simulation
 ^^^^^^^^^^^^^^^^^^^^^

@@ -1,7 +1,7 @@
 include tools/own.mk
 
 OWN_DIR := $(BUILD)/own
-OWN_CHECKS = scan-shift four-state ir-em figures
+OWN_CHECKS = scan-shift four-state bist-netlist ir-em figures
 
 # inputs, each replaceable on the command line
 # The supply and figure checks read the whole sign-off run of the top.
@@ -84,6 +84,34 @@ four-state-fails: $(RTL_FILES) tests/four_state/four_state_tb.sv tests/cases/stu
 	if [ $$status -ne 0 ] && grep -q '^stub_fifo.read_pointer: unknown' $(FOUR_STATE_DIR)/no_reset.log; then \
 		grep -h '^FOUR STATE FAIL' $(FOUR_STATE_DIR)/no_reset.log; echo "four-state rejected the RTL without the read pointer reset, as it must"; \
 	else tail -n 20 $(FOUR_STATE_DIR)/no_reset.log; echo "four-state did not reject the RTL without the read pointer reset (exit $$status)"; exit 1; fi
+
+# memory BIST through the ring on the netlist, the bench's own bist case
+BIST_DIR := $(OWN_DIR)/bist
+BIST_ARGS = +test=bist +period_ns=8.695
+
+# one run: netlist, models, name
+bist_run = mkdir -p $(BIST_DIR) && rm -f $(BIST_DIR)/$(3).log \
+	&& printf '%s\n' $(BIST_ARGS) > $(BIST_DIR)/$(3).args \
+	&& printf '%s\n' $(1) $(2) tb/maesteg_tb.sv > $(BIST_DIR)/$(3).f \
+	&& $(call own_sim,$(BIST_DIR)/$(3).f,maesteg_tb,$(BIST_DIR)/$(3).args,$(BIST_DIR)/$(3).log)
+
+bist-netlist: $(NETLIST) $(SCAN_MODELS) tb/maesteg_tb.sv tests/cases/bist.hex
+	@$(call bist_run,$(NETLIST),$(SCAN_MODELS),netlist); status=$$?; \
+	if [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $(BIST_DIR)/netlist.log && grep -v '^- ' $(BIST_DIR)/netlist.log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+		echo "bist-netlist: BENCH PASS on $(NETLIST)"; \
+	else tail -n 20 $(BIST_DIR)/netlist.log; echo "BIST FAIL: $(NETLIST) (exit $$status)"; exit 1; fi
+
+# the check must reject the netlist on a two-port SRAM model with a stuck read bit
+BIST_BAD_MODEL = $(BIST_DIR)/stuck_core_model.v
+bist-netlist-fails: $(NETLIST) $(SCAN_MODELS) tb/maesteg_tb.sv tests/cases/bist.hex tests/cases/stuck_read_bit.py
+	@mkdir -p $(BIST_DIR) && $(PYTHON) tests/cases/stuck_read_bit.py \
+		$(LIB_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(BIST_BAD_MODEL) || exit 1; \
+	$(call bist_run,$(NETLIST),$(subst $(LIB_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v,$(BIST_BAD_MODEL),$(SCAN_MODELS)),stuck); status=$$?; \
+	if grep -q 'BENCH FAIL' $(BIST_DIR)/stuck.log; then \
+		grep -m 2 'ring read of' $(BIST_DIR)/stuck.log; echo "bist-netlist rejected the stuck read bit, as it must"; \
+	else tail -n 20 $(BIST_DIR)/stuck.log; echo "bist-netlist did not reject the stuck read bit (exit $$status)"; exit 1; fi
+
+CI_TARGETS += bist-netlist bist-netlist-fails
 
 # static drop and current density of the supply grid
 PAD_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
