@@ -63,11 +63,24 @@ def lef_macros(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"class": "", "size": (0.0, 0.0), "obs": []}
+                macros[name] = {"class": "", "size": (0.0, 0.0), "obs": [], "supply": []}
+                pin = None
+                use = None
             elif name and words[0] == "CLASS" and not macros[name]["class"]:
                 macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+                use = None
+            elif name and pin and words[0] == "USE":
+                use = words[1].rstrip(";")
+            elif name and pin and words[0] == "LAYER":
+                layer = words[1]
+            elif name and pin and words[0] == "RECT" and use in ("POWER", "GROUND"):
+                macros[name]["supply"].append((layer, *map(float, words[1:5])))
+            elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
             elif name and words[0] == "OBS":
                 in_obs = True
             elif name and in_obs and words[0] == "LAYER":
@@ -120,9 +133,10 @@ def parse_def(path):
             if match:
                 pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
                 design["nets"].setdefault(match.group(1), []).extend(pins)
-        for layer, width, points in re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+(?:\+\s+SHAPE\s+\S+\s+)?((?:\(\s*[-\d*\s]+\)\s*)+)", section.group(1)):
+        pattern = r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+(?:\+\s+SHAPE\s+\S+\s+)?((?:\(\s*[-\d*\s]+\)[ \t]*)+)([^\s;+()]*)"
+        for layer, width, points, via in re.findall(pattern, section.group(1)):
             coords = [tuple(p.split()) for p in re.findall(r"\(([^)]*)\)", points)]
-            design["special"].append((layer, int(width), coords))
+            design["special"].append((layer, int(width), coords, via if via not in ("", "NEW") else None))
     return design
 
 
@@ -214,9 +228,21 @@ def main():
     crossing = [(net, layer) for net, layer, coords in design["wires"] if layer in KEEPOUT_LAYERS
                 and any(overlaps(box, keepout) for box in segment_boxes(coords))]
     report.check(not crossing, f"no signal wire in the keep-out below TopMetal2 ({len(crossing)} found)")
-    supply = [layer for layer, width, coords in design["special"] if layer in KEEPOUT_LAYERS
-              and any(overlaps(box, keepout) for box in segment_boxes(coords, width // 2))]
-    report.check(not supply, f"only TopMetal2 of the grid crosses the keep-out ({len(supply)} shapes below it)")
+    # the grid's only way down is a via onto one of the monitor's own supply bars
+    bars = []
+    if monitor is not None:
+        for layer, x0, y0, x1, y1 in macros["tdmon"]["supply"]:
+            bars.append((layer, monitor[1] + round(x0 * dbu), monitor[2] + round(y0 * dbu),
+                         monitor[1] + round(x1 * dbu), monitor[2] + round(y1 * dbu)))
+    def on_bar(layer, coords, via):
+        if via is None or len(coords) != 1:
+            return False
+        x, y = int(coords[0][0]), int(coords[0][1])
+        return any(layer == bar[0] and bar[1] <= x <= bar[3] and bar[2] <= y <= bar[4] for bar in bars)
+    supply = [layer for layer, width, coords, via in design["special"] if layer in KEEPOUT_LAYERS
+              and any(overlaps(box, keepout) for box in segment_boxes(coords, width // 2))
+              and not on_bar(layer, coords, via)]
+    report.check(not supply, f"only TopMetal2 of the grid crosses the keep-out, with vias onto the monitor's supply bars ({len(supply)} other shapes below it)")
 
     # pads on their planned sides, in the planned order
     def pad_of(entry):
