@@ -205,7 +205,7 @@ In test mode every domain runs on ``clk_core``. A ring register that feeds a cor
 Die and pad ring
 ----------------
 
-The die carries 78 pads: 55 signal pads, the monitor's 3 analog pads, 6 VDD and 6 VSS core supply pads and one IOVDD and IOVSS pair on each side. From the die edge inwards the seal ring takes about 40 um, the bond pads 70 um and the I/O cells 180 um. With about 50 um for the core ring and the escape from the pads, the planned core of 2,020 um gave a die of 2,700 um. The core frozen at RTL freeze is 1,965.60 um and the die 2,640 um. The bond pads start 44 um from the die edge, which keeps their openings 7.6 um from the kit's seal ring (7.5 um recommended), and the I/O cells start at 114 um. The I/O row between the corner cells is then 2,640 - 2 x 114 - 2 x 180 = 2,052 um, room for 25 pads of 80 um, and the busiest side (west, 23 pads) uses 1,840 um of it. The core ring's outer edge is 35 um outside the core, which leaves 3.6 um between it and the I/O cells.
+The die carries 78 pads: 55 signal pads, the monitor's 3 analog pads, 6 VDD and 6 VSS core supply pads and one IOVDD and IOVSS pair on each side. From the die edge inwards the seal ring takes about 40 um, the bond pads 70 um and the I/O cells 180 um. With about 50 um for the core ring and the escape from the pads, the planned core of 2,020 um gave a die of 2,700 um. The core frozen at RTL freeze is 1,965.60 um and the die 2,640 um. The bond pads start 59.5 um from the die edge, which keeps their openings 25.2 um from the kit's seal ring, the distance that the kit recommends for wedge bonding, and the I/O cells start at 129.5 um. The I/O row between the corner cells is then 2,640 - 2 x 129.5 - 2 x 180 = 2,021 um, room for 25 pads of 80 um, and the busiest side (west, 23 pads) uses 1,840 um of it. That leaves 23.14 um between the I/O cells and the core for the core ring: two rings of 3.75 um, 5 um apart, the inner one 7 um outside the core, and 3.64 um to the I/O cells.
 
 .. list-table::
    :header-rows: 1

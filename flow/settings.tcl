@@ -35,14 +35,14 @@ set keepout_side [expr {ceil($core_side / 5.0 * 100.0) / 100.0}]
 
 # pad ring, from the die edge inwards
 # The kit's seal ring reaches 36.4 um in from the die edge, and a bond pad's
-# opening keeps the recommended 7.5 um from it (Pad.dR). The 2 um that this
-# takes from the frozen outline come out of the gap between the I/O cells
-# and the core ring.
-set seal_ring 44.0
+# opening, 2.135 um inside the bond pad, keeps the recommended 25 um from it
+# for wedge bonding (Pad.dR). The die and core are frozen, so the 17.5 um
+# that this takes come out of the core ring, which is narrowed to fit.
+set seal_ring 59.5
 set bondpad_size 70.0
 set io_height 180.0
 set pad_width 80.0
-set ring_to_core 43.0
+set ring_to_core 27.5
 set io_offset [expr {$seal_ring + $bondpad_size}]
 set core_margin [expr {$io_offset + $io_height + $ring_to_core}]
 set die_side [expr {ceil(($core_side + 2 * $core_margin) / 10.0) * 10.0}]
@@ -71,10 +71,12 @@ set strap_tm1_width 10.0
 set strap_tm1_pitch 150.0
 set strap_tm2_width 10.0
 set strap_tm2_pitch 150.0
-set ring_width 10.0
+# The ring fits between the core and the I/O cells (23.14 um). Its two rings
+# keep 5 um apart (TM2.bR), the inner one 2 um from the keep-out's TopMetal1
+# obstruction margin, and the outer one 3.64 um from the I/O cells.
+set ring_width 3.75
 set ring_spacing 5.0
-# the ring keeps the wide-metal spacing to the keep-out's obstruction margin
-set ring_offset 10.0
+set ring_offset 7.0
 
 # synchronizers, whose first stages stay out of the scan chains
 set sync_modules {sync_2ff reset_sync}
