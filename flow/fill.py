@@ -2,7 +2,8 @@ import time
 import pya
 
 # Density fill in the top cell, on each layer's filler datatype, inside the
-# pad ring. Metal fill goes wherever it keeps its distance from drawn metal.
+# seal ring. Metal fill goes wherever it keeps its distance from drawn metal,
+# and in the pad ring only between the pad cells and bond pads.
 # Activ and GatPoly fill goes only outside cell outlines, because the rows are
 # covered by cells and filler cells, whose wells and diffusions it must keep
 # clear of. The monitor's keep-out gets none, because it stays empty through
@@ -84,10 +85,24 @@ def fill(region, cell, footprint, pitch_x, pitch_y):
     return remaining
 
 
-# the fill area: inside the pad ring
+# the fill area: inside the pad ring, and the pad ring's gaps
+# The 800 um density window at each die corner holds the keep-out or the pad
+# ring's corner, and Metal2 missed its 25% there with fill inside the pad
+# ring alone. Metal1 and Metal2 also fill between the bond pads and around
+# the corner cells, pad_margin from every pad cell and bond pad and
+# seal_margin from the seal. The upper metals stay inside the pad ring,
+# because there they come near their 60% global maximum.
+pad_margin = 3.0
+ring_gap_metals = ("Metal1", "Metal2")
 pad_ring = boxes_of(pads)
 pad_cells = boxes_of(cells_named(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner")))
 inner = pad_cells.bbox().enlarged(-um(180.0 + 1.0), -um(180.0 + 1.0))
+centre = top.bbox().center()
+seal_inner = pya.Region()
+for polygon in (pya.Region(top.bbox()) - flat(*SEAL)).each():
+    if polygon.bbox().contains(centre):
+        seal_inner.insert(polygon)
+ring_gaps = seal_inner.sized(-um(seal_margin)) - pya.Region(inner) - pad_ring.sized(um(pad_margin))
 inside = pya.Region(inner) - pad_ring.sized(um(1.0))
 macro_boxes = boxes_of(macros)
 # The monitor has no layout here, so its keep-out comes from the floorplan.
@@ -103,7 +118,8 @@ for name, number in METALS.items():
         blocked = flat(number, 0, pads) - drawn
     else:
         blocked = macro_boxes
-    area = inside - keepout - drawn.sized(um(metal_space)) - blocked.sized(um(metal_space))
+    area = inside + ring_gaps if name in ring_gap_metals else inside
+    area = area - keepout - drawn.sized(um(metal_space)) - blocked.sized(um(metal_space))
     for size, pitch in metal_squares:
         square = fill_cell(f"fill_{name}_{size:.0f}um", [(number, (0.0, 0.0, size, size))])
         # the squares of one pass keep pitch - size apart, and the next pass
@@ -118,11 +134,6 @@ for name, number in METALS.items():
 iterator = top.begin_shapes_rec(index(*OUTLINE))
 iterator.min_depth = 1
 outlines = pya.Region(iterator) + macro_boxes + pad_ring
-centre = top.bbox().center()
-seal_inner = pya.Region()
-for polygon in (pya.Region(top.bbox()) - flat(*SEAL)).each():
-    if polygon.bbox().contains(centre):
-        seal_inner.insert(polygon)
 area = seal_inner.sized(-um(seal_margin)) - keepout - outlines.sized(um(front_margin))
 front = fill_cell("fill_activ_gatpoly", [(ACTIV, activ_box), (GATPOLY, gatpoly_box)])
 fill(area, front, (front_tile[0] - 1.1, front_tile[1] - 1.1), front_tile[0], front_tile[1])
