@@ -15,3 +15,4 @@ r13,clock tree and repair (3_cts),+0.142,0.000,+0.099,,not routed,553624,r13_clo
 r14,detailed route (5_route),-0.913,-35.028,+0.068,515 tracks over adjusted capacity; 0 over real,0,558173,r14_routing.rst
 r15,ECO on the routed database (7_eco),+0.060,0.000,+0.125,,0,565532,r15_eco.rst
 r16,sign-off run C (7_eco + fill),+0.211,0.000,+0.127,0 over real,drc: 7 rules on fill (fixed after the run; not re-run) + Pad.dR 78,565530,r16_signoff.rst
+r17,sign-off run (layout of 508591d),+0.506,0.000,+0.126,0 over real,Pad.dR 78 + M2Fil.h 1,563003,r17_pins_and_pads.rst
