@@ -20,20 +20,28 @@ proc lock_on_row {inst x y direction} {
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {$x >= [$box xMin] && $x + $width <= [$box xMax]} {
-      lappend rows [list [expr {abs([$box yMin] - $y)}] $row]
-    }
-  }
-  foreach entry [lsort -integer -index 0 $rows] {
-    set row [lindex $entry 1]
-    set box [$row getBBox]
     if {$direction != 0 && ([$box yMin] - $y) * $direction < 0} {
       continue
     }
+    set start [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    if {$start >= [$box xMin]} {
+      lappend rows [list [expr {abs([$box yMin] - $y) + abs($start - $x)}] $start $row]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    lassign $entry cost start row
+    set box [$row getBBox]
     set site [[$row getSite] getWidth]
-    set first [expr {([$box xMin] + ($x - [$box xMin]) / $site * $site)}]
-    foreach shift {0 1 -1 2 -2 3 -3 4 -4} {
-      set left [expr {$first + $shift * $width / $site * $site}]
+    set first [expr {[$box xMin] + ($start - [$box xMin]) / $site * $site}]
+    set shifts {0}
+    for {set step 1} {$step <= 20} {incr step} {
+      lappend shifts $step [expr {-$step}]
+    }
+    foreach shift $shifts {
+      set left [expr {$first + $shift * (($width + $site - 1) / $site) * $site}]
+      if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+        continue
+      }
       set free 1
       foreach other [dict get [dict merge [dict create [$row getName] {}] $taken] [$row getName]] {
         if {$left < [lindex $other 1] && $left + $width > [lindex $other 0]} {
@@ -49,7 +57,7 @@ proc lock_on_row {inst x y direction} {
       }
     }
   }
-  error "no free site in front of [$inst getName]"
+  error "no free site in front of [$inst getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
 }
 set reach [expr {round($macro_pin_reach * $dbu)}]
 set gap [expr {round(($macro_halo + $macro_pin_gap) * $dbu)}]
