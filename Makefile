@@ -56,7 +56,8 @@ $(FLOW_DIR)/2_3_global_timing.def: $(FLOW_DIR)/1_floorplan.def flow/global.tcl f
 
 # repair and legal placement
 place: $(FLOW_DIR)/2_place.def
-$(FLOW_DIR)/2_place.def: $(FLOW_DIR)/2_3_global_timing.def flow/detail.tcl
+# stage settings start at this stage, so every later stage follows a change
+$(FLOW_DIR)/2_place.def: $(FLOW_DIR)/2_3_global_timing.def flow/detail.tcl flow/stage_settings.tcl
 	$(FLOW_ENV) $(LAYOUT) flow/detail.tcl > $(FLOW_DIR)/detail.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/detail.log | head -40; exit 1)
 
 # timing of every mode at a stage: placed at the slow corner, later stages
