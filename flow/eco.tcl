@@ -88,21 +88,112 @@ foreach cell [get_cells -hierarchical *] {
     lappend macro_cells [get_full_name $cell]
   }
 }
-# Only inputs: a read data output's buffer finds no room in the full channel
-# in front of it and lands far away, which adds to the read path.
+# Inputs and outputs. Placement has buffered the outputs with far loads, and
+# an output that the routed wires still take over its limit gets a buffer on
+# a free site in front of it, because the legalizer would move one on the
+# routed layout up to 300 um away, which adds to the read path.
 proc macro_pins_over {report} {
   global macro_cells
   report_check_types -max_slew -max_capacitance -violators > $report
   set pins {}
   set file [open $report]
   foreach line [split [read $file] "\n"] {
-    if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> cell pin] && $cell in $macro_cells
-        && [get_property [get_pins $cell/$pin] direction] == "input"} {
+    if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> cell pin] && $cell in $macro_cells} {
       lappend pins $cell/$pin
     }
   }
   close $file
   return [lsort -unique $pins]
+}
+
+# Sign-off takes the slow corner's wires at 1.12 times the nominal
+# capacitance of the extraction rules, which the ECO extracts, so a macro
+# output is held to its limit over that factor here.
+proc macro_outputs_near_limit {limit} {
+  global macro_cells
+  set pins {}
+  foreach cell $macro_cells {
+    foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction==output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net == ""} {
+        continue
+      }
+      sta::redirect_string_begin
+      report_net -corner slow -digits 4 [get_full_name $net]
+      set text [sta::redirect_string_end]
+      if {![regexp {Total capacitance:\s+(?:[0-9.]+-)?([0-9.]+)} $text -> total]} {
+        check_fail "no capacitance for [get_full_name $net]"
+        continue
+      }
+      if {$total > $limit} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return $pins
+}
+
+# free sites of the rows, from the placed cells, once fill is removed
+proc occupied_sites {} {
+  global block
+  set row_at {}
+  foreach row [$block getRows] {
+    dict set row_at [[$row getBBox] yMin] [$row getName]
+  }
+  set occupied {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[dict exists $row_at [$box yMin]] && ![[$inst getMaster] isBlock]} {
+      dict lappend occupied [dict get $row_at [$box yMin]] [list [$box xMin] [$box xMax]]
+    }
+  }
+  return $occupied
+}
+
+# the nearest free site to x y for a cell, on rows on the given side of y
+proc place_on_free_site {inst x y direction} {
+  global block occupied
+  set width [[$inst getMaster] getWidth]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$direction != 0 && ([$box yMin] - $y) * $direction < 0} {
+      continue
+    }
+    set start [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    if {$start >= [$box xMin]} {
+      lappend rows [list [expr {abs([$box yMin] - $y) + abs($start - $x)}] $start $row]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    lassign $entry cost start row
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set first [expr {[$box xMin] + ($start - [$box xMin]) / $site * $site}]
+    set cells [expr {[dict exists $occupied [$row getName]] ? [dict get $occupied [$row getName]] : {}}]
+    for {set step 0} {$step <= 200} {incr step} {
+      foreach left [list [expr {$first + $step * $site}] [expr {$first - $step * $site}]] {
+        if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+          continue
+        }
+        set free 1
+        foreach other $cells {
+          if {$left < [lindex $other 1] && $left + $width > [lindex $other 0]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          dict lappend occupied [$row getName] [list $left [expr {$left + $width}]]
+          $inst setOrient [$row getOrient]
+          $inst setLocation $left [$box yMin]
+          $inst setPlacementStatus LOCKED
+          return
+        }
+      }
+    }
+  }
+  error "no free site in front of [$inst getName]"
 }
 
 # A buffer goes out from the macro's nearest edge, and is locked there once
@@ -132,6 +223,8 @@ proc buffer_macro_pins {pins} {
       set buffer [insert_buffer -buffer_cell $macro_pin_cell -load_pins $loads -location $location \
         -buffer_name macro_pin_buffer -net_name macro_pin_net]
       set_dont_touch $net
+      place_on_free_site [$block findInst [get_full_name $buffer]] \
+        [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}] $step_y
     } else {
       set buffer [insert_buffer -buffer_cell $macro_pin_cell -load_pins $pin -location $location \
         -buffer_name macro_pin_buffer -net_name macro_pin_net]
@@ -150,8 +243,12 @@ proc buffer_macro_pins {pins} {
 
 set buffered_pins {}
 set late_pins [macro_pins_over $build_dir/eco_electrical_before.rpt]
+set near_pins [macro_outputs_near_limit [expr {$macro_output_cap / $signoff_cap_scale}]]
+puts "macro outputs near their limit: [llength $near_pins]"
+set late_pins [lsort -unique [concat $late_pins $near_pins]]
 
 remove_fillers
+set occupied [occupied_sites]
 global_route -start_incremental
 puts "macro pins buffered: [buffer_macro_pins $late_pins]"
 set moved 0
@@ -257,6 +354,41 @@ if {[check_antennas -report_file $build_dir/eco_antenna.rpt] > 0} {
   detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
 }
+
+# read data outputs that the new routes took near their limit
+for {set round 1} {$round <= 2} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $rc_rules
+  set near_pins [macro_outputs_near_limit [expr {$macro_output_cap / $signoff_cap_scale}]]
+  puts "round $round: macro outputs near their limit on the new routes: [llength $near_pins]"
+  if {$near_pins == {}} {
+    break
+  }
+  global_route -start_incremental
+  set occupied [occupied_sites]
+  set changed_nets {}
+  # the legalizer would move the earlier pin buffers towards their loads
+  foreach inst [$block getInsts] {
+    if {[string match macro_*_buffer* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  buffer_macro_pins $near_pins
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] == "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach name [lsort -unique $changed_nets] {
+    set net [$block findNet $name]
+    if {$net != "NULL" && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+}
 filler_placement $fill_cells
 global_connect
 if {[catch {check_placement -verbose -report_file_name $build_dir/eco_placement.rpt} message]} {
@@ -280,6 +412,7 @@ write_verilog -remove_cells [lsort -unique $layout_only] $build_dir/7_eco.v
 
 extract_parasitics -for_timing -ext_model_file $rc_rules
 report_corners "after"
+puts "macro outputs near their limit after the ECO: [join [macro_outputs_near_limit [expr {$macro_output_cap / $signoff_cap_scale}]] { }]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/eco_electrical.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/eco_paths.rpt
 report_checks -path_delay min -group_path_count 5 >> $build_dir/eco_paths.rpt

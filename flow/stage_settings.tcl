@@ -18,9 +18,14 @@ set read_capture_margin 0.2
 # buffers in front of macro pins, outside the halo
 # A read data output allows 64 fF, about 250 um of routed wire, so an output
 # whose loads lie farther than macro_pin_reach gets its buffer at placement.
+# At 50 um the added buffers cost the read paths 0.27 ns at the ECO.
 set macro_pin_cell sg13g2_buf_4
 set macro_pin_gap 12.0
 set macro_pin_reach 100.0
+# the read data outputs' Liberty limit, and sign-off's slow-corner wire
+# capacitance over the nominal extraction
+set macro_output_cap 0.064
+set signoff_cap_scale 1.12
 
 # repair after the tree
 # IHP's SRAM inputs need about 0.1 ns of hold beyond their Liberty figure.
