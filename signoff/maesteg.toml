@@ -10,8 +10,8 @@ gds = "build/final/maesteg.gds"
 
 # feed points on the links of the twelve core supply pads (flow/power_sources.tcl)
 [power]
-sources.VDD = [["TopMetal2", 2355.62, 1363.99], ["TopMetal2", 1240.50, 2366.25], ["TopMetal2", 669.50, 2366.25], ["TopMetal2", 1199.50, 273.75], ["TopMetal2", 710.50, 273.75], ["TopMetal2", 279.82, 1388.99]]
-sources.VSS = [["TopMetal2", 2357.00, 1390.65], ["TopMetal1", 1347.00, 2357.00], ["TopMetal1", 776.00, 2357.00], ["TopMetal1", 1328.00, 283.00], ["TopMetal1", 800.00, 283.00], ["TopMetal2", 283.00, 1415.65]]
+sources.VDD = [["TopMetal2", 2342.24, 1363.49], ["TopMetal2", 1242.00, 2348.75], ["TopMetal2", 680.00, 2348.75], ["TopMetal2", 1202.00, 291.25], ["TopMetal2", 721.00, 291.25], ["TopMetal2", 293.19, 1388.49]]
+sources.VSS = [["TopMetal2", 2339.50, 1390.15], ["TopMetal1", 1346.50, 2339.50], ["TopMetal1", 785.50, 2339.50], ["TopMetal1", 1328.50, 300.50], ["TopMetal1", 809.50, 300.50], ["TopMetal2", 300.50, 1415.15]]
 
 # pad and monitor views at each corner
 [[corner]]
