@@ -136,9 +136,10 @@ def read_def(path, net, lef_vias, pad_macros):
         stack = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", statement)
         if name is None:
             continue
-        if not (rowcol and cut and spacing and enclosure and stack):
+        if not (cut and spacing and enclosure and stack):
             raise CheckError(f"via {name.group(1)} in {path} is not a generated array")
-        rows, cols = int(rowcol.group(1)), int(rowcol.group(2))
+        # DEF leaves ROWCOL out for a single cut
+        rows, cols = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
         width = (cols * int(cut.group(1)) + (cols - 1) * int(spacing.group(1))) / scale
         height = (rows * int(cut.group(2)) + (rows - 1) * int(spacing.group(2))) / scale
         margin = max(int(value) for value in enclosure.groups()) / scale
