@@ -17,3 +17,4 @@ r15,ECO on the routed database (7_eco),+0.060,0.000,+0.125,,0,565532,r15_eco.rst
 r16,sign-off run C (7_eco + fill),+0.211,0.000,+0.127,0 over real,drc: 7 rules on fill (fixed after the run; not re-run) + Pad.dR 78,565530,r16_signoff.rst
 r17,sign-off run (layout of 508591d),+0.506,0.000,+0.126,0 over real,Pad.dR 78 + M2Fil.h 1,563003,r17_pins_and_pads.rst
 r18,make signoff from a clean checkout (b6582f4),+0.452,0.000,+0.122,0 over real,0,563081,r18_clean_run.rst
+r19,make signoff from a clean checkout (8a9f14e): SIGNOFF OPEN,+0.474,0.000,+0.122,0 over real,0,563070,r19_signoff_open.rst
