@@ -5,6 +5,8 @@ The design is signed off by the command ``signoff``, configured in ``signoff/mae
 
 The chip is laid out flat as one level, so the command's timing of that level is the flat timing of the whole die and no separate flat-timing script is needed.
 
+``runs/signoff.csv`` holds the main figures that the command's record check compares within 2%. It is written by the command itself under ``make signoff SIGNOFF_FLAGS=--record``, and the committed file comes from run r19.
+
 Project checks
 --------------
 
@@ -57,13 +59,24 @@ The testbench ``tests/scan/scan_shift_tb.sv`` holds ``test_mode``, ``scan_en``, 
    * - flops exchanged between chains 2 and 7
      - 
      - fail, chains 2 and 7 wrong
-
-The routed netlist has not been run, because the layout has no routed database yet.
+   * - final netlist of run r19 (``7_eco``)
+     - 10, of 454 and 455 flops
+     - pass, 128 bits through every chain
 
 BIST on the netlist
 ^^^^^^^^^^^^^^^^^^^
 
 The testbench ``tb/maesteg_tb.sv`` runs its ``bist`` case on ``NETLIST`` with the PDK's cell, pad and SRAM models, in four states. The case configures the chip over the ring, starts the BIST, waits the 10,249 core cycles of the run and reads the pass and fail status of every macro. The check passes on ``BENCH PASS`` with a clean exit. ``bist-netlist-fails`` runs the same netlist on a copy of the PDK's two-port SRAM model whose port A read data bit 0 is stuck at 0 (``tests/cases/stuck_read_bit.py``), so every two-port macro must report a fail. Both run in CI on the placed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist and model
+     - Result
+   * - final netlist of run r19
+     - pass, every macro reported passing
+   * - final netlist of run r19, SRAM model with port A read bit 0 stuck at 0
+     - fail, the ring reads show fail bits set, as they must
 
 Four-state simulation
 ^^^^^^^^^^^^^^^^^^^^^
@@ -103,6 +116,8 @@ The testbench ``tests/four_state/four_state_tb.sv`` starts with every register u
      - pass, 27 signals known in 714 core cycles
    * - netlist of ``2_place`` and of ``3_1_tree``
      - pass, pins known in 714 core cycles
+   * - final netlist of run r19
+     - pass, pins known in 714 core cycles
    * - RTL without the read pointer reset
      - fail, ``read_pointer`` and ``occupancy`` unknown in the first 10 samples
 
@@ -141,29 +156,32 @@ Supply grid
 
 Segments are reported as rails, straps, rings, pad connections (outside the core ring) and pad ring. Resistors inside standard cells and SRAMs, and the joins between a pad cell's own pin layers, are left to the ratings of those cells, and their largest currents are printed. A resistor outside the core ring that lies on no wire and no pad pin fails the check, as does a column, number or LEF value that cannot be read. ``ir-em-fails`` copies the run's results with one TopMetal1 strap segment of VDD set to 1 A (``tests/cases/raise_current.py``).
 
-The layout has no routed database yet. The sign-off run on ``2_place`` stops at power with "extraction found no routed net", so ``ir-em`` fails on the current design. As an estimate, the clock tree database ``3_1_tree`` was routed with the router's defaults outside the flow and run through sign-off's power and ir checks.
+The check runs on the sign-off run of the final layout. In run r19 it first stopped on the one-cut TopVia2 arrays at the corners of the core ring, whose DEF definition leaves ROWCOL out. A missing ROWCOL is now read as one row and one column, and the check was run again on the same results.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item (``3_1_tree``, routed outside the flow, 37.47 mW)
+   * - Item (run r19, 37.65 mW)
      - VDD
      - VSS
    * - static drop at 1.25 times
-     - 4.10 mV x 1.25, 0.43%
-     - 3.73 mV x 1.25, 0.39%
+     - 5.94 mV x 1.25, 0.62%
+     - 4.14 mV x 1.25, 0.43%
    * - worst rail (Metal1, 0.44 um)
-     - 36% of the allowed
-     - 27% of the allowed
+     - 42.2% of the allowed
+     - 26.3% of the allowed
    * - worst strap
-     - 3.9% (Metal5, 2.2 um)
-     - 4.6% (Metal5, 2.2 um)
+     - 5.3% (Metal5, 2.2 um)
+     - 11.2% (Metal5, 2.2 um)
+   * - worst ring segment (TopMetal2, 3.75 um)
+     - 12.2%
+     - 8.4%
    * - worst via array
-     - 2.0% (TopVia2, 30 cuts)
-     - 4.0% (TopVia2, 21 cuts)
+     - 10.1% (TopVia2, 5 cuts)
+     - 9.9% (TopVia2, 7 cuts)
    * - worst pad connection and pad ring
-     - 5.6% (TopMetal2 pad pin, 9.4 mA)
-     - 3.2% (TopMetal1, 20 um, 6.8 mA)
+     - 4.2% (TopMetal2, 20 um, 9.4 mA)
+     - 5.2% (TopMetal1, 20 um, 10.9 mA)
    * - strap raised to 1 A
      - fail, 1 item over
      -
@@ -185,8 +203,8 @@ Figures
    * - ``bench_latency_crossings``
      - 10
      - at most 10
-   * - ``utilisation_pct`` (``2_place``)
-     - 52.58
+   * - ``utilisation_pct`` (run r19, final)
+     - 53.72
      - 47 to 57
    * - latency raised to 11
      - fail
