@@ -74,5 +74,7 @@ wire length                 3.177 m        3.177 m
 ==========================  =============  =============
 
 What was not run: the kit's stricter antenna deck (the sign-off antenna
-check passed on the router's rules), and the hand-off views, which
-``make signoff`` does not build.
+check passed on the router's rules). The hand-off views, which
+``make signoff`` does not build, were made afterwards from the same layout
+with ``make handoff``, and their read-back checks passed (all 62 pins of
+the LEF with shapes, 58 ports in each Liberty view).
