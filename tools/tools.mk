@@ -8,6 +8,10 @@ LAYOUT = REPAIR_HOOK=tools/repair_hook.tcl laypnr -exit
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit
 OPENROAD = openroad -exit
 
+# wires of routed stages, extracted as sign-off extracts them; the router's
+# own extraction was seen to differ from sign-off's
+EXTRACTION = openroad -exit
+
 # The kit's pad Liberty gives the analog pad a pad-to-pad arc that synthesis
 # refuses, so synthesis reads a run-time copy without it.
 $(SYNTH_DIR)/sg13g2_io_slow.lib: tools/strip_analog_arcs.py
