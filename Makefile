@@ -15,15 +15,15 @@ SLOW_LIBS := $(LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(LIB_DIR)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(LIB_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
 	views/tdmon_slow_1p08V_125C.lib
-STAGE_SCRIPTS := flow/cts.tcl flow/test_hold.tcl flow/route.tcl flow/detail_route.tcl flow/finish.tcl flow/eco.tcl \
+STAGE_SCRIPTS := flow/cts.tcl flow/test_hold.tcl flow/route.tcl flow/detail_route.tcl flow/finish.tcl flow/eco.tcl flow/extract.tcl \
 	flow/power_sources.tcl flow/die_side.tcl flow/export_odb.tcl flow/keepout_box.tcl
 FLOW_SCRIPTS := $(filter-out flow/picture.tcl flow/report_mode.tcl flow/global.tcl flow/detail.tcl flow/stage_settings.tcl flow/handoff_%.tcl \
 	$(STAGE_SCRIPTS),$(wildcard flow/*.tcl)) flow/pad_order.tcl
-FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/maesteg.v FLOW_SDC=$(FLOW_SDC)
+FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/maesteg.v FLOW_SDC=$(FLOW_SDC) EXTRACTION="$(EXTRACTION)"
 TDMON_VIEWS := views/tdmon.lef views/tdmon_slow_1p08V_125C.lib views/tdmon_typ_1p20V_25C.lib views/tdmon_fast_1p32V_m40C.lib
 
 .PHONY: all synth floorplan place place-global timing picture views check-floorplan check-floorplan-fails ci clean-flow \
-	cts route finish eco gds signoff
+	cts route finish eco gds signoff eco-timing clock-trees timing-correlation
 
 all: place
 
@@ -93,8 +93,23 @@ $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_route.def flow/finish.tcl
 
 # repairs on the routed database: timing, macro pin limits, lockup latch clocks
 eco: $(FLOW_DIR)/7_eco.def
-$(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/6_final.def flow/eco.tcl
+$(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/6_final.def flow/eco.tcl flow/extract.tcl flow/stage_settings.tcl
 	$(FLOW_ENV) $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/eco.log | head -40; exit 1)
+
+# each mode at each corner on the ECO's wires, one corner a session as
+# sign-off times them, and the final clock trees at slow and fast
+ECO_CORNERS := slow fast
+ECO_TIMING := $(foreach mode,$(MODES),$(foreach corner,$(ECO_CORNERS),$(FLOW_DIR)/eco_timing_$(mode)_$(corner).txt))
+CLOCK_TREES := $(foreach corner,$(ECO_CORNERS),$(FLOW_DIR)/clock_trees_$(corner).txt)
+eco-timing: $(ECO_TIMING)
+clock-trees: $(CLOCK_TREES)
+	@cat $^
+$(FLOW_DIR)/eco_timing_%.txt: $(FLOW_DIR)/7_eco.def flow/report_corner.tcl $(wildcard constraints/*.sdc)
+	$(FLOW_ENV) MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) $(LAYOUT) flow/report_corner.tcl \
+		> $(FLOW_DIR)/eco_timing_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_timing_$*.log; exit 1)
+$(FLOW_DIR)/clock_trees_%.txt: $(FLOW_DIR)/7_eco.def flow/clock_report.tcl flow/clock_trees.tcl
+	$(FLOW_ENV) CORNER=$* $(LAYOUT) flow/clock_report.tcl > $(FLOW_DIR)/clock_trees_$*.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/clock_trees_$*.log; exit 1)
 
 # layout with seal ring and fill
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -136,12 +151,21 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/full
 # --record renews runs/signoff.csv from this run, to be committed
 SIGNOFF_FLAGS ?=
 # The project's checks run on the final netlist even when sign-off fails, and
-# the target fails if any of them does.
+# the target fails if any of them does. The supply and figure checks and the
+# planted faults of the full run read the supply run made first.
 signoff: $(FINAL_DIR)/maesteg.gds
+	$(MAKE) -j 5 THREADS=2 $(ECO_TIMING) $(CLOCK_TREES)
+	$(MAKE) supply-run
 	@status=0; \
 	signoff run signoff/maesteg.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check NETLIST=$(FINAL_DIR)/maesteg.v || status=1; done; \
+	$(MAKE) timing-correlation || status=1; \
 	exit $$status
+
+# the ECO's worst paths of each mode and corner beside sign-off's
+timing-correlation: $(ECO_TIMING)
+	@$(PYTHON) scripts/compare_timing.py --flow $(FLOW_DIR) --signoff $(SIGNOFF_OUT) > $(FLOW_DIR)/timing_correlation.txt; \
+	status=$$?; cat $(FLOW_DIR)/timing_correlation.txt; exit $$status
 
 picture: doc/layout.png
 doc/layout.png: $(FLOW_DIR)/2_place.def flow/picture.tcl

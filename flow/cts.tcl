@@ -1,42 +1,17 @@
 source [file join [file dirname [info script]] read_design.tcl]
 source $flow_dir/checks.tcl
+source $flow_dir/clock_trees.tcl
 
 load_stage 2_place both
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc output_net {cell} {
-  return [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
-}
-
 proc pin_location {pin} {
   set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
   lassign [$iterm getAvgXY] found x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-# clock pins below a net, through the tree's buffers
-proc tree_sinks {net} {
-  set sinks {}
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
-      lappend sinks {*}[tree_sinks [output_net $cell]]
-    } elseif {[get_property $pin is_register_clock]} {
-      lappend sinks $pin
-    }
-  }
-  return $sinks
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
 }
 
 # sinks of the core clock pad

@@ -2,10 +2,10 @@ source [file join [file dirname [info script]] read_design.tcl]
 source $flow_dir/checks.tcl
 
 # An ECO round on the routed database, timed in the functional mode of
-# sign-off at both corners. SPEF_DIR may name the parasitics of a sign-off
-# run (CORNER.spef), otherwise the wires are extracted here.
+# sign-off at both corners, with sign-off's cell Liberty and extraction.
 set ::clock_tree_built 1
 set sdc_file $root_dir/constraints/maesteg_func.sdc
+set cell_lib_dir $signoff_cell_lib_dir
 load_stage 6_final both
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $route_layers -clock $clock_layers
@@ -14,16 +14,20 @@ foreach {layer adjustment} $route_adjustments {
 }
 set block [ord::get_db_block]
 
+# The router's own extraction differs from sign-off's, so the current
+# database is written out and extracted by flow/extract.tcl in the
+# extraction tool that EXTRACTION names.
 proc time_wires {} {
-  global rc_rules corner_names
-  if {[info exists ::env(SPEF_DIR)]} {
-    foreach name $corner_names {
-      foreach file [glob -nocomplain $::env(SPEF_DIR)/*${name}*.spef] {
-        read_spef -corner $name $file
-      }
-    }
-  } else {
-    extract_parasitics -for_timing -ext_model_file $rc_rules
+  global build_dir flow_dir corner_names
+  set ::env(EXTRACT_DEF) $build_dir/eco_wires.def
+  set ::env(EXTRACT_OUT) $build_dir/eco_wires
+  write_def $::env(EXTRACT_DEF)
+  if {[catch {exec {*}$::env(EXTRACTION) $flow_dir/extract.tcl > $build_dir/eco_wires.log 2>@1} message]} {
+    check_fail "extraction failed, see $build_dir/eco_wires.log"
+    return
+  }
+  foreach name $corner_names {
+    read_spef -corner $name $build_dir/eco_wires/$name.spef
   }
 }
 
@@ -106,9 +110,7 @@ proc macro_pins_over {report} {
   return [lsort -unique $pins]
 }
 
-# Sign-off takes the slow corner's wires at 1.12 times the nominal
-# capacitance of the extraction rules, which the ECO extracts, so a macro
-# output is held to its limit over that factor here.
+# capacitance on the slow corner's wires, as sign-off reads it
 proc macro_outputs_near_limit {limit} {
   global macro_cells
   set pins {}
@@ -243,7 +245,7 @@ proc buffer_macro_pins {pins} {
 
 set buffered_pins {}
 set late_pins [macro_pins_over $build_dir/eco_electrical_before.rpt]
-set near_pins [macro_outputs_near_limit [expr {$macro_output_cap / $signoff_cap_scale}]]
+set near_pins [macro_outputs_near_limit $macro_output_cap]
 puts "macro outputs near their limit: [llength $near_pins]"
 set late_pins [lsort -unique [concat $late_pins $near_pins]]
 
@@ -289,10 +291,10 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 # read data captured late
-# The ECO's extraction reads these paths about 0.13 ns better than sign-off's,
-# so a capture register of a bank's read data that keeps less than
-# read_capture_margin gets its clock delayed at its own pin. It launches
-# only into the compare or crossbar logic behind it, which must keep 1 ns.
+# A capture register of a bank's read data that keeps less than
+# read_capture_margin gets its clock delayed at its own pin, which leaves
+# room for the rerouting that follows. It launches only into the compare or
+# crossbar logic behind it, which must keep 1 ns.
 set delayed 0
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $read_capture_margin] {
   set start [get_property $path startpoint]
@@ -357,8 +359,8 @@ if {[check_antennas -report_file $build_dir/eco_antenna.rpt] > 0} {
 
 # read data outputs that the new routes took near their limit
 for {set round 1} {$round <= 2} {incr round} {
-  extract_parasitics -for_timing -ext_model_file $rc_rules
-  set near_pins [macro_outputs_near_limit [expr {$macro_output_cap / $signoff_cap_scale}]]
+  time_wires
+  set near_pins [macro_outputs_near_limit $macro_output_cap]
   puts "round $round: macro outputs near their limit on the new routes: [llength $near_pins]"
   if {$near_pins == {}} {
     break
@@ -410,9 +412,9 @@ foreach inst [$block getInsts] {
 }
 write_verilog -remove_cells [lsort -unique $layout_only] $build_dir/7_eco.v
 
-extract_parasitics -for_timing -ext_model_file $rc_rules
+time_wires
 report_corners "after"
-puts "macro outputs near their limit after the ECO: [join [macro_outputs_near_limit [expr {$macro_output_cap / $signoff_cap_scale}]] { }]"
+puts "macro outputs near their limit after the ECO: [join [macro_outputs_near_limit $macro_output_cap] { }]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/eco_electrical.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/eco_paths.rpt
 report_checks -path_delay min -group_path_count 5 >> $build_dir/eco_paths.rpt

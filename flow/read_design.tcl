@@ -34,8 +34,11 @@ set corner_suffix {
   fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C fast_1p32V_m40C}
 }
 
+# cell Liberty of the multi-corner stages, replaced by the ECO stage
+set cell_lib_dir $pdk_dir/sg13g2_stdcell/lib
+
 proc read_views_corners {} {
-  global tech_lef cell_lef io_lef bondpad_lef sram_masters pdk_dir root_dir corner_names corner_suffix
+  global tech_lef cell_lef io_lef bondpad_lef sram_masters pdk_dir root_dir corner_names corner_suffix cell_lib_dir
   read_lef $tech_lef
   read_lef $cell_lef
   read_lef $io_lef
@@ -47,13 +50,40 @@ proc read_views_corners {} {
   define_corners {*}$corner_names
   foreach name $corner_names {
     lassign [dict get $corner_suffix $name] cells pads srams monitor
-    read_liberty -corner $name $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+    read_liberty -corner $name $cell_lib_dir/sg13g2_stdcell_$cells.lib
     read_liberty -corner $name $pdk_dir/sg13g2_io/lib/sg13g2_io_$pads.lib
     foreach macro $sram_masters {
       read_liberty -corner $name $pdk_dir/sg13g2_sram/lib/${macro}_$srams.lib
     }
     read_liberty -corner $name $root_dir/views/tdmon_$monitor.lib
   }
+}
+
+# one corner of a routed stage as sign-off times it: its cell Liberty and
+# the wires that flow/extract.tcl wrote for that corner
+proc load_signoff_corner {name corner_name spef_file} {
+  global tech_lef cell_lef io_lef bondpad_lef sram_masters pdk_dir root_dir corner_suffix signoff_cell_lib_dir
+  global build_dir sdc_file
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $io_lef
+  read_lef $bondpad_lef
+  foreach macro $sram_masters {
+    read_lef $pdk_dir/sg13g2_sram/lef/$macro.lef
+  }
+  read_lef $root_dir/views/tdmon.lef
+  lassign [dict get $corner_suffix $corner_name] cells pads srams monitor
+  read_liberty $signoff_cell_lib_dir/sg13g2_stdcell_$cells.lib
+  read_liberty $pdk_dir/sg13g2_io/lib/sg13g2_io_$pads.lib
+  foreach macro $sram_masters {
+    read_liberty $pdk_dir/sg13g2_sram/lib/${macro}_$srams.lib
+  }
+  read_liberty $root_dir/views/tdmon_$monitor.lib
+  read_db $build_dir/$name.odb
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  read_spef $spef_file
 }
 
 proc save_stage {name} {

@@ -22,10 +22,8 @@ set read_capture_margin 0.2
 set macro_pin_cell sg13g2_buf_4
 set macro_pin_gap 12.0
 set macro_pin_reach 100.0
-# the read data outputs' Liberty limit, and sign-off's slow-corner wire
-# capacitance over the nominal extraction
+# the read data outputs' Liberty limit
 set macro_output_cap 0.064
-set signoff_cap_scale 1.12
 
 # repair after the tree
 # IHP's SRAM inputs need about 0.1 ns of hold beyond their Liberty figure.
@@ -41,3 +39,12 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rc_rules $platform_dir/rcx_patterns.rules
+
+# timing on routed wires as sign-off does it
+# Sign-off extracts once with the kit's OpenRCX rules and times the slow
+# corner at 1.12 times the nominal wire capacitance and the fast corner at
+# 0.88, with the platform's cell Liberty. The ECO stage and its reports use
+# the same.
+set signoff_rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set corner_cap_scale {slow 1.12 fast 0.88}
+set signoff_cell_lib_dir $platform_dir/lib
