@@ -75,7 +75,7 @@ The plan was reviewed against the requirements by working concrete cases through
    * - S2
      - medium
      - In test mode every domain runs on ``clk_core``. During the capture cycle a ring register feeding a core register is a real path, but the functional modes time it only as a bounded asynchronous crossing and shift mode times only the scan paths, so a hold failure there would go unseen.
-     - A ``capture`` mode (``test_mode`` high, ``scan_en`` low, every register on ``scan_clk``) is timed at the sign-off corners without the functional asynchronous exceptions.
+     - A ``capture`` mode (``test_mode`` high, every register on ``scan_clk``, ``scan_en`` a tester input) is timed at the sign-off corners without the functional asynchronous exceptions.
      - sign-off timing in the ``capture`` mode
    * - S3
      - medium
