@@ -4,19 +4,30 @@ OWN_DIR := $(BUILD)/own
 OWN_CHECKS = scan-shift four-state bist-netlist ir-em figures
 
 # inputs, each replaceable on the command line
-# The supply and figure checks read the whole sign-off run of the top.
-SIGNOFF_RUN = $(or $(SIGNOFF_OUT),$(BUILD)/signoff/full)
+# The supply and figure checks read a copy of a sign-off run of the final
+# layout with its bench, placement, power and drop, made ahead of the full
+# run, so that the full run's planted faults find them in their copies.
+SUPPLY_RUN_DIR = $(BUILD)/signoff/supply
+SUPPLY_COPY = $(OWN_DIR)/supply_run
 NETLIST ?= $(OWN_DIR)/placed.v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.json
-IR_RUN ?= $(SIGNOFF_RUN)
+IR_RUN ?= $(SUPPLY_COPY)
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-FIGURE_REPORTS ?= $(SIGNOFF_RUN)/report.json
+FIGURE_REPORTS ?= $(SUPPLY_COPY)/report.json
 
 SRAM_MODELS = $(foreach model,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
 	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist,$(LIB_DIR)/sg13g2_sram/verilog/$(model).v)
 KIT_MODELS = $(LIB_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(LIB_DIR)/sg13g2_io/verilog/sg13g2_io.v $(SRAM_MODELS) views/tdmon_model.sv
 
-.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS))
+.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) supply-run
+
+# the run that the supply and figure checks read
+supply-run:
+	signoff run signoff/maesteg.toml --only bench,placement,power,ir -j 8 --out $(SUPPLY_RUN_DIR)
+	rm -rf $(SUPPLY_COPY) && mkdir -p $(SUPPLY_COPY)/ir
+	cp $(SUPPLY_RUN_DIR)/report.json $(SUPPLY_COPY)/
+	cp $(SUPPLY_RUN_DIR)/ir/VDD.current.csv $(SUPPLY_RUN_DIR)/ir/VDD.voltage.csv \
+		$(SUPPLY_RUN_DIR)/ir/VSS.current.csv $(SUPPLY_RUN_DIR)/ir/VSS.voltage.csv $(SUPPLY_COPY)/ir/
 
 own-checks: $(OWN_CHECKS)
 

@@ -10,7 +10,6 @@ import re
 import sys
 
 SCALE = 1.25
-SUPPLY_V = 1.2
 DROP_LIMIT_PCT = 2.0
 DENSITY_SHARE = 0.70
 NETS = ("VDD", "VSS")
@@ -252,7 +251,7 @@ def contains(box, segment):
             and box[1] - TOLERANCE_UM <= min(y0, y1) and max(y0, y1) <= box[3] + TOLERANCE_UM)
 
 
-def check_net(run, net, lef_layers, lef_vias, pad_macros, def_path):
+def check_net(run, net, lef_layers, lef_vias, pad_macros, def_path, supply_v):
     wires, vias, pads, ring = read_def(def_path, net, lef_vias, pad_macros)
 
     # static drop from the pin voltages
@@ -262,13 +261,13 @@ def check_net(run, net, lef_layers, lef_vias, pad_macros, def_path):
         raise CheckError(f"{voltage_path} holds no pin")
     if net == "VDD":
         worst_v, worst_at = min(voltages)
-        drop_v = SUPPLY_V - worst_v
+        drop_v = supply_v - worst_v
     else:
         worst_v, worst_at = max(voltages)
         drop_v = worst_v
-    if not 0.0 <= drop_v < SUPPLY_V / 2:
-        raise CheckError(f"{voltage_path}: a drop of {drop_v} V does not fit a {SUPPLY_V} V supply")
-    drop_pct = SCALE * 100.0 * drop_v / SUPPLY_V
+    if not 0.0 <= drop_v < supply_v / 2:
+        raise CheckError(f"{voltage_path}: a drop of {drop_v} V does not fit a {supply_v} V supply")
+    drop_pct = SCALE * 100.0 * drop_v / supply_v
 
     # current density of every segment and via
     current_path = run / "ir" / f"{net}.current.csv"
@@ -366,7 +365,17 @@ def read_report(run):
     power_mw = report.get("figures", {}).get("power_mw")
     if not isinstance(power_mw, (int, float)):
         raise CheckError(f"{run}/report.json has no power_mw")
-    return layouts[0], power_mw
+
+    # the corner that the power came from gives the supply voltage
+    texts = [item.get("text", "") for item in report.get("checks", {}).get("power", {}).get("items", [])]
+    corners = {match.group(1) for text in texts for match in re.finditer(r"\bcorner (\S+?)[,;]?(?:\s|$)", text)}
+    if len(corners) != 1:
+        raise CheckError(f"{run}/report.json names {len(corners)} corners for the power")
+    corner = corners.pop()
+    volts = re.search(r"_(\d+)p(\d+)V", corner)
+    if volts is None:
+        raise CheckError(f"no supply voltage in the corner name {corner}")
+    return layouts[0], power_mw, corner, float(f"{volts.group(1)}.{volts.group(2)}")
 
 
 def main():
@@ -379,13 +388,13 @@ def main():
 
     failures = 0
     try:
-        def_path, power_mw = read_report(pathlib.Path(args.run))
-        print(f"run {args.run}: {power_mw:.2f} mW on {def_path}, judged at {SCALE} times")
+        def_path, power_mw, corner, supply_v = read_report(pathlib.Path(args.run))
+        print(f"run {args.run}: {power_mw:.2f} mW at {corner} ({supply_v} V) on {def_path}, judged at {SCALE} times")
         lef_layers, lef_vias = read_lef(args.lef)
         pad_macros = read_macros(args.pad_lef)
         for net in NETS:
             drop_v, drop_pct, worst_at, items, segments, pin_shapes = check_net(
-                pathlib.Path(args.run), net, lef_layers, lef_vias, pad_macros, def_path)
+                pathlib.Path(args.run), net, lef_layers, lef_vias, pad_macros, def_path, supply_v)
             over = [item for item in items if item[0] > 1.0]
             drop_ok = drop_pct <= DROP_LIMIT_PCT
             failures += (0 if drop_ok else 1) + len(over)

@@ -8,8 +8,13 @@ synth = "build/synth/maesteg.v"
 odb = "build/final/maesteg.odb"
 gds = "build/final/maesteg.gds"
 
+# The peak workload's power is taken at the fast corner, where the supply
+# current is highest (35.1 mA against 31.4 mA typical and 28.3 mA slow on
+# the layout of run r19), so the current density and the drop in millivolts
+# are largest there.
 # feed points on the links of the twelve core supply pads (flow/power_sources.tcl)
 [power]
+corner = "fast_1p32V_m40C"
 sources.VDD = [["TopMetal2", 2342.24, 1363.49], ["TopMetal2", 1242.00, 2348.75], ["TopMetal2", 680.00, 2348.75], ["TopMetal2", 1202.00, 291.25], ["TopMetal2", 721.00, 291.25], ["TopMetal2", 293.19, 1388.49]]
 sources.VSS = [["TopMetal2", 2339.50, 1390.15], ["TopMetal1", 1346.50, 2339.50], ["TopMetal1", 785.50, 2339.50], ["TopMetal1", 1328.50, 300.50], ["TopMetal1", 809.50, 300.50], ["TopMetal2", 300.50, 1415.15]]
 
@@ -123,3 +128,38 @@ reason = "test mode bypasses the reset synchronizers, and ring_rst_n is then a t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join the parts of a scan chain that lie in different clock trees; they are transparent in function mode, where scan_en is held low"
+
+# the project's own checks, each on its bad input
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 tests/cases/break_scan_chain.py cut build/final/maesteg.v build/flow/scan_chains.json build/final/maesteg.v"
+command = "make scan-shift NETLIST=build/final/maesteg.v"
+says = "SCAN SHIFT FAIL"
+needs = ["build/final/maesteg.v", "build/flow/scan_chains.json"]
+
+[[fault]]
+name = "cut_read_bit"
+build = "python3 tests/cases/cut_read_bit.py build/final/maesteg.v build/final/maesteg.v"
+command = "make bist-netlist NETLIST=build/final/maesteg.v"
+says = "BIST FAIL"
+needs = ["build/final/maesteg.v"]
+
+[[fault]]
+name = "raised_strap_current"
+build = "python3 tests/cases/raise_current.py build/own/supply_run build/own/supply_run"
+command = "make ir-em"
+says = "SUPPLY FAIL"
+needs = ["build/own/supply_run/ir/VDD.current.csv", "build/own/supply_run/ir/VDD.voltage.csv", "build/own/supply_run/ir/VSS.current.csv", "build/own/supply_run/ir/VSS.voltage.csv", "build/final/maesteg.odb", "build/final/maesteg.def"]
+
+[[fault]]
+name = "missed_latency"
+build = "python3 tests/cases/miss_figures.py build/own/supply_run/report.json build/own/supply_run/report.json"
+command = "make figures"
+says = "FIGURES FAIL"
+
+[[fault]]
+name = "rotated_fifo"
+build = "python3 tests/cases/rotate_fifo.py build/flow/2_place.def build/flow/2_place.def"
+command = "python3 scripts/check_floorplan.py --def build/flow/2_place.def --chains build/flow/scan_chains.json"
+says = "FAIL  FIFO unrotated"
+needs = ["build/flow/2_place.def", "build/flow/scan_chains.json"]

@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
-"""Copy a sign-off run's supply results with one strap carrying 1 A, which the supply check must reject."""
+"""Copy a sign-off run's supply results, or change them in place, with one strap carrying 1 A, which the supply check must reject."""
 import csv
 import pathlib
 import shutil
 import sys
 
 source, target = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])
-(target / "ir").mkdir(parents=True, exist_ok=True)
-shutil.copy(source / "report.json", target / "report.json")
-for net in ("VDD", "VSS"):
-    shutil.copy(source / "ir" / f"{net}.voltage.csv", target / "ir" / f"{net}.voltage.csv")
-    shutil.copy(source / "ir" / f"{net}.current.csv", target / "ir" / f"{net}.current.csv")
+if source.resolve() != target.resolve():
+    (target / "ir").mkdir(parents=True, exist_ok=True)
+    shutil.copy(source / "report.json", target / "report.json")
+    for net in ("VDD", "VSS"):
+        shutil.copy(source / "ir" / f"{net}.voltage.csv", target / "ir" / f"{net}.voltage.csv")
+        shutil.copy(source / "ir" / f"{net}.current.csv", target / "ir" / f"{net}.current.csv")
 
 # the TopMetal1 segment nearest the middle of the die, where only straps use that layer
 rows = list(csv.reader(open(source / "ir" / "VDD.current.csv", newline="")))
