@@ -80,8 +80,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - S3
      - medium
      - A crossing-domain reset held for about 513 slots keeps FIFO entries whose slot then looks young again modulo 512, so stubs 1,026 crossings old leave with tags that name recent crossings.
-     - The reader discards by age at every output slot during that reset and only stops sending.
-     - reference model rule 8; the FIFO reader's per-slot records in the RTL
+     - The FIFO reader keeps a record of the first entry of each of the last six slots, and the records of older slots lapse as the slot counter runs on through the reset. At the first output slot after the release every entry ahead of the oldest live record is discarded, whatever the length of the reset.
+     - ``reset_domains``: a crossing-domain reset held for more than 512 slots with stubs waiting in the FIFO, no stale stub after the release and ``STUBS_DISCARDED`` read during and after the reset
    * - S4
      - medium
      - A start bit lost after ``ring_rst_n`` makes the chip frame the rest of the stream from a later 1, and a cut frame can pass its parity and execute as a write to ``CONTROL``.

@@ -240,7 +240,7 @@ Seeds are searched in order of slot, then crossing parity, then port (``rowa0``,
 5. A factor table access from the ring takes the table's port for one cycle. A search that would start in that cycle starts one cycle later.
 6. Let *e*\ :sub:`p` be the last issue cycle of the seeds of crossing parity *p* of slot *k*. The stubs of slot *k* are written to the FIFO in this order: the best stub of crossing 2\ *k* - 2, the best stub of crossing 2\ *k* - 1, the second stub of crossing 2\ *k* - 2, the second stub of crossing 2\ *k* - 1, leaving out any that does not exist. The best stub of a crossing of parity *p* is ready at core edge *e*\ :sub:`p` + 9, and each second stub at *e*\ :sub:`1` + 9, or *e*\ :sub:`0` + 9 when no seed of crossing 2\ *k* - 1 was searched. Writes follow one another no closer than one a cycle, each at its ready edge or at the edge after the previous write, whichever is later. Every stub written is counted in ``STUBS_WRITTEN``. A stub that finds 256 entries in the FIFO is dropped and counted in ``STUBS_DROPPED``.
 7. Output slot *m* is launched at crossing edges 2\ *m* + 1 (beat 0) and 2\ *m* + 2 (beat 1), so it starts at *C*\ :sub:`m`. For output slot *m* the FIFO reader first discards every entry at the head that was written at or before core edge *C*\ :sub:`m` - 2 and whose slot *k* has *m* - *k* > 6 (modulo 512), counting each in ``STUBS_DISCARDED``. Then, if the next entry was written at or before *C*\ :sub:`m` - 2, it is sent and counted in ``STUBS_SENT``. Otherwise the idle word is sent.
-8. While the crossing domain is in reset, the reader sends nothing but still discards by age at every output slot, so no entry outlives the age limit through a long reset.
+8. While the crossing domain is in reset, the reader neither sends nor discards, and stubs written meanwhile stay in the FIFO. At the first output slot after the release it applies rule 7 with the full number of slots that have passed, not modulo 512, so every entry whose slot lies more than 6 slots back is discarded and counted then, however long the reset lasted, and no entry outlives the age limit through a long reset.
 
 A stub therefore never leaves more than 14 crossings after the capture edge of its slot, and its tag names one crossing among the last 16. The latency of a crossing is counted from the capture edge of its slot to the edge that ends beat 1 of its first stub, 2(*m* - *k*) + 2 crossings. Without contention the first stub of a slot leaves in output slot *k* + 3 when it is ready by *C*\ :sub:`k` + 16, which holds whenever its crossing has at most three seeds, and otherwise in slot *k* + 4. A slot's second stub leaves in slot *k* + 4. Every crossing's first stub therefore leaves within 10 crossings, whichever way the four seeds of a slot fall on its two crossings. When stubs arrive faster than one a slot, every output slot sends the oldest stub still within the age limit, so the later stubs of each slot are the ones discarded. At the peak workload only the best stub of each slot's first crossing is then sent.
 

@@ -137,6 +137,15 @@ class Segment:
             if 6 * slot + 7 >= low - 2 and 6 * slot + 6 <= high + 2:
                 self.clear(slot, slot, range(0, 2))
 
+    # only the seeds that read the factor at row and index
+    def quiet_factor(self, low, high, row, index):
+        for slot in range(len(self.words)):
+            if 6 * slot + 8 <= high + 2 and 6 * slot + 3 + 40 >= low - 2:
+                for port in (2 + 2 * row, 3 + 2 * row):
+                    word = self.words[slot][port]
+                    if word >> 2 & 3 and (256 * (port % 2) + (word >> 4)) // 2 == index:
+                        self.words[slot][port] = 0
+
     def quiet_all(self, low, high):
         for slot in range(len(self.words)):
             if 6 * slot <= high + 2 and 6 * slot + 3 + 48 >= low - 2:
@@ -189,6 +198,7 @@ class Case:
     def __init__(self, name, seed, **chip_options):
         self.name = name
         self.random = random.Random(seed)
+        self.filler = random.Random(seed + 1000)
         self.segments = []
         self.figure = None
         self.chip_options = {"timebase": Timebase(), "ring_margin": 1, "bist_cycles": (BIST_CYCLES, BIST_CYCLES)}
@@ -232,7 +242,18 @@ class Case:
                 ranges.append((first, last))
         return ranges
 
+    # silent ports of a traffic slot carry empty words, which must change nothing
+    def dress(self):
+        for segment in self.segments:
+            for words in segment.words:
+                if not any(words):
+                    continue
+                for port, word in enumerate(words):
+                    if word == 0:
+                        words[port] = fe_word(self.filler.randrange(256), 0, self.filler.randrange(2))
+
     def build(self):
+        self.dress()
         early_runs = self.simulate("early")
         late_runs = self.simulate("late")
         self.results = []
@@ -448,6 +469,64 @@ def strips(indices):
     return [2 * index + bit for index in indices for bit in (0, 1)]
 
 
+# a cluster or seed with good parity on every port of slots first to last - 1
+def flood(segment, rng, first, last, tops, seeds):
+    fill(segment, rng, first, last, tops, seeds, 1.0, 1.0)
+
+
+# six words that give stubs at zero bend wherever they are accepted
+def bait(segment, slot):
+    segment.clear(slot, slot)
+    segment.top(slot, 250, 2, 1)
+    segment.top(slot, 262, 1, 0)
+    segment.seed(slot, 0, 250, 1, 1)
+    segment.seed(slot, 0, 262, 3, 0)
+    segment.seed(slot, 1, 254, 2, 1)
+    segment.seed(slot, 1, 257, 1, 0)
+
+
+# at most one match a slot, so that no stub waits long enough to be discarded
+def trickle(segment, rng, first, last, near):
+    for slot in range(first, last):
+        xparity = rng.randrange(2)
+        strip = rng.choice(near[0])
+        segment.seed(slot, 0, strip, rng.randrange(1, 4), xparity)
+        segment.top(slot, strip + rng.randrange(-6, 7), rng.randrange(1, 4), xparity)
+
+
+# XING_RESET from slot for length slots, with traffic from first up to it. The last slots before it give
+# four stubs each, so the FIFO holds the same backlog whichever slot the reset acts at.
+def hold_crossing(segment, rng, first, slot, length, tops, near):
+    name = segment.case.name
+    release = slot + length
+    segment.write(slot, 0x01, 0x0002).through = True
+    segment.read(slot + SPACING, 0x02)
+    segment.write(slot + 2 * SPACING, 0x01, 0x000A)
+    segment.read(slot + 3 * SPACING, 0x29)
+    if release - SPACING >= slot + 4 * SPACING:
+        segment.read(release - SPACING, 0x29)
+    segment.write(release, 0x01, 0x0000)
+    segment.read(release + SPACING, 0x29)
+    asserted = control_slots(segment, slot)
+    released = control_slots(segment, release)
+    low, high = segment.timing(slot + 2 * SPACING)["effect"]
+    if low // 6 <= asserted[1] + 8 or high // 6 >= released[0]:
+        raise GenerationError(f"{name}: counter clear at slot {slot + 2 * SPACING} outside the crossing reset")
+
+    # traffic up to the reset, and none in the slots that may or may not be accepted after it
+    backlog = asserted[0] - 16
+    if backlog < first:
+        raise GenerationError(f"{name}: no room for the backlog before slot {slot}")
+    flood(segment, rng, first, backlog, tops, near)
+    for index in range(backlog, asserted[1]):
+        bait(segment, index)
+    segment.clear(released[0], released[1] - 1)
+    resume = segment.timing(release + SPACING)["sample"][1] // 6 + 1
+    trickle(segment, rng, released[1], resume, near)
+    fill(segment, rng, resume, resume + 60, tops, near, 0.9, 0.7)
+    return (asserted[1], released[0]), resume + 60
+
+
 # earliest and latest slot boundary at which a control bit written from slot acts
 def control_slots(segment, slot):
     low, high = segment.timing(slot)["effect"]
@@ -476,13 +555,15 @@ def case_reset_chip(groups):
         loaded = after_ring(segment, slot - SPACING)
         length = loaded + 150
         # ignored until the acceptance delay has passed, parity errors included
-        fill(segment, rng, 0, ACCEPT_DELAY, tops, near, 0.8, 0.8, 0.3)
+        fill(segment, rng, 0, ACCEPT_DELAY, tops, near, 1.0, 1.0, 0.3)
         for slot in range(ACCEPT_DELAY, length):
             if slot in stale:
                 segment.seed(slot, 0, 256 + slot % 2, 1, slot % 2)
             elif slot >= loaded or not tables:
                 fill(segment, rng, slot, slot + 1, tops, near, 0.9, 0.5)
-        # the first accepted slot, a match at zero bend that needs no factor
+        # the first accepted slot, a match at zero bend that needs no factor, after two that must be ignored
+        bait(segment, ACCEPT_DELAY - 2)
+        bait(segment, ACCEPT_DELAY - 1)
         segment.clear(ACCEPT_DELAY, ACCEPT_DELAY)
         segment.top(ACCEPT_DELAY, 255, 2, 1)
         segment.seed(ACCEPT_DELAY, 0, 255, 1, 1)
@@ -537,8 +618,8 @@ def case_reset_domains(groups):
     released = control_slots(segment, slot + 2 * SPACING)
     if control_slots(segment, slot + 3 * SPACING)[1] >= released[0] + ACCEPT_DELAY:
         raise GenerationError(f"{case.name}: counter clear after the acceptance delay")
-    fill(segment, rng, first + 80, asserted[1], tops, near, 0.9, 0.7)
-    fill(segment, rng, asserted[1], released[0] + ACCEPT_DELAY, tops, near, 0.5, 0.5, 0.1)
+    flood(segment, rng, first + 80, asserted[1], tops, near)
+    held = [(asserted[1], released[0] + ACCEPT_DELAY)]
     accepted = released[1] + ACCEPT_DELAY
     fill(segment, rng, accepted, accepted + 60, tops, near, 0.9, 0.7)
     segment.top(accepted, 250, 2, 0)
@@ -553,7 +634,7 @@ def case_reset_domains(groups):
     segment.read(slot + 3 * SPACING, 0x01)
     asserted = control_slots(segment, slot)
     released = control_slots(segment, slot + 2 * SPACING)
-    fill(segment, rng, asserted[1], released[0], tops, near, 0.5, 0.5, 0.1)
+    held.append((asserted[1], released[0]))
     fill(segment, rng, released[1], released[1] + 120, tops, near, 0.9, 0.7)
     segment.top(released[1], 300, 3, 1)
     segment.seed(released[1], 1, 257, 2, 1)
@@ -576,8 +657,22 @@ def case_reset_domains(groups):
     read = segment.read(cut.slot + 2 * SPACING, 0x00)
     cut = segment.cut_echo(read, 1)
     fill(segment, rng, released[1] + 120, cut.slot + SPACING, tops, near, 0.9, 0.7)
+
+    # crossing domain again, with stubs waiting in the FIFO and the counters cleared while it is held
+    slot = cut.slot + SPACING
+    hold, resume = hold_crossing(segment, rng, slot, slot, 4 * SPACING, tops, near)
+    held.append(hold)
+
+    # the ages of the backlog lie just past 512 slots at the release, within the limit modulo 512
+    slot = resume + 30
+    hold, resume = hold_crossing(segment, rng, resume, slot, 515, tops, near)
+    held.append(hold)
     segment.quiet_ring()
-    end = cut.slot + SPACING + 10
+
+    # words while a domain is held are never accepted, whatever the ring does
+    for low, high in held:
+        flood(segment, rng, low, high, tops, near)
+    end = resume + 10
     segment.ensure(end)
     segment.read_counters(end, (0x20, 0x21, 0x25, 0x26, 0x27, 0x28, 0x29, 0x02))
     return case
@@ -712,6 +807,12 @@ def bist_slots(segment, slot):
     return -(-(low + 2) // 6), -(-(high + 2) // 6)
 
 
+# earliest and latest slot at which the core leaves the reset of a self-test that holds it from held
+def bist_release(segment, held):
+    cycles = segment.case.chip_options["bist_cycles"]
+    return held[0] + cycles[0] // 6 + 1, held[1] + cycles[1] // 6 + 1
+
+
 # last slot whose read is sampled wholly before core edge, and first whose read is sampled wholly after it
 def read_before(segment, edge):
     slot = edge // 6
@@ -754,8 +855,11 @@ def case_bist(groups):
     start = first + 70
     held, busy, done = self_test(segment, start, quiet=False)
     fill(segment, rng, first, held[1] + 100, tops, near, 0.9, 0.7, 0.05)
+    flood(segment, rng, held[0] - 30, held[0], tops, near)
+    flooded = [(held[1], bist_release(segment, held)[0] + ACCEPT_DELAY)]
 
-    # table access while the test runs: TABLE_DATA writes advance the index and write nothing
+    # table access while the test runs: TABLE_DATA writes advance the index and write nothing,
+    # and the results read 0 until the end
     slot = start + SPACING
     segment.read(slot, 0x02)
     for address, value in ((0x01, 0x0008), (0x18, 0x0105), (0x19, 0x1111), (0x19, 0x2222), (0x1B, 0x00C3)):
@@ -763,19 +867,36 @@ def case_bist(groups):
         segment.write(slot, address, value)
     segment.read(slot + SPACING, 0x18)
     segment.read(slot + 2 * SPACING, 0x19)
+    segment.read(slot + 3 * SPACING, 0x04)
+    segment.read(slot + 4 * SPACING, 0x03)
     segment.read(busy, 0x02)
     segment.read(done, 0x02)
+    segment.read(done + SPACING, 0x04)
+    segment.read(done + 2 * SPACING, 0x03)
 
-    accepted = held[1] + case.chip_options["bist_cycles"][1] // 6 + 2 + ACCEPT_DELAY
-    slot = max(accepted + 2, done + SPACING)
+    # the first slot that is certainly accepted gives stubs with the zero factors the test leaves
+    accepted = bist_release(segment, held)[1] + ACCEPT_DELAY
+    bait(segment, accepted)
+    slot = max(accepted + 2, done + 3 * SPACING)
     for address in (0x02, 0x04, 0x03, 0x19):
         segment.read(slot, address)
         slot += SPACING
 
-    # the self-test leaves the tables at zero
+    # a core reset keeps the results
+    segment.write(slot, 0x01, 0x0001)
+    segment.write(slot + SPACING, 0x01, 0x0000)
+    slot = max(slot + 2 * SPACING, control_slots(segment, slot + SPACING)[1] + ACCEPT_DELAY + 2)
+    for address in (0x02, 0x04, 0x03):
+        segment.read(slot, address)
+        slot += SPACING
+
+    # the self-test leaves the tables at zero, and each is read back after its reload
     factors = [rng.randrange(500, 3000) for _ in range(4)]
-    slot = segment.load_table(slot, 0, 127, factors[:2])
-    slot = segment.load_table(slot, 1, 127, factors[2:])
+    for row in range(2):
+        slot = segment.load_table(slot, row, 127, factors[2 * row:2 * row + 2])
+        segment.write(slot, 0x18, row << 8 | 128)
+        segment.read(slot + SPACING, 0x19)
+        slot += 2 * SPACING
     resume = after_ring(segment, slot - SPACING)
     fill(segment, rng, resume, resume + 100, tops, near, 0.9, 0.6)
     segment.ensure(resume + 110)
@@ -784,10 +905,13 @@ def case_bist(groups):
     # a second test clears BIST_DONE at its start
     start = slot + SPACING
     held, busy, done = self_test(segment, start)
+    flooded.append((held[1], bist_release(segment, held)[0] + ACCEPT_DELAY))
     segment.read(start + SPACING, 0x02)
     segment.read(busy, 0x02)
     segment.read(done, 0x04)
     segment.quiet_ring()
+    for low, high in flooded:
+        flood(segment, rng, low, high, tops, near)
 
     # rst_n clears the results
     segment = case.reset(6)
@@ -917,8 +1041,8 @@ def case_random(groups):
                               geometries=[(3, 10, 1), (-5, 20, 2)], pt_limit=45000)
     tops = list(range(200, 312))
     first = after_ring(segment, last)
-    fill(segment, rng, first, first + 600, tops, near, 0.6, 0.5, 0.02)
-    for slot in range(first, first + 600, 7):
+    fill(segment, rng, first, first + 1500, tops, near, 0.6, 0.5, 0.02)
+    for slot in range(first, first + 1500, 7):
         segment.put(slot, rng.randrange(6), fe_word(rng.randrange(256), 0, rng.randrange(2)))
     segment.write(first + 200, 0x14, 20000)
     segment.write(first + 200 + SPACING, 0x13, geometry_register(-2, 33, 3))
@@ -926,7 +1050,30 @@ def case_random(groups):
     # a factor read while seeds are searched, which may delay one of them by a cycle
     segment.write(first + 336, 0x18, 0x0080)
     segment.read(first + 400, 0x19)
-    end = first + 610
+
+    # factor writes of both rows while seeds are searched, read back at once, and then used;
+    # only the seeds that read the entry keep clear of the write
+    slot = first + 464
+    for row, index in ((1, 128), (0, 127)):
+        segment.write(slot, 0x18, row << 8 | index)
+        segment.write(slot + SPACING, 0x19, rng.randrange(500, 3000))
+        segment.quiet_factor(*segment.timing(slot + SPACING)["effect"], row, index)
+        segment.write(slot + 2 * SPACING, 0x18, row << 8 | index)
+        segment.read(slot + 3 * SPACING, 0x19)
+        slot += 4 * SPACING
+
+    # every row B factor the seeds use, written in turn with the frames at a different ring phase
+    # to the slots each time, then read back
+    segment.write(slot, 0x18, 0x0100 | indices[0])
+    for step, index in enumerate(indices):
+        slot += SPACING + 3 * step + 1
+        segment.write(slot, 0x19, rng.randrange(500, 3000))
+        segment.quiet_factor(*segment.timing(slot)["effect"], 1, index)
+    for index in indices:
+        segment.write(slot + SPACING, 0x18, 0x0100 | index)
+        segment.read(slot + 2 * SPACING, 0x19)
+        slot += 2 * SPACING
+    end = slot + SPACING
     segment.ensure(end)
     segment.read_counters(end)
     return case

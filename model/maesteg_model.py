@@ -560,14 +560,15 @@ class Segment:
             if len(self.fifo) >= FIFO_DEPTH:
                 self.count("STUBS_DROPPED", edge)
             else:
-                self.fifo.append((edge, slot % 512, word))
+                self.fifo.append((edge, slot, word))
 
-    def read_fifo(self, slot, edge, send=True):
+    # ages are whole slot differences, not modulo 512, since the reader rests through a crossing reset
+    def read_fifo(self, slot, edge):
         limit = 6 * slot + 1
-        while self.fifo and self.fifo[0][0] <= limit and (slot - self.fifo[0][1]) % 512 > STUB_AGE:
+        while self.fifo and self.fifo[0][0] <= limit and slot - self.fifo[0][1] > STUB_AGE:
             self.fifo.popleft()
             self.count("STUBS_DISCARDED", edge)
-        if send and self.fifo and self.fifo[0][0] <= limit:
+        if self.fifo and self.fifo[0][0] <= limit:
             self.count("STUBS_SENT", edge)
             return self.fifo.popleft()[2]
         return IDLE_STUB
@@ -667,10 +668,8 @@ class Segment:
                     self.writes.popleft()
             if edge % 6 == 1 and edge // 6 < count:
                 slot = edge // 6
-                if core_in_reset:
-                    self.outputs.append(IDLE_STUB)
-                elif slot in self.xing_reset_slots:
-                    self.read_fifo(slot, edge, send=False)
+                # the reader rests while the crossing domain is held
+                if core_in_reset or slot in self.xing_reset_slots:
                     self.outputs.append(IDLE_STUB)
                 else:
                     self.outputs.append(self.read_fifo(slot, edge))
