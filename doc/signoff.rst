@@ -1,7 +1,7 @@
 Sign-off
 ========
 
-The design is signed off by the command ``signoff``, configured in ``signoff/maesteg.toml`` with the specification's limits in ``signoff/maesteg.limits.toml``. Items that are not met yet stand in ``signoff/pending`` with their figures. ``make signoff`` rebuilds the design from a clean checkout to the filled GDS, runs the command and then the project's own checks below.
+The design is signed off by the command ``signoff``, configured in ``signoff/maesteg.toml`` with the specification's limits in ``signoff/maesteg.limits.toml``. Items that are not met yet stand in ``signoff/pending`` with their figures. ``make signoff`` rebuilds the design from a clean checkout to the filled GDS and then runs, in this order: the ECO's timing of every mode at the slow and fast corners and the clock tree report (:doc:`plan`, Clock trees), a sign-off run of only the bench, placement, power and drop (``build/signoff/supply``), whose results the supply and figure checks read, the whole sign-off run (``build/signoff/full``), the project's own checks below on the final netlist, and the comparison of the ECO's timing with the whole run's.
 
 The chip is laid out flat as one level, so the command's timing of that level is the flat timing of the whole die and no separate flat-timing script is needed.
 
@@ -10,7 +10,7 @@ The chip is laid out flat as one level, so the command's timing of that level is
 Project checks
 --------------
 
-Five checks of the project cover what the sign-off command does not measure. Each is a make target that prints one verdict line and exits non-zero on a miss, and also when it cannot run (a missing or unreadable file, a time-out or a crash). Each has a target ``CHECK-fails`` that writes a known bad input under ``build/own/`` and passes only when the check rejects it. ``OWN_CHECKS`` in ``mk/own.mk`` lists the five checks.
+Five checks of the project cover what the sign-off command does not measure. Each is a make target that prints one verdict line and exits non-zero on a miss, and also when it cannot run (a missing or unreadable file, a time-out or a crash). Each has a target ``CHECK-fails`` that writes a known bad input under ``build/own/`` and passes only when the check rejects it, and the same bad inputs are planted by the sign-off run itself (Planted faults below). ``OWN_CHECKS`` in ``mk/own.mk`` lists the five checks.
 
 .. list-table::
    :header-rows: 1
@@ -28,11 +28,40 @@ Five checks of the project cover what the sign-off command does not measure. Eac
      - ``NETLIST``, the testbench and ``tests/cases/bist.hex``
      - the testbench's ``bist`` case passes on the netlist: March C- on both ports of all eleven macros, started and read over the ring, every macro reported passing
    * - ``ir-em``
-     - ``IR_RUN`` (default: the sign-off run of the top), its DEF and the technology LEF
+     - ``IR_RUN`` (default: ``build/own/supply_run``, the copy of the supply run's report and results), its DEF and the technology LEF
      - static drop and current density hold at 1.25 times the peak power
    * - ``figures``
-     - ``FIGURE_REPORTS`` (default: the report of the sign-off run of the top), the limits file, ``flow/settings.tcl``
-     - throughput, latency and utilization meet their targets
+     - ``FIGURE_REPORTS`` (default: the supply run's report in ``build/own/supply_run``), the limits file, ``flow/settings.tcl``
+     - throughput, latency, die area and utilization meet their targets
+
+Planted faults
+^^^^^^^^^^^^^^
+
+Each check's bad input is also a ``[[fault]]`` of ``signoff/maesteg.toml``, so the sign-off run's ``faults`` check plants it in a copy of the project and its build and sees the check pass on the clean copy and fail, with its failure line, on the planted one. The supply and figure checks read the supply run made before the whole run, because the whole run writes its own report only when it ends, after the faults are judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Planted by
+     - Check and failure line
+   * - ``broken_scan_chain``
+     - ``tests/cases/break_scan_chain.py cut`` on ``build/final/maesteg.v``
+     - ``scan-shift``, ``SCAN SHIFT FAIL``
+   * - ``cut_read_bit``
+     - ``tests/cases/cut_read_bit.py``: bank 3's ``A_DOUT[31]`` drives a wire of its own, so its loads see no driver
+     - ``bist-netlist``, ``BIST FAIL``
+   * - ``raised_strap_current``
+     - ``tests/cases/raise_current.py``: one TopMetal1 segment of VDD carries 1 A
+     - ``ir-em``, ``SUPPLY FAIL``
+   * - ``missed_latency``
+     - ``tests/cases/miss_figures.py``: latency 11 crossings
+     - ``figures``, ``FIGURES FAIL``
+   * - ``rotated_fifo``
+     - ``tests/cases/rotate_fifo.py`` on ``build/flow/2_place.def``
+     - ``scripts/check_floorplan.py``, ``FAIL  FIFO unrotated``
+
+The BIST run's own bad input, ``bist-netlist-fails``, swaps the kit's two-port SRAM model for one with a stuck read bit; the planted fault cuts a read bit in the netlist instead, because a fault can change only the project and its build, not the kit's models.
 
 Scan shift
 ^^^^^^^^^^
@@ -124,7 +153,7 @@ The testbench ``tests/four_state/four_state_tb.sv`` starts with every register u
 Supply grid
 ^^^^^^^^^^^
 
-``scripts/check_supply.py`` reads ``report.json`` of a sign-off run whose ``ir`` check ran, the DEF named there (which must still match the digest that the report records) and ``ir/NET.voltage.csv`` and ``ir/NET.current.csv`` for VDD and VSS. The static drop is 1.2 V less the lowest pin voltage of VDD, or the highest pin voltage of VSS, times 1.25, and its limit is 2% of 1.2 V. Each resistor of the analysis carries 1.25 times its current in the file. A wire segment is held to 70% of the layer's ``DCCURRENTDENSITY`` in ``sg13g2_tech.lef`` times the width of the wire that holds it. Widths are those of the special wires in the DEF, and for the pad ring those of the pad cells' supply pins in their LEF. A via array is held to 70% of the per-cut limit, with the current of every resistor inside it shared over its cuts. The LEF gives one value a layer without a temperature, and the check takes it as the limit at 125 C.
+``scripts/check_supply.py`` reads ``report.json`` of a sign-off run whose ``ir`` check ran, the DEF named there (which must still match the digest that the report records) and ``ir/NET.voltage.csv`` and ``ir/NET.current.csv`` for VDD and VSS. The supply voltage is that of the corner that the run's power check names. The power is taken at the fast corner (1.32 V), where the supply current is highest (Power corner below). The static drop is the supply voltage less the lowest pin voltage of VDD, or the highest pin voltage of VSS, times 1.25, and its limit is 2% of the supply. Each resistor of the analysis carries 1.25 times its current in the file. A wire segment is held to 70% of the layer's ``DCCURRENTDENSITY`` in ``sg13g2_tech.lef`` times the width of the wire that holds it. Widths are those of the special wires in the DEF, and for the pad ring those of the pad cells' supply pins in their LEF. A via array is held to 70% of the per-cut limit, with the current of every resistor inside it shared over its cuts. The LEF gives one value a layer without a temperature, and the check takes it as the limit at 125 C.
 
 .. list-table::
    :header-rows: 1
