@@ -42,6 +42,25 @@ proc report_corners {label} {
 time_wires
 report_corners "before"
 
+# clock tree cells
+# The legalizer would move a tree's buffers aside for the ECO's new cells and
+# lengthen the wires to a macro's clock pins, so every cell that drives a
+# clock net keeps its place through the ECO.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend clock_cells $inst
+    }
+  }
+}
+puts "clock tree cells held in place: [llength $clock_cells]"
+
 # lockup latches
 # The clock pads' falling edges come late at the slow corner, so a lockup
 # latch that opens on a falling edge leaves the next domain's register
@@ -103,6 +122,11 @@ proc macro_pins_over {report} {
   set file [open $report]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> cell pin] && $cell in $macro_cells} {
+      # a clock pin is the tree's, and a buffer there would delay the macro
+      if {[get_property [get_pins $cell/$pin] is_clock]} {
+        puts "macro clock pin over its limit, left to the tree: $cell/$pin"
+        continue
+      }
       lappend pins $cell/$pin
     }
   }
@@ -390,6 +414,9 @@ for {set round 1} {$round <= 2} {incr round} {
   global_connect
   detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
+}
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
 }
 filler_placement $fill_cells
 global_connect
