@@ -173,6 +173,53 @@ The crossing period is derived in the constraints as three core periods from one
 
 The ring domain reaches the core only through four-phase handshakes with two-flop synchronizers. The held address and data are qualified by the synchronized request, and the bound on those paths is one core period.
 
+Clock trees
+^^^^^^^^^^^
+
+``clk_core`` drives three buffers beside its pad: the bank branch, which carries only the macros' clock pins, the register tree, and the clock pins of the BIST clock gate and the two test clock muxes, behind which the BIST, crossing and ring trees start. Each tree is built alone and then matched to the register tree with delay cells at its root, and the bank branch is held ahead of the registers by the lead that the read-path budget asks for. The ECO keeps every cell of the trees in place. The figures below are the final trees of run r24 (``make clock-trees``), with sign-off's extraction, in the functional mode. Insertion delay is the mean arrival of the rising edge at the clock pins, from the clock pad's input, and skew is the spread from the earliest to the latest pin. Lock-up latches are left out, since only scan data passes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Clock pins
+     - Insertion at slow
+     - Skew at slow
+     - Insertion at fast
+     - Skew at fast
+   * - register tree (``core_clk``)
+     - 3,734
+     - 3.036 ns
+     - 0.300 ns
+     - 1.283 ns
+     - 0.161 ns
+   * - bank branch (SRAM clock pins)
+     - 20
+     - 1.681 ns
+     - 0.135 ns
+     - 0.752 ns
+     - 0.133 ns
+   * - behind the BIST clock gate
+     - 562
+     - 3.010 ns
+     - 0.120 ns
+     - 1.250 ns
+     - 0.083 ns
+   * - crossing tree (``xing_clk``)
+     - 146
+     - 2.990 ns
+     - 0.111 ns
+     - 1.296 ns
+     - 0.083 ns
+   * - ring tree (``ring_clk``)
+     - 103
+     - 3.054 ns
+     - 0.012 ns
+     - 1.288 ns
+     - 0.011 ns
+
+The banks lead the register tree by 1.355 ns at the slow corner and 0.531 ns at the fast one, since the lead is made of cell delay. The crossing tree's mean arrival is 0.046 ns ahead of the register tree's at the slow corner and 0.013 ns behind it at the fast one. At the registers on both sides of the paths between the core and crossing clocks, the worst setup path from ``core_clk`` to ``xing_clk`` (into ``stub_tx``) sees the capture clock 0.128 ns before the launch clock at slow (slack +1.432 ns), and the worst from ``xing_clk`` to ``core_clk`` (into ``reg_file``) sees it 0.100 ns after (slack +0.552 ns); for hold the spreads are 0.099 ns and 0.088 ns. These on-chip differences come on top of the 0.5 ns alignment of the two clocks at the board, which the constraints hold as inter-clock uncertainty.
+
 Resets
 ------
 
@@ -264,6 +311,8 @@ Power grid
 ----------
 
 Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps across the banks' Metal4 supply pins, TopMetal1 and TopMetal2, fed from the twelve core supply pads. Only TopMetal2 crosses the keep-out, so the southwest quarter is fed over TopMetal2 from the west middle and south quarter pads, and the strap pitch there is set by the drop. The drop limit is 1.6% of the supply at the peak workload's power, which is 2% at 1.25 times that power because static drop is linear in current. Current density in every strap, via and pad connection at 1.25 times the peak current must stay under 70% of the technology LEF's limit at 125 C.
+
+The peak workload's power is taken at the fast corner (1.32 V, -40 C), because the supply current is highest there. On the layout of run r19 the workload drew 46.3 mW at the fast corner, 37.7 mW at the typical one and 30.5 mW at the slow one, which is 35.1, 31.4 and 28.3 mA. The drop in millivolts and the current in every strap and via follow the current, so they are largest at the fast corner, while the drop as a share of the supply was 0.49% at the fast corner and 0.50% at the slow one, both far inside the 1.6%. The current density limits are the LEF's values at 125 C whatever the corner of the power, which is the safe combination.
 
 Test
 ----

@@ -5,7 +5,7 @@ The design is signed off by the command ``signoff``, configured in ``signoff/mae
 
 The chip is laid out flat as one level, so the command's timing of that level is the flat timing of the whole die and no separate flat-timing script is needed.
 
-``runs/signoff.csv`` holds the main figures that the command's record check compares within 2%. It is written by the command itself under ``make signoff SIGNOFF_FLAGS=--record``, and the committed file comes from run r19.
+``runs/signoff.csv`` holds the main figures that the command's record check compares within 2%. It is written by the command itself under ``make signoff SIGNOFF_FLAGS=--record``, and the committed file comes from run r24.
 
 Project checks
 --------------
@@ -88,7 +88,7 @@ The testbench ``tests/scan/scan_shift_tb.sv`` holds ``test_mode``, ``scan_en``, 
    * - flops exchanged between chains 2 and 7
      - 
      - fail, chains 2 and 7 wrong
-   * - final netlist of run r19 (``7_eco``)
+   * - final netlist of run r24 (``7_eco``)
      - 10, of 454 and 455 flops
      - pass, 128 bits through every chain
 
@@ -102,7 +102,7 @@ The testbench ``tb/maesteg_tb.sv`` runs its ``bist`` case on ``NETLIST`` with th
 
    * - Netlist and model
      - Result
-   * - final netlist of run r19
+   * - final netlist of run r24
      - pass, every macro reported passing
    * - final netlist of run r19, SRAM model with port A read bit 0 stuck at 0
      - fail, the ring reads show fail bits set, as they must
@@ -145,7 +145,7 @@ The testbench ``tests/four_state/four_state_tb.sv`` starts with every register u
      - pass, 27 signals known in 714 core cycles
    * - netlist of ``2_place`` and of ``3_1_tree``
      - pass, pins known in 714 core cycles
-   * - final netlist of run r19
+   * - final netlist of run r24
      - pass, pins known in 714 core cycles
    * - RTL without the read pointer reset
      - fail, ``read_pointer`` and ``occupancy`` unknown in the first 10 samples
@@ -153,7 +153,7 @@ The testbench ``tests/four_state/four_state_tb.sv`` starts with every register u
 Supply grid
 ^^^^^^^^^^^
 
-``scripts/check_supply.py`` reads ``report.json`` of a sign-off run whose ``ir`` check ran, the DEF named there (which must still match the digest that the report records) and ``ir/NET.voltage.csv`` and ``ir/NET.current.csv`` for VDD and VSS. The supply voltage is that of the corner that the run's power check names. The power is taken at the fast corner (1.32 V), where the supply current is highest (Power corner below). The static drop is the supply voltage less the lowest pin voltage of VDD, or the highest pin voltage of VSS, times 1.25, and its limit is 2% of the supply. Each resistor of the analysis carries 1.25 times its current in the file. A wire segment is held to 70% of the layer's ``DCCURRENTDENSITY`` in ``sg13g2_tech.lef`` times the width of the wire that holds it. Widths are those of the special wires in the DEF, and for the pad ring those of the pad cells' supply pins in their LEF. A via array is held to 70% of the per-cut limit, with the current of every resistor inside it shared over its cuts. The LEF gives one value a layer without a temperature, and the check takes it as the limit at 125 C.
+``scripts/check_supply.py`` reads ``report.json`` of a sign-off run whose ``ir`` check ran, the DEF named there (which must still match the digest that the report records) and ``ir/NET.voltage.csv`` and ``ir/NET.current.csv`` for VDD and VSS. The supply voltage is that of the corner that the run's power check names. The power is taken at the fast corner (1.32 V), where the supply current is highest (:doc:`plan`, Power grid). The static drop is the supply voltage less the lowest pin voltage of VDD, or the highest pin voltage of VSS, times 1.25, and its limit is 2% of the supply. Each resistor of the analysis carries 1.25 times its current in the file. A wire segment is held to 70% of the layer's ``DCCURRENTDENSITY`` in ``sg13g2_tech.lef`` times the width of the wire that holds it. Widths are those of the special wires in the DEF, and for the pad ring those of the pad cells' supply pins in their LEF. A via array is held to 70% of the per-cut limit, with the current of every resistor inside it shared over its cuts. The LEF gives one value a layer without a temperature, and the check takes it as the limit at 125 C.
 
 .. list-table::
    :header-rows: 1
@@ -190,28 +190,28 @@ The check runs on the sign-off run of the final layout. In run r19 it first stop
 .. list-table::
    :header-rows: 1
 
-   * - Item (run r19, 37.65 mW)
+   * - Item (run r24, 46.74 mW at the fast corner)
      - VDD
      - VSS
    * - static drop at 1.25 times
-     - 5.94 mV x 1.25, 0.62%
-     - 4.14 mV x 1.25, 0.43%
+     - 6.58 mV x 1.25, 0.62%
+     - 4.65 mV x 1.25, 0.44%
    * - worst rail (Metal1, 0.44 um)
-     - 42.2% of the allowed
-     - 26.3% of the allowed
+     - 45.3% of the allowed
+     - 31.1% of the allowed
    * - worst strap
-     - 5.3% (Metal5, 2.2 um)
-     - 11.2% (Metal5, 2.2 um)
+     - 6.1% (Metal5, 2.2 um)
+     - 12.8% (Metal5, 2.2 um)
    * - worst ring segment (TopMetal2, 3.75 um)
-     - 12.2%
-     - 8.4%
+     - 13.7%
+     - 9.5%
    * - worst via array
-     - 10.1% (TopVia2, 5 cuts)
-     - 9.9% (TopVia2, 7 cuts)
+     - 11.4% (TopVia2, 5 cuts)
+     - 11.1% (TopVia2, 7 cuts)
    * - worst pad connection and pad ring
-     - 4.2% (TopMetal2, 20 um, 9.4 mA)
-     - 5.2% (TopMetal1, 20 um, 10.9 mA)
-   * - strap raised to 1 A
+     - 4.7% (TopMetal2, 20 um, 10.6 mA)
+     - 5.9% (TopMetal1, 20 um, 12.4 mA)
+   * - strap raised to 1 A (planted fault)
      - fail, 1 item over
      -
 
@@ -232,9 +232,35 @@ Figures
    * - ``bench_latency_crossings``
      - 10
      - at most 10
-   * - ``utilisation_pct`` (run r19, final)
-     - 53.72
+   * - ``die_area_um2`` (run r24)
+     - 6,969,600
+     - at most 6,969,600
+   * - ``utilisation_pct`` (run r24, final)
+     - 53.64
      - 47 to 57
    * - latency raised to 11
      - fail
      -
+
+ECO timing against sign-off
+---------------------------
+
+The ECO stage times on sign-off's extraction and cell Liberty (``flow/README.rst``, Routing). ``make timing-correlation`` sets the worst setup and hold path of each mode at the slow and fast corners, timed by the layout tool in a session of one corner on the ECO's final wires, beside the sign-off run's. In run r24 they agreed within 0.7 ps everywhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at slow, ECO / sign-off
+     - Hold at fast, ECO / sign-off
+   * - func, bist
+     - +0.4721 / +0.4725 ns
+     - +0.1216 / +0.1216 ns
+   * - shift
+     - +8.5868 / +8.5861 ns
+     - +0.1216 / +0.1216 ns
+   * - capture
+     - +8.5867 / +8.5861 ns
+     - +0.1216 / +0.1216 ns
+
+In ``capture`` the report adds the worst paths from ``scan_en``: setup +16.818 ns and hold +1.324 ns at slow, setup +20.477 ns and hold +1.614 ns at fast.

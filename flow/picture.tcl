@@ -22,4 +22,4 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -width 512 $::env(IMAGE)
+save_image -width 512 -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE)

@@ -18,3 +18,8 @@ r16,sign-off run C (7_eco + fill),+0.211,0.000,+0.127,0 over real,drc: 7 rules o
 r17,sign-off run (layout of 508591d),+0.506,0.000,+0.126,0 over real,Pad.dR 78 + M2Fil.h 1,563003,r17_pins_and_pads.rst
 r18,make signoff from a clean checkout (b6582f4),+0.452,0.000,+0.122,0 over real,0,563081,r18_clean_run.rst
 r19,make signoff from a clean checkout (8a9f14e): SIGNOFF OPEN,+0.474,0.000,+0.122,0 over real,0,563070,r19_signoff_open.rst
+r20,mutant check after traffic through every reset (bench only): 24 of 30,,,,,,,r20_mutants_reset_traffic.rst
+r21,mutant check after stimulus aimed at each survivor (bench only): 24 of 30,,,,,,,r21_mutants_directed.rst
+r22,proofs of the six surviving mutants at the pins: 1 proved and 5 undecided,,,,,,,r22_mutant_proofs.rst
+r23,make signoff from a clean checkout (86e65a2): SIGNOFF OPEN,+0.462,0.000,+0.070,0 over real,0,560040,r23_signoff_extraction.rst
+r24,make signoff from a clean checkout (0b7d3a9): SIGNOFF OPEN,+0.472,0.000,+0.122,0 over real,0,560035,r24_closure.rst
