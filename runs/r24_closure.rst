@@ -125,5 +125,21 @@ coverage, lines / branches     99.3 / 98.5%  99.3 / 98.7%
 mutants                        24 of 30      24 of 30
 =============================  ============  ============
 
-Not run: the kit's stricter antenna deck. ``make handoff`` was not run on
+Repeat, r25
+-----------
+
+The proofs of the surviving mutants, the records and the documents were
+committed after this run. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+from a fresh clone of the resulting commit 39cd752, with an empty build
+folder, gave the same verdict (29 passed, mutants open), the same
+``runs/signoff.csv`` to the last digit and the same final DEF byte for
+byte. The GDS differs only in the date in its header. It took 53 minutes.
+
+Not run
+-------
+
+The kit's stricter antenna deck is not yet a step of the flow. Derived by
+hand from the kit's antenna deck so that a diode counts only where it
+protects the gate, it ran once on this run's GDS outside the flow (43
+minutes) and found no marker in any rule. ``make handoff`` was not run on
 this layout.

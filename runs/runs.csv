@@ -23,3 +23,4 @@ r21,mutant check after stimulus aimed at each survivor (bench only): 24 of 30,,,
 r22,proofs of the six surviving mutants at the pins: 1 proved and 5 undecided,,,,,,,r22_mutant_proofs.rst
 r23,make signoff from a clean checkout (86e65a2): SIGNOFF OPEN,+0.462,0.000,+0.070,0 over real,0,560040,r23_signoff_extraction.rst
 r24,make signoff from a clean checkout (0b7d3a9): SIGNOFF OPEN,+0.472,0.000,+0.122,0 over real,0,560035,r24_closure.rst
+r25,make signoff from a clean checkout (39cd752): SIGNOFF OPEN; repeats r24,+0.472,0.000,+0.122,0 over real,0,560035,r24_closure.rst
