@@ -1,26 +1,97 @@
 Integration notes
 =================
 
-Maesteg-SF is delivered as a full die with its pad ring. This chapter gives what the module board and the test system need beyond :doc:`interface`: the pinout, the supplies, the monitor abstract, the ring chain and the scan chains.
+Maesteg-SF is delivered as a full die with its pad ring. This chapter gives what the module board and the test system need beyond :doc:`interface`: the pinout, the supplies, the monitor abstract, the ring chain, the scan chains and the memory self-test.
 
 Pinout
 ------
 
-Pads are 80 um wide on a die of 2,640 um. Each side is listed from west to east (north and south) or from south to north (west and east), as placed by ``flow/pad_order.tcl``.
+The die is 2,640 um square and carries 78 pads of 80 um, each with a bond pad of 70 um whose outer edge lies 59.5 um from the die edge. Pads are numbered on each side from the die's southwest corner, west to east on the north and south sides and south to north on the west and east sides. Supply pads carry the name of their net with a number in table order. Coordinates are the centres of the bond pads from the die's lower left corner.
 
-.. list-table::
-   :header-rows: 1
+The table is written by ``scripts/pinout.py --rst`` from the final DEF of run r24 (commit 0b7d3a9). ``make pinout`` writes the same table as plain text into the hand-off, and ``make check-pinout`` holds every pad to the side given in :doc:`plan`, Die and pad ring.
 
-   * - Side
-     - Pads in order
-   * - north
-     - ``fe_top0_data[0:2]``, VDD, VSS (quarter point), ``fe_top0_data[3:5]``, VDD, VSS (middle), ``fe_top1_data[0:2]``, IOVDD, IOVSS, ``fe_top1_data[3:5]``
-   * - south
-     - ``mon_vdd``, ``mon_out``, ``mon_vss``, ``fe_rowa0_data[0]``, VDD, VSS (quarter point), ``fe_rowa0_data[1:3]``, VDD, VSS (middle), ``fe_rowa0_data[4:5]``, ``fe_rowa1_data[0:1]``, IOVDD, IOVSS, ``fe_rowa1_data[2:5]``
-   * - west
-     - IOVSS, IOVDD, ``test_mode``, ``scan_en``, ``ring_rst_n``, ``ring_clk``, ``ring_in``, ``ring_out``, ``rst_n``, ``fe_rowb0_data[0:1]``, VDD, VSS (middle), ``fe_rowb0_data[2:5]``, ``fe_rowb1_data[0:5]``
-   * - east
-     - ``stub_data[0:6]``, VDD, VSS (middle), ``clk_core``, ``clk_xing``, ``stub_data[7:9]``, IOVDD, IOVSS
+====================  =====  =====  ===================  =======  =======
+Pad                   Side   Order  Cell                 x (um)   y (um)
+====================  =====  =====  ===================  =======  =======
+``fe_top0_data[0]``   north  1      sg13g2_IOPadIn       366.50   2545.50
+``fe_top0_data[1]``   north  2      sg13g2_IOPadIn       478.50   2545.50
+``fe_top0_data[2]``   north  3      sg13g2_IOPadIn       590.50   2545.50
+``VDD1``              north  4      sg13g2_IOPadVdd      702.50   2545.50
+``VSS1``              north  5      sg13g2_IOPadVss      815.50   2545.50
+``fe_top0_data[3]``   north  6      sg13g2_IOPadIn       927.50   2545.50
+``fe_top0_data[4]``   north  7      sg13g2_IOPadIn       1039.50  2545.50
+``fe_top0_data[5]``   north  8      sg13g2_IOPadIn       1152.50  2545.50
+``VDD2``              north  9      sg13g2_IOPadVdd      1264.50  2545.50
+``VSS2``              north  10     sg13g2_IOPadVss      1376.50  2545.50
+``fe_top1_data[0]``   north  11     sg13g2_IOPadIn       1488.50  2545.50
+``fe_top1_data[1]``   north  12     sg13g2_IOPadIn       1601.50  2545.50
+``fe_top1_data[2]``   north  13     sg13g2_IOPadIn       1713.50  2545.50
+``IOVDD1``            north  14     sg13g2_IOPadIOVdd    1825.50  2545.50
+``IOVSS1``            north  15     sg13g2_IOPadIOVss    1938.50  2545.50
+``fe_top1_data[3]``   north  16     sg13g2_IOPadIn       2050.50  2545.50
+``fe_top1_data[4]``   north  17     sg13g2_IOPadIn       2162.50  2545.50
+``fe_top1_data[5]``   north  18     sg13g2_IOPadIn       2274.50  2545.50
+``mon_vdd``           south  1      sg13g2_IOPadAnalog   358.50   94.50
+``mon_out``           south  2      sg13g2_IOPadAnalog   454.50   94.50
+``mon_vss``           south  3      sg13g2_IOPadAnalog   550.50   94.50
+``fe_rowa0_data[0]``  south  4      sg13g2_IOPadIn       646.50   94.50
+``VDD3``              south  5      sg13g2_IOPadVdd      743.50   94.50
+``VSS3``              south  6      sg13g2_IOPadVss      839.50   94.50
+``fe_rowa0_data[1]``  south  7      sg13g2_IOPadIn       935.50   94.50
+``fe_rowa0_data[2]``  south  8      sg13g2_IOPadIn       1031.50  94.50
+``fe_rowa0_data[3]``  south  9      sg13g2_IOPadIn       1128.50  94.50
+``VDD4``              south  10     sg13g2_IOPadVdd      1224.50  94.50
+``VSS4``              south  11     sg13g2_IOPadVss      1320.50  94.50
+``fe_rowa0_data[4]``  south  12     sg13g2_IOPadIn       1416.50  94.50
+``fe_rowa0_data[5]``  south  13     sg13g2_IOPadIn       1512.50  94.50
+``fe_rowa1_data[0]``  south  14     sg13g2_IOPadIn       1609.50  94.50
+``fe_rowa1_data[1]``  south  15     sg13g2_IOPadIn       1705.50  94.50
+``IOVDD2``            south  16     sg13g2_IOPadIOVdd    1801.50  94.50
+``IOVSS2``            south  17     sg13g2_IOPadIOVss    1897.50  94.50
+``fe_rowa1_data[2]``  south  18     sg13g2_IOPadIn       1994.50  94.50
+``fe_rowa1_data[3]``  south  19     sg13g2_IOPadIn       2090.50  94.50
+``fe_rowa1_data[4]``  south  20     sg13g2_IOPadIn       2186.50  94.50
+``fe_rowa1_data[5]``  south  21     sg13g2_IOPadIn       2282.50  94.50
+``IOVSS3``            west   1      sg13g2_IOPadIOVss    94.50    353.50
+``IOVDD3``            west   2      sg13g2_IOPadIOVdd    94.50    441.50
+``test_mode``         west   3      sg13g2_IOPadIn       94.50    529.50
+``scan_en``           west   4      sg13g2_IOPadIn       94.50    617.50
+``ring_rst_n``        west   5      sg13g2_IOPadIn       94.50    705.50
+``ring_clk``          west   6      sg13g2_IOPadIn       94.50    793.50
+``ring_in``           west   7      sg13g2_IOPadIn       94.50    881.50
+``ring_out``          west   8      sg13g2_IOPadOut4mA   94.50    969.50
+``rst_n``             west   9      sg13g2_IOPadIn       94.50    1056.50
+``fe_rowb0_data[0]``  west   10     sg13g2_IOPadIn       94.50    1144.50
+``fe_rowb0_data[1]``  west   11     sg13g2_IOPadIn       94.50    1232.50
+``VDD5``              west   12     sg13g2_IOPadVdd      94.50    1320.50
+``VSS5``              west   13     sg13g2_IOPadVss      94.50    1408.50
+``fe_rowb0_data[2]``  west   14     sg13g2_IOPadIn       94.50    1496.50
+``fe_rowb0_data[3]``  west   15     sg13g2_IOPadIn       94.50    1584.50
+``fe_rowb0_data[4]``  west   16     sg13g2_IOPadIn       94.50    1671.50
+``fe_rowb0_data[5]``  west   17     sg13g2_IOPadIn       94.50    1759.50
+``fe_rowb1_data[0]``  west   18     sg13g2_IOPadIn       94.50    1847.50
+``fe_rowb1_data[1]``  west   19     sg13g2_IOPadIn       94.50    1935.50
+``fe_rowb1_data[2]``  west   20     sg13g2_IOPadIn       94.50    2023.50
+``fe_rowb1_data[3]``  west   21     sg13g2_IOPadIn       94.50    2111.50
+``fe_rowb1_data[4]``  west   22     sg13g2_IOPadIn       94.50    2199.50
+``fe_rowb1_data[5]``  west   23     sg13g2_IOPadIn       94.50    2287.50
+``stub_data[0]``      east   1      sg13g2_IOPadOut16mA  2545.50  373.50
+``stub_data[1]``      east   2      sg13g2_IOPadOut16mA  2545.50  499.50
+``stub_data[2]``      east   3      sg13g2_IOPadOut16mA  2545.50  625.50
+``stub_data[3]``      east   4      sg13g2_IOPadOut16mA  2545.50  752.50
+``stub_data[4]``      east   5      sg13g2_IOPadOut16mA  2545.50  878.50
+``stub_data[5]``      east   6      sg13g2_IOPadOut16mA  2545.50  1004.50
+``stub_data[6]``      east   7      sg13g2_IOPadOut16mA  2545.50  1131.50
+``VDD6``              east   8      sg13g2_IOPadVdd      2545.50  1257.50
+``VSS6``              east   9      sg13g2_IOPadVss      2545.50  1383.50
+``clk_core``          east   10     sg13g2_IOPadIn       2545.50  1509.50
+``clk_xing``          east   11     sg13g2_IOPadIn       2545.50  1636.50
+``stub_data[7]``      east   12     sg13g2_IOPadOut16mA  2545.50  1762.50
+``stub_data[8]``      east   13     sg13g2_IOPadOut16mA  2545.50  1888.50
+``stub_data[9]``      east   14     sg13g2_IOPadOut16mA  2545.50  2015.50
+``IOVDD4``            east   15     sg13g2_IOPadIOVdd    2545.50  2141.50
+``IOVSS4``            east   16     sg13g2_IOPadIOVss    2545.50  2267.50
+====================  =====  =====  ===================  =======  =======
 
 Inputs use ``sg13g2_IOPadIn``, ``stub_data`` uses ``sg13g2_IOPadOut16mA`` and ``ring_out`` uses ``sg13g2_IOPadOut4mA``. The monitor pads are ``sg13g2_IOPadAnalog``, with the pad side on the package pin and the resistor side on the monitor.
 
@@ -32,25 +103,85 @@ The core runs at 1.2 V from six VDD and six VSS pads, one pair at the middle of 
 Monitor abstract
 ----------------
 
-The temperature and dose monitor ``tdmon`` is the analog group's block. Its abstract is ``views/tdmon.lef`` with timing views ``views/tdmon_*.lib`` and the model ``views/tdmon_model.sv``, all generated by ``flow/tdmon_views.py`` from the keep-out size in ``flow/settings.tcl``. It is a square of a fifth of the core width (393.12 um) at the southwest core corner. Its obstructions cover Metal1 to TopMetal1 over the whole square, so that only TopMetal2 of the grid crosses it. The three analog pins sit on Metal2 at its south edge, towards the three analog pads beside it.
+The temperature and dose monitor ``tdmon`` is the analog group's block. Its abstract is ``views/tdmon.lef`` with timing views ``views/tdmon_*.lib`` and the model ``views/tdmon_model.sv``, all generated by ``flow/tdmon_views.py`` from the keep-out size in ``flow/settings.tcl``. The block is a square of 393.12 um, a fifth of the core width, with its origin at its lower left corner. It is placed unrotated (R0) with that origin on the core's southwest corner, at (332.64, 332.64) um on the die. Positions below are from the block's origin, with die coordinates in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Obstruction
+     - Open to the top level
+   * - Metal1, Metal3, Metal4, Metal5
+     - the whole square
+     -
+   * - Metal2
+     - the whole square above y = 2
+     - the strip y 0 to 2 along the south edge, where the three analog pins lie
+   * - TopMetal1
+     - x 0 to 105.5, 119.5 to 180.5 and 194.5 to 393.12, full height
+     - the two supply bars with 2 um beside each
+   * - TopMetal2
+     - none
+     - the whole square, crossed by the core grid's straps
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
      - Use
-     - Layer and place (um from the block's lower left corner)
-   * - ``mon_vdd``, ``mon_out``, ``mon_vss``
-     - analog, to the pads' resistor side
-     - Metal2, 2 x 2 at the south edge, under their pads
+     - Layer
+     - Shape (um)
+   * - ``mon_vdd``
+     - monitor supply, to its pad's resistor side
+     - Metal2
+     - x 41.965 to 43.965, y 0 to 2 (centre 375.605, 333.64)
+   * - ``mon_out``
+     - monitor output, to its pad's resistor side
+     - Metal2
+     - x 137.965 to 139.965, y 0 to 2 (centre 471.605, 333.64)
+   * - ``mon_vss``
+     - monitor ground, to its pad's resistor side
+     - Metal2
+     - x 233.965 to 235.965, y 0 to 2 (centre 567.605, 333.64)
    * - ``VDD``
      - core supply, substrate and well ties
-     - TopMetal1 bar, x 107.5 to 117.5, full height
+     - TopMetal1
+     - x 107.5 to 117.5, y 0 to 393.12 (x 440.14 to 450.14)
    * - ``VSS``
      - core ground, substrate and well ties
-     - TopMetal1 bar, x 182.5 to 192.5, full height
+     - TopMetal1
+     - x 182.5 to 192.5, y 0 to 393.12 (x 515.14 to 525.14)
 
-The two supply bars lie between the core grid's TopMetal1 straps, which stop at the keep-out, and take TopVia2 arrays from every TopMetal2 strap of their own net that crosses the square. TopMetal1 keeps 2 um open beside each bar. Until the analog group's layout is merged, the GDS carries the abstract's pin shapes in the ``tdmon`` cell, so that these vias and the routed wires end on metal. The analog group fills this square with its own layout, which must stay within these obstructions and pins.
+The router reaches each analog pin on Metal2 from below the block, through the south edge. The core grid's TopMetal1 straps stop at the keep-out, so the two bars are fed only by TopVia2 arrays from the TopMetal2 straps of their own net that cross the square. Each array is 5 by 5 cuts of 0.9 um at a pitch of 1.96 um, on a 10 um square of both metals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bar
+     - TopVia2 arrays (centres, um)
+     - Cuts
+     - Current at 70% of the limit
+   * - ``VDD``
+     - x 112.5, y 75, 225 and 375
+     - 75
+     - 525 mA
+   * - ``VSS``
+     - x 187.5, y 150 and 300
+     - 50
+     - 350 mA
+
+These arrays are the ones that the final DEF of run r24 places in the special wiring of VDD and VSS inside the bars. The technology LEF gives TopVia2 a limit of 10 mA a cut (``DCCURRENTDENSITY AVERAGE 10``), read as a per-cut limit at 125 C as the project's supply check reads it, so 70% allows 7 mA a cut and 175 mA an array. Note that the bar itself is the narrower path. TopMetal1 carries 15 mA/um, so 10 um of bar carries at most 105 mA at 70% past any point, and a load above that must be spread along the bar.
+
+The flow's GDS carries only the abstract's pin shapes in the cell ``tdmon``, so that the grid's vias and the routed wires end on metal until the analog group's layout replaces the cell. The merged GDS must keep the following for DRC and LVS:
+
+* the cell name ``tdmon``, its origin and outline, with every shape inside the 393.12 um square;
+* the five pins at the shapes above, drawn on Metal2 (10/0) and TopMetal1 (126/0) with pin shapes on 10/2 and 126/2 and text labels ``mon_vdd``, ``mon_out``, ``mon_vss``, ``VDD`` and ``VSS`` on 10/25 and 126/25;
+* no shape on TopMetal2 or TopVia2 anywhere in the cell, no TopMetal1 outside the obstructions and the two bars, and no Metal2 in the south strip apart from the pins;
+* both bars continuous over the full height, because the vias land at different heights, and each joined inside the block to its substrate or well ties;
+* ``mon_vdd`` and ``mon_vss`` apart from VDD and VSS, since they come from their own pads;
+* density fill of its own, because the flow puts no fill in the keep-out.
+
+For LVS the block's netlist must name the same five pins.
 
 Register ring
 -------------
@@ -60,7 +191,7 @@ The chips of a module are chained from ``ring_out`` of one to ``ring_in`` of the
 Scan
 ----
 
-In test mode ``test_mode`` is held high, every domain runs on ``clk_core``, and the chains shift while ``scan_en`` is high at up to 25 MHz. Chain *i* is loaded from the scan input in the table and unloaded on ``stub_data[i]``. The chains are stitched by location after the first global placement, so their lengths follow the placement. Lock-up latches join the parts of a chain that lie in different clock trees.
+In test mode ``test_mode`` is high and every domain runs on ``clk_core``, which is then the scan clock of 25 MHz (40 ns). The ten chains are stitched by location after the first global placement, so their lengths belong to this layout. Lock-up latches (23) join the parts of a chain that lie in different clock trees and add no shift cycle. Each chain ends at the output register of its ``stub_data`` bit.
 
 .. list-table::
    :header-rows: 1
@@ -68,11 +199,148 @@ In test mode ``test_mode`` is held high, every domain runs on ``clk_core``, and 
    * - Chain
      - Scan input
      - Scan output
-   * - 0 to 5
-     - ``fe_rowb0_data[0]`` to ``fe_rowb0_data[5]``
-     - ``stub_data[0]`` to ``stub_data[5]``
-   * - 6 to 9
-     - ``fe_rowb1_data[0]`` to ``fe_rowb1_data[3]``
-     - ``stub_data[6]`` to ``stub_data[9]``
+     - Length
+     - Shifted out first
+     - Shifted out last
+   * - 0
+     - ``fe_rowb0_data[0]``
+     - ``stub_data[0]``
+     - 454
+     - ``u_core/u_stub_tx/stub_data[0]``
+     - ``u_core/u_slot_timer/slot[0]``
+   * - 1
+     - ``fe_rowb0_data[1]``
+     - ``stub_data[1]``
+     - 454
+     - ``u_core/u_stub_tx/stub_data[1]``
+     - ``u_core/u_slot_timer/slot[1]``
+   * - 2
+     - ``fe_rowb0_data[2]``
+     - ``stub_data[2]``
+     - 454
+     - ``u_core/u_stub_tx/stub_data[2]``
+     - ``u_core/u_fe_rx_rowb1/beat0[0]``
+   * - 3
+     - ``fe_rowb0_data[3]``
+     - ``stub_data[3]``
+     - 454
+     - ``u_core/u_stub_tx/stub_data[3]``
+     - ``u_core/u_fe_rx_top0/beat0[4]``
+   * - 4
+     - ``fe_rowb0_data[4]``
+     - ``stub_data[4]``
+     - 454
+     - ``u_core/u_stub_tx/stub_data[4]``
+     - ``u_core/u_fe_rx_top0/beat0[5]``
+   * - 5
+     - ``fe_rowb0_data[5]``
+     - ``stub_data[5]``
+     - 454
+     - ``u_core/u_stub_tx/stub_data[5]``
+     - ``u_core/u_fe_rx_top0/beat0[0]``
+   * - 6
+     - ``fe_rowb1_data[0]``
+     - ``stub_data[6]``
+     - 454
+     - ``u_core/u_stub_tx/stub_data[6]``
+     - ``u_core/u_fe_rx_top0/word_centroid[7]``
+   * - 7
+     - ``fe_rowb1_data[1]``
+     - ``stub_data[7]``
+     - 454
+     - ``u_core/u_stub_tx/stub_data[7]``
+     - ``u_core/u_fe_rx_top0/beat0[1]``
+   * - 8
+     - ``fe_rowb1_data[2]``
+     - ``stub_data[8]``
+     - 454
+     - ``u_core/u_stub_tx/stub_data[8]``
+     - ``u_core/u_fe_rx_top0/beat0[3]``
+   * - 9
+     - ``fe_rowb1_data[3]``
+     - ``stub_data[9]``
+     - 455
+     - ``u_core/u_stub_tx/stub_data[9]``
+     - ``u_core/u_fe_rx_top0/beat0[2]``
 
-Memory self-test is started and read over the ring, as given in :doc:`interface`.
+The flops are named by the register that they hold. Their instance names in the netlist carry the synthesis suffix, for example ``u_core/u_slot_timer/slot[0]$_SDFFE_PP1P_``. Every chain shifts towards its output and is non-inverting from pin to pin. The bit applied at the first shift edge therefore ends in the output register and is on ``stub_data[i]`` after the load, and the first flop of the chain holds the bit applied at the last edge. On unload the output register's bit is read before the first shift edge, and the chain's first flop comes out after length minus one edges. All chains shift together for 455 edges, so each 454-flop chain is given one leading padding bit, which is shifted out and lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``test_mode``
+     - ``scan_en``
+     - ``rst_n``
+     - ``ring_rst_n``
+     - ``clk_core``
+   * - set-up
+     - 1
+     - 1
+     - 1
+     - 1
+     - held low
+   * - load
+     - 1
+     - 1
+     - 1
+     - 1
+     - 455 rising edges
+   * - capture
+     - 1
+     - 0
+     - 1
+     - 1
+     - one rising edge
+   * - unload, with the next load
+     - 1
+     - 1
+     - 1
+     - 1
+     - 455 rising edges
+
+``test_mode`` is raised before the first edge and held through the whole test. In test mode the chip and ring resets are taken straight from ``rst_n`` and ``ring_rst_n``, bypassing their synchronizers, so both are held high throughout, because a low level clears the flops of their domains at once. ``clk_xing`` and ``ring_clk`` are not used and are held low. ``scan_en``, the scan inputs and the other inputs change between 2 ns and 16 ns after a rising edge of ``clk_core``, the budgets with which the shift and capture modes are timed. ``scan_en`` falls after the last load edge and rises again after the capture edge, each within the same window. Outputs are valid from 24 ns after the rising edge that launches them until the next rising edge, so ``stub_data`` is strobed in that window. A load or unload of 455 edges takes 18.2 us.
+
+The scan shift testbench, which pushes 128 bits through every chain with these levels, passes on the final netlist of run r24.
+
+Memory self-test
+----------------
+
+The self-test is started and read over the ring with the registers of :doc:`interface`, Register map. A frame is 32 bits, sent most significant bit first: ``start`` (bit 31, always 1), ``hop`` (30:27), ``write`` (26), ``ack`` (25, sent as 0), ``address`` (24:17), ``data`` (16:1) and even parity over all 32 bits (0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Bits used
+   * - ``CONTROL``
+     - 0x01
+     - [2] ``BIST_START``, written as 1 and read as 0
+   * - ``STATUS``
+     - 0x02
+     - [1] ``BIST_BUSY``, [2] ``BIST_DONE``, [3] ``BIST_FAIL`` (any macro)
+   * - ``BIST_FAIL``
+     - 0x03
+     - [10:0] one bit a macro with a miscompare
+   * - ``BIST_PASS``
+     - 0x04
+     - [10:0] one bit a macro that finished without a miscompare
+
+Macro bits 0 to 7 are the banks, bit 8 is ``u_stub_ram`` and bits 9 and 10 are ``u_factor_a`` and ``u_factor_b``. The frames for the chip at position 0 of the chain are given below. For the chip at position *n*, ``hop`` is *n* and the parity bit is recomputed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Frame
+   * - start: write 0x0004 to ``CONTROL``
+     - 0x84020008
+   * - poll: read ``STATUS``
+     - 0x80040000
+   * - result: read ``BIST_PASS``
+     - 0x80080000
+   * - result: read ``BIST_FAIL``
+     - 0x80060001
+
+Before the start both ``WIDTH`` fields (``ROWA_WINDOW`` and ``ROWB_WINDOW``, bits 15:8) are written to 0, because the test leaves every macro holding zeros and zero factors would pass every candidate. The start write reaches the core no later than 8 ring cycles after its parity bit, and ``BIST_BUSY`` rises one core cycle later. From the next slot boundary the core domain is held in reset while March C- runs on every port of the eleven macros at the core clock, and ``BIST_DONE`` is set exactly 10,249 core cycles after that boundary, 89.1 us at 115 MHz. A ``STATUS`` read that returns ``BIST_DONE`` set and ``BIST_BUSY`` clear ends the wait. A good chip then reads 0x07FF in ``BIST_PASS`` and 0 in ``BIST_FAIL``, with ``STATUS.BIST_FAIL`` clear. The core leaves reset at the next slot boundary and accepts words 88 slots (4.6 us) later, after which both factor tables are loaded again and the windows reopened. The self-test case of the testbench passes on the final netlist of run r24.

@@ -20,9 +20,9 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/maesteg.,gds def v lef) $(HANDOFF_SP
 HANDOFF_CHECKS := $(HANDOFF_CORNERS:%=$(HANDOFF_LOGS)/check_%.txt)
 HANDOFF_COMMON := flow/handoff_views.tcl flow/settings.tcl
 
-.PHONY: handoff
+.PHONY: handoff pinout check-pinout check-pinout-fails
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_DIR)/pinout.txt
 	cmp $(FLOW_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/maesteg.def
 	cmp $(FINAL_GDS) $(HANDOFF_DIR)/maesteg.gds
 	@for check in $(HANDOFF_CHECKS); do echo "$$(basename $$check .txt):"; cat $$check; done
@@ -87,3 +87,21 @@ $(HANDOFF_LOGS)/check_%.txt: $(HANDOFF_VIEWS) flow/handoff_check.tcl flow/checks
 		> $(HANDOFF_LOGS)/check_$*.log 2>&1 || (grep "ERROR\|CHECK FAIL" $(HANDOFF_LOGS)/check_$*.log | tail -20; exit 1)
 	@! grep "STA-1[0-9]*\]" $(HANDOFF_LOGS)/check_$*.log | grep -v IO_BOND | head -5 | grep .
 	@grep "^netlist\|^sdc\|^spef\|^lib\|^lef\|^CHECKS" $(HANDOFF_LOGS)/check_$*.log > $@
+
+# pinout of the delivered DEF, and the pin sides that it must keep
+pinout: $(HANDOFF_DIR)/pinout.txt
+$(HANDOFF_DIR)/pinout.txt: $(HANDOFF_DIR)/maesteg.def scripts/pinout.py
+	$(PYTHON) scripts/pinout.py $< --out $@
+
+check-pinout: $(HANDOFF_DIR)/pinout.txt
+	$(PYTHON) scripts/check_floorplan.py --pinout $<
+
+# the check must reject a pinout with a stub pad on the west side
+PINOUT_CASES := $(HANDOFF_LOGS)/cases
+check-pinout-fails: $(HANDOFF_DIR)/pinout.txt tests/cases/move_stub_pad.py
+	@mkdir -p $(PINOUT_CASES)
+	$(PYTHON) tests/cases/move_stub_pad.py $< $(PINOUT_CASES)/moved_stub_pad.txt
+	@$(PYTHON) scripts/check_floorplan.py --pinout $(PINOUT_CASES)/moved_stub_pad.txt > $(PINOUT_CASES)/moved_stub_pad_check.txt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL  stubs and clocks on the east side.*stub_data\[3\] on the west side" $(PINOUT_CASES)/moved_stub_pad_check.txt; then \
+		grep "^FAIL" $(PINOUT_CASES)/moved_stub_pad_check.txt; echo "check-pinout rejected the stub pad on the west side, as it must"; \
+	else cat $(PINOUT_CASES)/moved_stub_pad_check.txt; echo "check-pinout did not reject the stub pad on the west side (exit $$status)"; exit 1; fi

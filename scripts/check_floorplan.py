@@ -13,6 +13,16 @@ KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SIDE_COUNTS = {"north": 18, "south": 21, "west": 23, "east": 16}
 MIRRORED = {"N": "FS", "FS": "N"}
+PAD_COUNT = 78
+PORT_SIDES = [
+    ("top-sensor ports", r"fe_top[01]_data\[[0-5]\]", "north", 12),
+    ("row A ports", r"fe_rowa[01]_data\[[0-5]\]", "south", 12),
+    ("monitor pads", r"mon_(vdd|out|vss)", "south", 3),
+    ("row B, ring, reset and test ports", r"fe_rowb[01]_data\[[0-5]\]|ring_(clk|in|out|rst_n)|rst_n|test_mode|scan_en", "west", 19),
+    ("stubs and clocks", r"stub_data\[\d\]|clk_(core|xing)", "east", 12),
+]
+SUPPLY_PADS = {"VDD": 6, "VSS": 6, "IOVDD": 4, "IOVSS": 4}
+CORE_PAIRS = {"north": 2, "south": 2, "west": 1, "east": 1}
 
 
 class Report:
@@ -169,14 +179,113 @@ def placed_box(component, macros, dbu):
     return (x, y, x + round(width * dbu), y + round(height * dbu))
 
 
+def read_pinout(path):
+    try:
+        lines = open(path).read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        sys.exit(f"cannot read the pinout {path} ({error})")
+    if not lines or lines[0].split() != ["pad", "side", "order", "cell", "x_um", "y_um"]:
+        sys.exit(f"{path} is not a pinout table")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        try:
+            name, side, order, cell, x, y = line.split()
+            rows.append({"name": name, "side": side, "order": int(order), "cell": cell, "x": float(x), "y": float(y)})
+        except ValueError:
+            sys.exit(f"{path} line {number} is not a pinout row: {line}")
+    return rows
+
+
+def check_pinout(path, values, report):
+    rows = read_pinout(path)
+    report.check(len(rows) == PAD_COUNT, f"pinout lists {PAD_COUNT} pads ({len(rows)})")
+    unknown = sorted({row["side"] for row in rows} - set(SIDE_COUNTS))
+    report.check(not unknown, f"every pad on a die side{': ' + ', '.join(unknown) if unknown else ''}")
+    sides = {side: sorted((row for row in rows if row["side"] == side), key=lambda row: row["order"]) for side in SIDE_COUNTS}
+
+    def along(row):
+        return row["x"] if row["side"] in ("north", "south") else row["y"]
+
+    # pads along each side from the southwest corner
+    for side, count in SIDE_COUNTS.items():
+        report.check(len(sides[side]) == count, f"{side} side has {count} pads in the pinout ({len(sides[side])})")
+        places = [along(row) for row in sides[side]]
+        numbered = [row["order"] for row in sides[side]] == list(range(1, len(sides[side]) + 1))
+        report.check(numbered and places == sorted(places), f"{side} pads numbered in order from the southwest corner")
+
+    # signal and analog pads on their required sides
+    supply = re.compile(r"(IOVDD|IOVSS|VDD|VSS)\d*$")
+    matched = set()
+    for label, pattern, side, count in PORT_SIDES:
+        group = [row for row in rows if re.fullmatch(pattern, row["name"])]
+        matched.update(row["name"] for row in group)
+        astray = [f"{row['name']} on the {row['side']} side" for row in group if row["side"] != side]
+        report.check(len(group) == count and not astray,
+                     f"{label} on the {side} side ({len(group)} of {count}){': ' + ', '.join(astray[:4]) if astray else ''}")
+    others = [row["name"] for row in rows if row["name"] not in matched and not supply.match(row["name"])]
+    report.check(not others, f"every signal pad has a required side{': ' + ', '.join(others[:4]) if others else ''}")
+
+    # monitor pads first on the south side, in front of the keep-out
+    keepout_x0 = float(values["core_offset"])
+    keepout_x1 = keepout_x0 + float(values["keepout_side"])
+    monitor = [row for row in sides["south"] if row["name"].startswith("mon_")]
+    report.check([row["order"] for row in monitor] == [1, 2, 3] and all(keepout_x0 <= row["x"] <= keepout_x1 for row in monitor),
+                 f"monitor pads first on the south side, between {keepout_x0:.2f} and {keepout_x1:.2f} um beside the keep-out")
+
+    # supply pads: core pairs at the middle and the west quarter point, one I/O pair a side
+    kinds = {kind: 0 for kind in SUPPLY_PADS}
+    for row in rows:
+        match = supply.match(row["name"])
+        if match:
+            kinds[match.group(1)] += 1
+    report.check(kinds == SUPPLY_PADS, f"6 VDD, 6 VSS, 4 IOVDD and 4 IOVSS pads ({kinds})")
+    die_side = float(values["die_side"])
+    row_start = float(values["io_offset"]) + float(values["io_height"])
+    row_length = die_side - 2 * row_start
+    for side, count in SIDE_COUNTS.items():
+        slot = row_length / count
+        entries = [(supply.match(row["name"]).group(1) if supply.match(row["name"]) else "", row) for row in sides[side]]
+        core_pairs = []
+        io_pairs = 0
+        for (first, row), (second, following) in zip(entries, entries[1:]):
+            if {first, second} == {"VDD", "VSS"}:
+                core_pairs.append((along(row) + along(following)) / 2)
+            elif {first, second} == {"IOVDD", "IOVSS"}:
+                io_pairs += 1
+        core_pads = sum(1 for kind, _ in entries if kind in ("VDD", "VSS"))
+        io_pads = sum(1 for kind, _ in entries if kind in ("IOVDD", "IOVSS"))
+        # the quarter pairs sit at the west quarter, nearest the keep-out
+        targets = [die_side / 2]
+        if CORE_PAIRS[side] == 2:
+            targets.append(row_start + row_length / 4)
+        placed = all(any(abs(centre - target) <= slot for centre in core_pairs) for target in targets)
+        where = "at the middle and the west quarter point" if len(targets) == 2 else "at the middle"
+        report.check(len(core_pairs) == CORE_PAIRS[side] and core_pads == 2 * CORE_PAIRS[side] and placed,
+                     f"{side} side has {CORE_PAIRS[side]} VDD and VSS pair{'s' if CORE_PAIRS[side] > 1 else ''} {where}")
+        report.check(io_pairs == 1 and io_pads == 2, f"{side} side has one IOVDD and IOVSS pair")
+
+
+def finish(report):
+    print(f"floorplan: {report.passes} passed, {report.failures} failed")
+    return 1 if report.failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--chains")
+    parser.add_argument("--pinout", help="pinout table of the final layout, held to the required pin sides")
     args = parser.parse_args()
+    if bool(args.def_file) != bool(args.chains) or not (args.def_file or args.pinout):
+        parser.error("give --def with --chains, --pinout, or all three")
 
     report = Report()
     values = settings()
+    if args.pinout:
+        check_pinout(args.pinout, values, report)
+        if not args.def_file:
+            return finish(report)
+
     pdk = pathlib.Path(values["pdk_dir"])
     lefs = [pdk / "sg13g2_stdcell/lef/sg13g2_stdcell.lef", pdk / "sg13g2_io/lef/sg13g2_io.lef",
             pathlib.Path(values["bondpad_lef"]), ROOT / "views/tdmon.lef"]
@@ -357,8 +466,7 @@ def main():
     high = [net for net, layer, _ in design["wires"] if layer not in SIGNAL_LAYERS]
     report.check(not high, f"no signal wire above Metal5 ({len(high)} found)")
 
-    print(f"floorplan: {report.passes} passed, {report.failures} failed")
-    return 1 if report.failures else 0
+    return finish(report)
 
 
 if __name__ == "__main__":
