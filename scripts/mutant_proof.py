@@ -2,7 +2,7 @@
 """Prove a mutated copy of the RTL equal to the RTL at the chip pins.
 
 Exit 0 when the copies are proved equal, 1 when the pins differ, and 2 when
-the proof stops undecided. A helper property that fails gives 2, not 1,
+the proof stops undecided. An auxiliary property that fails gives 2, not 1,
 because it says nothing about the mutant.
 """
 import argparse
@@ -190,10 +190,10 @@ def property_name(work, index):
 
 
 def failure(work, index, step, command):
-    # a failing helper property says nothing about the mutant
-    helper = property_name(work, index)
-    if helper:
-        return "undecided", f"helper {helper} fails at step {step}, so it cannot serve", command
+    # a failing auxiliary property says nothing about the mutant
+    auxiliary = property_name(work, index)
+    if auxiliary:
+        return "undecided", f"auxiliary property {auxiliary} fails at step {step}, so it cannot serve", command
     return "different", f"difference at step {step}", command
 
 
@@ -250,7 +250,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--model", action="append", default=[], help="macro read with its contents, as 1P_256x16")
     parser.add_argument("--harness", choices=["reset", "free"], default="reset")
-    parser.add_argument("--checks", help="helper properties of each copy, proved with the pins")
+    parser.add_argument("--checks", help="auxiliary properties of each copy, proved with the pins")
     parser.add_argument("--frames", default="1,3")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
@@ -275,7 +275,7 @@ def main():
         count = sum(len(re.findall(r"assert \(", body)) * (2 if name == "checks" else 1)
                     for name, body in re.findall(r"module\s+(\w+)(.*?)endmodule", text, re.S))
         state = "proved with the pins" if verdict == "equivalent" else "not proved"
-        print(f"  helper properties: {count} from {checks.relative_to(ROOT)}, checked from the start state "
+        print(f"  auxiliary properties: {count} from {checks.relative_to(ROOT)}, checked from the start state "
               f"as outputs beside the pins, {state}, none assumed")
     for step, values in enumerate(result.get("inputs", [])):
         print(f"  step {step}: " + " ".join(f"{name}={value}" for name, value in values.items()))

@@ -54,7 +54,7 @@ module harness (
     assert (!trigger);
 
 `ifdef CHECKS
-  // helper properties, proved together with the pins
+  // auxiliary properties, proved together with the pins
   checks u_gold_checks (.enable (1'b1));
   checks u_gate_checks (.enable (1'b1));
 `endif

@@ -62,7 +62,7 @@ module harness (
       assert (!trigger);
 
 `ifdef CHECKS
-  // helper properties, proved together with the pins
+  // auxiliary properties, proved together with the pins
   checks u_gold_checks (.enable (released));
   checks u_gate_checks (.enable (released));
 `endif
