@@ -16,6 +16,11 @@ set netlist $handoff_dir/maesteg.v
 write_verilog -remove_cells [lsort -unique $layout_only] $netlist
 require_output $netlist
 
+# the same netlist with the supply pins of every cell, pad and macro
+set supply_netlist $handoff_dir/maesteg_pg.v
+write_verilog -include_pwr_gnd -remove_cells [lsort -unique $layout_only] $supply_netlist
+require_output $supply_netlist
+
 # die abstract
 # Every layer in use is blocked over the whole die, the pads included. On
 # each layer that carries pad pins, the obstruction is cut back to the inner

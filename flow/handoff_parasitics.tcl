@@ -1,33 +1,34 @@
 source [file join [file dirname [info script]] handoff_views.tcl]
-source $flow_dir/stage_settings.tcl
 
 read_layouts
 read_def $design_def
 
-# extraction
-# The flow's rules hold one model, the nominal one, so the wires are
-# extracted once and the corners differ only in their capacitance unit.
+# extraction as sign-off extracts: the kit's OpenRCX rules at their nominal
+# corner, then one file a corner with the capacitance unit scaled
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rc_rules
+extract_parasitics -ext_model_file $signoff_rc_rules
 set nominal $handoff_dir/maesteg_nominal.spef
 write_spef $nominal
 require_output $nominal
 
-# one file a corner
+# The netlist is flat, so a slash belongs to a name, and the divider is
+# changed to keep a reader from taking it for a level of hierarchy.
+set stream [open $nominal]
+set text [read $stream]
+close $stream
+if {![regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text]} {
+  puts "ERROR: no DIVIDER line in $nominal"
+  exit 1
+}
 foreach {name scale} $corner_capacitance {
   set spef $handoff_dir/maesteg_$name.spef
-  set source [open $nominal]
-  set target [open $spef w]
-  while {[gets $source line] >= 0} {
-    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> unit prefix]} {
-      puts $target "*C_UNIT [format %g [expr {$unit * $scale}]] $prefix"
-      break
-    }
-    puts $target $line
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [format %g $scale] PF" scaled]} {
+    puts "ERROR: no C_UNIT line in $nominal"
+    exit 1
   }
-  fcopy $source $target
-  close $source
-  close $target
+  set stream [open $spef w]
+  puts -nonewline $stream $scaled
+  close $stream
   require_output $spef
 }
 file delete $nominal

@@ -15,16 +15,21 @@ set corner_libraries {
   fast_1p32V_m40C {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C fast_1p32V_m40C}
 }
 
-# capacitance of each corner against the nominal extraction
-# The flow's rules have no minimum or maximum model, so the slow and fast
-# corners take the nominal capacitance 11% up and down, the spread of the
-# maximum and minimum RC that the sign-off documentation gives for these rules.
-set corner_capacitance {slow_1p08V_125C 1.11 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.89}
+# sign-off's extraction rules, capacitance scales and cell Liberty
+source $flow_dir/stage_settings.tcl
 
+# capacitance of each corner against the nominal extraction
+# The kit's extraction rules hold one model, the nominal one. Sign-off times
+# the slow corner at 1.12 times its capacitance and the fast corner at 0.88,
+# as the ECO stage does; the typical corner takes it as extracted.
+set corner_capacitance [list slow_1p08V_125C [dict get $corner_cap_scale slow] typ_1p20V_25C 1.0 \
+  fast_1p32V_m40C [dict get $corner_cap_scale fast]]
+
+# The cells' Liberty is the flow platform's copy, which sign-off reads.
 proc read_libraries {name} {
-  global corner_libraries pdk_dir root_dir sram_masters
+  global corner_libraries pdk_dir root_dir sram_masters signoff_cell_lib_dir
   lassign [dict get $corner_libraries $name] cells pads srams monitor
-  read_liberty $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  read_liberty $signoff_cell_lib_dir/sg13g2_stdcell_$cells.lib
   read_liberty $pdk_dir/sg13g2_io/lib/sg13g2_io_$pads.lib
   foreach macro $sram_masters {
     read_liberty $pdk_dir/sg13g2_sram/lib/${macro}_$srams.lib

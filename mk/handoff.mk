@@ -16,11 +16,12 @@ HANDOFF_MODES := func shift capture bist
 HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/maesteg_%.spef)
 HANDOFF_LIB := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/maesteg_%.lib)
 HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/maesteg_%.sdc)
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/maesteg.,gds def v lef) $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
-HANDOFF_CHECKS := $(HANDOFF_CORNERS:%=$(HANDOFF_LOGS)/check_%.txt)
-HANDOFF_COMMON := flow/handoff_views.tcl flow/settings.tcl
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/maesteg.,gds def v lef) $(HANDOFF_DIR)/maesteg_pg.v $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
+HANDOFF_CHECKS := $(HANDOFF_CORNERS:%=$(HANDOFF_LOGS)/check_%.txt) $(HANDOFF_LOGS)/check_supply_netlist.txt \
+	$(HANDOFF_CORNERS:%=$(HANDOFF_LOGS)/spef_%.txt)
+HANDOFF_COMMON := flow/handoff_views.tcl flow/settings.tcl flow/stage_settings.tcl
 
-.PHONY: handoff pinout check-pinout check-pinout-fails
+.PHONY: handoff pinout check-pinout check-pinout-fails check-supply-netlist-fails
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_DIR)/pinout.txt
 	cmp $(FLOW_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/maesteg.def
@@ -32,8 +33,8 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_DIR)/pinout.txt
 handoff_outputs = for file in $(1); do \
 	test -s $$file || { echo "hand-off: $$file is missing or empty"; rm -f $(1); exit 1; }; done
 
-# one session: script, log name, outputs, more environment
-handoff_run = $(HANDOFF_ENV) $(4) $(HANDOFF_LAYOUT) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 \
+# one session: script, log name, outputs, more environment, tool if not the layout tool
+handoff_run = $(HANDOFF_ENV) $(4) $(if $(5),$(5),$(HANDOFF_LAYOUT)) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 \
 	|| { grep "ERROR\|CHECK FAIL" $(HANDOFF_LOGS)/$(2).log | tail -20; rm -f $(3); exit 1; }; \
 	$(call handoff_outputs,$(3))
 
@@ -62,13 +63,38 @@ $(HANDOFF_DIR)/maesteg.gds: $(FINAL_GDS) $(FLOW_DIR)/$(FINAL_STAGE).def handoff-
 	@cmp -s $< $@ || { echo "cp $< $@"; cp $< $@; }
 	@$(call handoff_outputs,$@)
 
-# netlist and die abstract
-$(HANDOFF_DIR)/maesteg.v $(HANDOFF_DIR)/maesteg.lef &: $(HANDOFF_DIR)/maesteg.def flow/handoff_abstract.tcl $(HANDOFF_COMMON)
-	$(call handoff_run,flow/handoff_abstract.tcl,abstract,$(HANDOFF_DIR)/maesteg.v $(HANDOFF_DIR)/maesteg.lef)
+# netlists and die abstract
+$(HANDOFF_DIR)/maesteg.v $(HANDOFF_DIR)/maesteg_pg.v $(HANDOFF_DIR)/maesteg.lef &: $(HANDOFF_DIR)/maesteg.def flow/handoff_abstract.tcl $(HANDOFF_COMMON)
+	$(call handoff_run,flow/handoff_abstract.tcl,abstract,$(HANDOFF_DIR)/maesteg.v $(HANDOFF_DIR)/maesteg_pg.v $(HANDOFF_DIR)/maesteg.lef)
 
-# parasitics of every corner from one extraction
-$(HANDOFF_SPEF) &: $(HANDOFF_DIR)/maesteg.def flow/handoff_parasitics.tcl flow/stage_settings.tcl $(HANDOFF_COMMON)
-	$(call handoff_run,flow/handoff_parasitics.tcl,parasitics,$(HANDOFF_SPEF))
+# the netlist with supply pins against the one without them
+$(HANDOFF_LOGS)/check_supply_netlist.txt: $(HANDOFF_DIR)/maesteg.v $(HANDOFF_DIR)/maesteg_pg.v scripts/check_pg_netlist.py
+	$(PYTHON) scripts/check_pg_netlist.py $(HANDOFF_DIR)/maesteg.v $(HANDOFF_DIR)/maesteg_pg.v > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+# the check must reject a supply netlist with one cell's VDD pin on VSS
+check-supply-netlist-fails: $(HANDOFF_DIR)/maesteg.v $(HANDOFF_DIR)/maesteg_pg.v scripts/check_pg_netlist.py tests/cases/swap_supply_pin.py
+	@mkdir -p $(PINOUT_CASES)
+	$(PYTHON) tests/cases/swap_supply_pin.py $(HANDOFF_DIR)/maesteg_pg.v $(PINOUT_CASES)/swapped_supply_pg.v
+	@$(PYTHON) scripts/check_pg_netlist.py $(HANDOFF_DIR)/maesteg.v $(PINOUT_CASES)/swapped_supply_pg.v > $(PINOUT_CASES)/swapped_supply.txt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^SUPPLY NETLIST FAIL: .* VDD on VSS" $(PINOUT_CASES)/swapped_supply.txt; then \
+		grep "^SUPPLY NETLIST FAIL" $(PINOUT_CASES)/swapped_supply.txt; echo "the supply netlist check rejected the cell with VDD on VSS, as it must"; \
+	else cat $(PINOUT_CASES)/swapped_supply.txt; echo "the supply netlist check did not reject the cell with VDD on VSS (exit $$status)"; exit 1; fi
+
+# parasitics of every corner from one extraction, by the tool that extracts
+# for the ECO stage, whose result equals sign-off's
+$(HANDOFF_SPEF) &: $(HANDOFF_DIR)/maesteg.def flow/handoff_parasitics.tcl $(HANDOFF_COMMON)
+	$(call handoff_run,flow/handoff_parasitics.tcl,parasitics,$(HANDOFF_SPEF),,$(EXTRACTION))
+
+# the parasitics against those that the full sign-off run timed, apart from
+# the date line and the escaping of names; make signoff must have run
+SIGNOFF_PARASITICS = $(SIGNOFF_OUT)/parasitics
+$(HANDOFF_LOGS)/spef_%.txt: $(HANDOFF_DIR)/maesteg_%.spef
+	@test -s $(SIGNOFF_PARASITICS)/$*.spef || { echo "hand-off: no sign-off parasitics $(SIGNOFF_PARASITICS)/$*.spef (make signoff first)"; exit 1; }
+	@sed -e '/^\*DATE/d' -e 's/\\//g' $< > $@.ours && sed -e '/^\*DATE/d' -e 's/\\//g' $(SIGNOFF_PARASITICS)/$*.spef > $@.theirs \
+		&& cmp $@.ours $@.theirs > $@.cmp 2>&1; status=$$?; rm -f $@.ours $@.theirs; \
+	if [ $$status -eq 0 ]; then echo "spef $*: equal to $(SIGNOFF_PARASITICS)/$*.spef, $$(grep -c '^\*D_NET' $<) nets" > $@; \
+	else cat $@.cmp; echo "hand-off: $< differs from $(SIGNOFF_PARASITICS)/$*.spef"; rm -f $@; exit 1; fi
 
 # constraints of each mode
 $(HANDOFF_DIR)/maesteg_%.sdc: $(HANDOFF_DIR)/maesteg.v $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl flow/checks.tcl $(HANDOFF_COMMON)
