@@ -152,15 +152,22 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?=
 # The project's checks run on the final netlist even when sign-off fails, and
 # the target fails if any of them does. The supply and figure checks and the
-# planted faults of the full run read the supply run made first.
+# planted faults of the full run read the supply run made first. The strict
+# antenna deck runs beside the full run on one thread. The drop maps and the
+# supply section of the sign-off notes are renewed in doc/ from the supply run.
 signoff: $(FINAL_DIR)/maesteg.gds
 	$(MAKE) -j 5 THREADS=2 $(ECO_TIMING) $(CLOCK_TREES)
 	$(MAKE) supply-run
 	@status=0; \
-	signoff run signoff/maesteg.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k -j 2 signoff-full antenna-strict || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check NETLIST=$(FINAL_DIR)/maesteg.v || status=1; done; \
+	$(MAKE) supply-maps || status=1; \
 	$(MAKE) timing-correlation || status=1; \
 	exit $$status
+
+.PHONY: signoff-full
+signoff-full: $(FINAL_DIR)/maesteg.gds
+	signoff run signoff/maesteg.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # the ECO's worst paths of each mode and corner beside sign-off's
 timing-correlation: $(ECO_TIMING)

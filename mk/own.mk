@@ -152,3 +152,53 @@ figures-fails:
 	if [ $$status -eq 1 ] && grep -q '^bench_latency_crossings .* FAIL' $(OWN_DIR)/cases/late_report.txt; then \
 		tail -n 1 $(OWN_DIR)/cases/late_report.txt; echo "figures rejected the late report, as it must"; \
 	else cat $(OWN_DIR)/cases/late_report.txt; echo "figures did not reject the late report (exit $$status)"; exit 1; fi
+
+# drop maps, supply pad currents and worst supply items of the supply run,
+# for the sign-off notes (generated into doc/)
+SUPPLY_CONFIG = signoff/maesteg.toml
+supply_maps = $(PYTHON) scripts/supply_maps.py --run $(1) --config $(2) --lef $(TECH_LEF) $(addprefix --pad-lef ,$(PAD_LEFS)) \
+	--out-dir $(3) --rst $(3)/supply.rst
+.PHONY: supply-maps supply-maps-fails
+supply-maps:
+	@$(call supply_maps,$(IR_RUN),$(SUPPLY_CONFIG),doc)
+
+# the pad currents must add up to the grid's load: a configuration without
+# one VDD feed point must be rejected
+supply-maps-fails:
+	@rm -rf $(OWN_DIR)/cases/no_feed && mkdir -p $(OWN_DIR)/cases/no_feed
+	@$(PYTHON) tests/cases/drop_feed_point.py $(SUPPLY_CONFIG) $(OWN_DIR)/cases/no_feed/maesteg.toml || exit 1; \
+	$(call supply_maps,$(IR_RUN),$(OWN_DIR)/cases/no_feed/maesteg.toml,$(OWN_DIR)/cases/no_feed) > $(OWN_DIR)/cases/no_feed.txt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^SUPPLY MAPS FAIL: the VDD pads carry .* and the core grid draws' $(OWN_DIR)/cases/no_feed.txt; then \
+		tail -n 1 $(OWN_DIR)/cases/no_feed.txt; echo "supply-maps rejected the missing feed point, as it must"; \
+	else cat $(OWN_DIR)/cases/no_feed.txt; echo "supply-maps did not reject the missing feed point (exit $$status)"; exit 1; fi
+
+# the kit's antenna deck made stricter at run time (scripts/strict_antenna.py),
+# on the final GDS; it takes about 45 minutes on one thread
+ANTENNA_DIR := $(BUILD)/antenna
+KIT_ANTENNA_DECK = $(KLAYOUT_TECH)/tech/drc/rule_decks/antenna.drc
+STRICT_DECK = $(ANTENNA_DIR)/strict.drc
+ANTENNA_SECONDS ?= 7200
+# one run: deck, GDS, top cell, name
+antenna_run = timeout $(ANTENNA_SECONDS) $(KLAYOUT_BATCH) -r $(1) -rd input=$(abspath $(2)) -rd topcell=$(3) \
+	-rd report=$(abspath $(ANTENNA_DIR))/$(4).lyrdb > $(ANTENNA_DIR)/$(4).log 2>&1 \
+	&& $(PYTHON) scripts/strict_antenna.py report $(ANTENNA_DIR)/$(4).lyrdb --log $(ANTENNA_DIR)/$(4).log > $(ANTENNA_DIR)/$(4).txt
+.PHONY: antenna-strict antenna-strict-fails
+$(STRICT_DECK): scripts/strict_antenna.py
+	$(PYTHON) scripts/strict_antenna.py derive --kit-deck $(KIT_ANTENNA_DECK) --out $@
+
+antenna-strict: $(FINAL_DIR)/maesteg.gds $(STRICT_DECK)
+	@rm -f $(ANTENNA_DIR)/maesteg.*; $(call antenna_run,$(STRICT_DECK),$<,maesteg,maesteg); status=$$?; \
+	if [ $$status -eq 0 ]; then cat $(ANTENNA_DIR)/maesteg.txt; \
+	else tail -n 5 $(ANTENNA_DIR)/maesteg.log; cat $(ANTENNA_DIR)/maesteg.txt 2>/dev/null; echo "ANTENNA FAIL: $< (exit $$status)"; exit 1; fi
+
+# a gate on a long Metal1 wire whose diode only Metal2 joins: the kit's deck
+# passes it and the strict deck must not
+antenna-strict-fails: $(STRICT_DECK) tests/cases/antenna_case.py
+	@mkdir -p $(ANTENNA_DIR) && $(PYTHON) tests/cases/antenna_case.py $(ANTENNA_DIR)/case.gds > /dev/null || exit 1; \
+	$(call antenna_run,$(KIT_ANTENNA_DECK),$(ANTENNA_DIR)/case.gds,antenna_case,case_kit); kit=$$?; \
+	$(call antenna_run,$(STRICT_DECK),$(ANTENNA_DIR)/case.gds,antenna_case,case_strict); strict=$$?; \
+	if [ $$kit -eq 0 ] && [ $$strict -eq 1 ] && grep -q '^  Ant.b_Metal1: 1 ' $(ANTENNA_DIR)/case_strict.txt; then \
+		tail -n 1 $(ANTENNA_DIR)/case_kit.txt; grep '^  Ant.b_Metal1 at' $(ANTENNA_DIR)/case_strict.txt; \
+		echo "antenna-strict rejected the gate whose diode only Metal2 joins, which the kit's deck passes, as it must"; \
+	else cat $(ANTENNA_DIR)/case_kit.txt $(ANTENNA_DIR)/case_strict.txt; echo "antenna-strict-fails: kit exit $$kit, strict exit $$strict"; exit 1; fi
+CI_TARGETS += antenna-strict-fails
