@@ -21,9 +21,9 @@ HANDOFF_CHECKS := $(HANDOFF_CORNERS:%=$(HANDOFF_LOGS)/check_%.txt) $(HANDOFF_LOG
 	$(HANDOFF_CORNERS:%=$(HANDOFF_LOGS)/spef_%.txt)
 HANDOFF_COMMON := flow/handoff_views.tcl flow/settings.tcl flow/stage_settings.tcl
 
-.PHONY: handoff pinout check-pinout check-pinout-fails check-supply-netlist-fails
+.PHONY: handoff pinout check-pinout check-pinout-fails check-supply-netlist-fails check-scan-order-fails
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_DIR)/pinout.txt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_DIR)/pinout.txt $(HANDOFF_DIR)/scan_order.txt
 	cmp $(FLOW_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/maesteg.def
 	cmp $(FINAL_GDS) $(HANDOFF_DIR)/maesteg.gds
 	@for check in $(HANDOFF_CHECKS); do echo "$$(basename $$check .txt):"; cat $$check; done
@@ -113,6 +113,23 @@ $(HANDOFF_LOGS)/check_%.txt: $(HANDOFF_VIEWS) flow/handoff_check.tcl flow/checks
 		> $(HANDOFF_LOGS)/check_$*.log 2>&1 || (grep "ERROR\|CHECK FAIL" $(HANDOFF_LOGS)/check_$*.log | tail -20; exit 1)
 	@! grep "STA-1[0-9]*\]" $(HANDOFF_LOGS)/check_$*.log | grep -v IO_BOND | head -5 | grep .
 	@grep "^netlist\|^sdc\|^spef\|^lib\|^lef\|^CHECKS" $(HANDOFF_LOGS)/check_$*.log > $@
+
+# order of every scan chain, traced through the delivered netlist and held
+# to the chain record of the layout flow
+$(HANDOFF_DIR)/scan_order.txt: $(HANDOFF_DIR)/maesteg.v $(FLOW_DIR)/scan_chains.json scripts/scan_order.py
+	$(PYTHON) scripts/scan_order.py --netlist $< --chains $(FLOW_DIR)/scan_chains.json --out $@ > $(HANDOFF_LOGS)/scan_order.txt \
+		|| { cat $(HANDOFF_LOGS)/scan_order.txt; rm -f $@; exit 1; }
+	@tail -n 1 $(HANDOFF_LOGS)/scan_order.txt
+
+# the trace must reject a netlist with a chain cut
+check-scan-order-fails: $(HANDOFF_DIR)/maesteg.v $(FLOW_DIR)/scan_chains.json scripts/scan_order.py tests/cases/break_scan_chain.py
+	@mkdir -p $(PINOUT_CASES)
+	$(PYTHON) tests/cases/break_scan_chain.py cut $< $(FLOW_DIR)/scan_chains.json $(PINOUT_CASES)/cut_chain.v
+	@$(PYTHON) scripts/scan_order.py --netlist $(PINOUT_CASES)/cut_chain.v --chains $(FLOW_DIR)/scan_chains.json \
+		--out $(PINOUT_CASES)/cut_chain_order.txt > $(PINOUT_CASES)/cut_chain.txt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^SCAN ORDER FAIL: chain 4" $(PINOUT_CASES)/cut_chain.txt; then \
+		tail -n 1 $(PINOUT_CASES)/cut_chain.txt; echo "the scan order trace rejected the cut chain, as it must"; \
+	else cat $(PINOUT_CASES)/cut_chain.txt; echo "the scan order trace did not reject the cut chain (exit $$status)"; exit 1; fi
 
 # pinout of the delivered DEF, and the pin sides that it must keep
 pinout: $(HANDOFF_DIR)/pinout.txt
