@@ -1,6 +1,7 @@
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
+FINAL_DIR := $(BUILD)/final
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -123,7 +124,6 @@ GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_i
 DIE_SIDE = $(shell tclsh flow/die_side.tcl)
 KEEPOUT_BOX = $(shell tclsh flow/keepout_box.tcl)
 
-FINAL_DIR := $(BUILD)/final
 gds: $(FINAL_DIR)/maesteg.gds
 $(FLOW_DIR)/sealring.gds: flow/settings.tcl
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) $(KLAYOUT_BATCH) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
