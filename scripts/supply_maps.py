@@ -270,7 +270,7 @@ def main():
                 run, net, lef_layers, lef_vias, pad_macros, def_path, supply_v)
 
             title = f"{net}: drop and currents"
-            text += [title, "~" * len(title), ""]
+            text += [title, "^" * len(title), ""]
             text.append(f"Worst static drop {1000 * drop_v:.2f} mV at {worst_at}, {100 * drop_v / supply_v:.3f}% of "
                         f"{supply_v:g} V at the peak and {drop_pct:.3f}% at {check_supply.SCALE} times, over "
                         f"{pins} supply pins. The map shows the worst pin drop in each {PIXEL_UM:g} um square, "
