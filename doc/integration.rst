@@ -1,14 +1,71 @@
 Integration notes
 =================
 
-Maesteg-SF is delivered as a full die with its pad ring. This chapter gives what the module board and the test system need beyond :doc:`interface`: the pinout, the supplies, the monitor abstract, the ring chain, the scan chains and the memory self-test.
+Maesteg-SF is delivered as a full die with its pad ring. This chapter gives what the module board, the test system and chip integration need beyond :doc:`interface`: the hand-off views, the pinout, the supplies, the monitor abstract, the ring chain, the scan chains and the memory self-test.
+
+Hand-off views
+--------------
+
+``make handoff``, run after ``make signoff``, writes the views of the final layout (the ECO stage, ``7_eco``) into ``build/handoff`` and reads each one back. Every check below is part of the target, which fails on any miss; the figures are those of the release run r27 (``runs/r27_release.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner or mode
+     - Checked against
+   * - layout with seal ring and fill
+     - ``maesteg.gds``
+     - none
+     - byte for byte the GDS that sign-off's DRC, LVS and antenna checks read; the kit's stricter antenna deck ran on it (:doc:`signoff`, Strict antenna deck)
+   * - placed and routed design
+     - ``maesteg.def``
+     - none
+     - byte for byte the ECO stage's DEF that sign-off reads; the pinout is written from it
+   * - netlist
+     - ``maesteg.v``
+     - none
+     - read and linked with the cells, pads, SRAMs and monitor at each corner: every instance of the layout except filler, cover and pad spacer cells, and all 58 ports
+   * - netlist with supply pins
+     - ``maesteg_pg.v``
+     - none
+     - ``scripts/check_pg_netlist.py``: the same instances and signal connections as ``maesteg.v``, only the ports ``IOVDD``, ``IOVSS``, ``VDD`` and ``VSS`` added, and every supply pin on its rail (``VDD``, ``VDD!`` and ``VDDARRAY!`` on ``VDD``, ``VSS`` and ``VSS!`` on ``VSS``, the pads' ``iovdd`` and ``iovss`` on ``IOVDD`` and ``IOVSS``); a cell with its ``VDD`` pin on ``VSS`` is rejected (``make check-supply-netlist-fails``)
+   * - die abstract
+     - ``maesteg.lef``
+     - none
+     - read with the technology LEF: the 2,640 um square outline, a shape for each of the 62 pins, and no pin shape under an obstruction
+   * - parasitics
+     - ``maesteg_CORNER.spef``
+     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
+     - read at their corner with every driver that has loads annotated; equal to the parasitics that the sign-off run timed at that corner, apart from the date line and the escaping of names. One extraction with the kit's OpenRCX rules; the capacitance unit is 1.12, 1.0 and 0.88 pF. The nets between the bond pads and the pad cells carry no parasitics, as in sign-off's extraction
+   * - timing model
+     - ``maesteg_CORNER.lib``
+     - the three corners, mode ``func``
+     - written in a session with only its own corner loaded, from the SPEF of that corner and the ``func`` constraints without the board's driving cells; read at every corner with every port present, the corner's supply voltage, and a clock-to-output that falls from slow to typical to fast
+   * - constraints
+     - ``maesteg_MODE.sdc``
+     - ``func``, ``shift``, ``capture``, ``bist``
+     - read against the netlist at each corner with no query that matches nothing, and with the clocks of the mode (3, 1, 1 and 3)
+   * - pinout
+     - ``pinout.txt``
+     - none
+     - ``make check-pinout``: every pad on the side that :doc:`plan` gives it
+   * - scan chain order
+     - ``scan_order.txt``
+     - ``shift``
+     - ``scripts/scan_order.py`` traces every chain through ``maesteg.v`` from its scan output to its scan input, through pads, buffers, inverters and lock-up latches only, and holds its length and end flops to the flow's chain record; a netlist with a chain cut is rejected (``make check-scan-order-fails``). The scan shift simulation of ``make signoff`` shifts a pattern through every chain of the same netlist
+
+The timing model holds the die's ports at the ``func`` mode's clocks, with propagated clock trees. The test modes are given by their constraints and the netlist: a tester or a board that needs them times the netlist with the SPEF.
+
+The monitor's views are in the repository, not in the hand-off: ``views/tdmon.lef`` and ``views/tdmon_CORNER.lib``, written by ``flow/tdmon_views.py`` (Monitor abstract, below).
 
 Pinout
 ------
 
 The die is 2,640 um square and carries 78 pads of 80 um, each with a bond pad of 70 um whose outer edge lies 59.5 um from the die edge. Pads are numbered on each side from the die's southwest corner, west to east on the north and south sides and south to north on the west and east sides. Supply pads carry the name of their net with a number in table order. Coordinates are the centres of the bond pads from the die's lower left corner.
 
-The table is written by ``scripts/pinout.py --rst`` from the final DEF of run r24 (commit 0b7d3a9). ``make pinout`` writes the same table as plain text into the hand-off, and ``make check-pinout`` holds every pad to the side given in :doc:`plan`, Die and pad ring.
+The table is written by ``scripts/pinout.py --rst`` from the final DEF of run r24 (commit 0b7d3a9), which the release run r27 (commit f39c7b2) rebuilt byte for byte; r27's ``pinout.txt`` holds the same pads. ``make pinout`` writes the same table as plain text into the hand-off, and ``make check-pinout`` holds every pad to the side given in :doc:`plan`, Die and pad ring.
 
 ====================  =====  =====  ===================  =======  =======
 Pad                   Side   Order  Cell                 x (um)   y (um)
@@ -191,7 +248,7 @@ The chips of a module are chained from ``ring_out`` of one to ``ring_in`` of the
 Scan
 ----
 
-In test mode ``test_mode`` is high and every domain runs on ``clk_core``, which is then the scan clock of 25 MHz (40 ns). The ten chains are stitched by location after the first global placement, so their lengths belong to this layout. Lock-up latches (23) join the parts of a chain that lie in different clock trees and add no shift cycle. Each chain ends at the output register of its ``stub_data`` bit.
+In test mode ``test_mode`` is high and every domain runs on ``clk_core``, which is then the scan clock of 25 MHz (40 ns). The ten chains are stitched by location after the first global placement, so their lengths belong to this layout. Lock-up latches (23) join the parts of a chain that lie in different clock trees and add no shift cycle. Each chain ends at the output register of its ``stub_data`` bit. The hand-off's ``scan_order.txt`` lists every flop of every chain in shift order, with the number of inverting cells between the flop and the scan output, which the tester's patterns must allow for.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +358,7 @@ The flops are named by the register that they hold. Their instance names in the 
 
 ``test_mode`` is raised before the first edge and held through the whole test. In test mode the chip and ring resets are taken straight from ``rst_n`` and ``ring_rst_n``, bypassing their synchronizers, so both are held high throughout, because a low level clears the flops of their domains at once. ``clk_xing`` and ``ring_clk`` are not used and are held low. ``scan_en``, the scan inputs and the other inputs change between 2 ns and 16 ns after a rising edge of ``clk_core``, the budgets with which the shift and capture modes are timed. ``scan_en`` falls after the last load edge and rises again after the capture edge, each within the same window. Outputs are valid from 24 ns after the rising edge that launches them until the next rising edge, so ``stub_data`` is strobed in that window. A load or unload of 455 edges takes 18.2 us.
 
-The scan shift testbench, which pushes 128 bits through every chain with these levels, passes on the final netlist of run r24.
+The scan shift testbench, which pushes 128 bits through every chain with these levels, passes on the final netlist of the release run r27.
 
 Memory self-test
 ----------------
@@ -343,4 +400,4 @@ Macro bits 0 to 7 are the banks, bit 8 is ``u_stub_ram`` and bits 9 and 10 are `
    * - result: read ``BIST_FAIL``
      - 0x80060001
 
-Before the start both ``WIDTH`` fields (``ROWA_WINDOW`` and ``ROWB_WINDOW``, bits 15:8) are written to 0, because the test leaves every macro holding zeros and zero factors would pass every candidate. The start write reaches the core no later than 8 ring cycles after its parity bit, and ``BIST_BUSY`` rises one core cycle later. From the next slot boundary the core domain is held in reset while March C- runs on every port of the eleven macros at the core clock, and ``BIST_DONE`` is set exactly 10,249 core cycles after that boundary, 89.1 us at 115 MHz. A ``STATUS`` read that returns ``BIST_DONE`` set and ``BIST_BUSY`` clear ends the wait. A good chip then reads 0x07FF in ``BIST_PASS`` and 0 in ``BIST_FAIL``, with ``STATUS.BIST_FAIL`` clear. The core leaves reset at the next slot boundary and accepts words 88 slots (4.6 us) later, after which both factor tables are loaded again and the windows reopened. The self-test case of the testbench passes on the final netlist of run r24.
+Before the start both ``WIDTH`` fields (``ROWA_WINDOW`` and ``ROWB_WINDOW``, bits 15:8) are written to 0, because the test leaves every macro holding zeros and zero factors would pass every candidate. The start write reaches the core no later than 8 ring cycles after its parity bit, and ``BIST_BUSY`` rises one core cycle later. From the next slot boundary the core domain is held in reset while March C- runs on every port of the eleven macros at the core clock, and ``BIST_DONE`` is set exactly 10,249 core cycles after that boundary, 89.1 us at 115 MHz. A ``STATUS`` read that returns ``BIST_DONE`` set and ``BIST_BUSY`` clear ends the wait. A good chip then reads 0x07FF in ``BIST_PASS`` and 0 in ``BIST_FAIL``, with ``STATUS.BIST_FAIL`` clear. The core leaves reset at the next slot boundary and accepts words 88 slots (4.6 us) later, after which both factor tables are loaded again and the windows reopened. The self-test case of the testbench passes on the final netlist of the release run r27.

@@ -1,11 +1,11 @@
 Sign-off
 ========
 
-The design is signed off by the command ``signoff``, configured in ``signoff/maesteg.toml`` with the specification's limits in ``signoff/maesteg.limits.toml``. Items that are not met yet stand in ``signoff/pending`` with their figures. ``make signoff`` rebuilds the design from a clean checkout to the filled GDS and then runs, in this order: the ECO's timing of every mode at the slow and fast corners and the clock tree report (:doc:`plan`, Clock trees), a sign-off run of only the bench, placement, power and drop (``build/signoff/supply``), whose results the supply and figure checks read, the whole sign-off run (``build/signoff/full``), the project's own checks below on the final netlist, and the comparison of the ECO's timing with the whole run's.
+The design is signed off by the command ``signoff``, configured in ``signoff/maesteg.toml`` with the specification's limits in ``signoff/maesteg.limits.toml``. Items that are not met yet stand in ``signoff/pending`` with their figures. ``make signoff`` rebuilds the design from a clean checkout to the filled GDS and then runs, in this order: the ECO's timing of every mode at the slow and fast corners and the clock tree report (:doc:`plan`, Clock trees), a sign-off run of only the bench, placement, power and drop (``build/signoff/supply``), whose results the supply and figure checks read, the whole sign-off run (``build/signoff/full``) with the kit's stricter antenna deck beside it (Strict antenna deck below), the project's own checks below on the final netlist, the drop maps and supply pad currents (Supply at the peak workload below), and the comparison of the ECO's timing with the whole run's. ``make handoff`` follows it (:doc:`integration`, Hand-off views).
 
 The chip is laid out flat as one level, so the command's timing of that level is the flat timing of the whole die and no separate flat-timing script is needed.
 
-``runs/signoff.csv`` holds the main figures that the command's record check compares within 2%. It is written by the command itself under ``make signoff SIGNOFF_FLAGS=--record``, and the committed file comes from run r24.
+``runs/signoff.csv`` holds the main figures that the command's record check compares within 2%. It is written by the command itself under ``make signoff SIGNOFF_FLAGS=--record``, and the committed file comes from the release run r27 (it equals r24's). The release run rebuilt r24's layout byte for byte, so the figures below that name r24 are also r27's (``runs/r27_release.rst``).
 
 Project checks
 --------------
@@ -241,6 +241,20 @@ Figures
    * - latency raised to 11
      - fail
      -
+
+Supply at the peak workload
+---------------------------
+
+The sign-off run takes the power at the fast corner, ``fast_1p32V_m40C``, where the current is highest (:doc:`plan`, Power). ``make supply-maps`` reads the supply run's drop and current results (``build/own/supply_run``) and writes the text below (``doc/supply.rst``) and the two drop maps; ``make signoff`` renews them after the own checks, and the committed files come from the release run r27. The current of a supply pad is the sum of the currents that leave its feed point, the square of its connection to the core ring that the sign-off configuration names under ``[power]``. The six pads of a rail must carry the grid's load, the run's power less the pad cells' own, within 1%, or the target fails; a configuration with one VDD feed point left out is rejected (``make supply-maps-fails``). The worst items at 1.25 times the peak are those that the ``ir-em`` check judges, which passes only with every item under 70% of its LEF limit and the drop under 2%.
+
+.. include:: supply.rst
+
+Strict antenna deck
+-------------------
+
+The kit's antenna deck counts a gate as protected once a diode joins its net at any metal, so it judges such a gate against the limit with a diode (Ant.e, a ratio of 20,000). A diode that only a higher metal joins does not protect the gate while the lower metals are etched. ``scripts/strict_antenna.py`` therefore derives a stricter copy of the kit's deck at run time into ``build/antenna``, with four edits that must each match once: each step of the cumulative ratio evaluates the diode with the connectivity of that step and counts as zero only where a diode is already joined, and every gate is held to the limit without a diode (Ant.b, 200). Nothing of the kit is committed. ``make antenna-strict`` runs the copy on the final GDS; ``make signoff`` runs it beside the whole sign-off run, on one thread in about 45 minutes. It fails on any marker, when the run does not reach the deck's last rule (Ant.i), and when the report cannot be read. ``make antenna-strict-fails``, which CI runs, builds a gate of 0.13 um2 on 50 um2 of Metal1 whose diode only Metal2 joins: the kit's deck passes it and the strict deck reports Ant.b_Metal1 at a ratio of 384.6, as it must.
+
+A marker over the kit's limit would be mended by a diode next to the gate in the ECO stage. The release run r27 found none on the release GDS (31 rules, 0 markers), as the hand run on r24's GDS and the run on r26's had, so the ECO stage places no diode for it.
 
 ECO timing against sign-off
 ---------------------------
