@@ -1,5 +1,5 @@
-r26 and r27: release 1.0, make signoff and make handoff from a clean checkout
-==============================================================================
+r26 to r28: release 1.0, make signoff and make handoff from a clean checkout
+=============================================================================
 
 Release 1.0 is the layout of run r27. Both runs are ``make signoff
 THREADS=8 SIGNOFF_FLAGS=--record`` and then ``make handoff`` in a fresh clone
@@ -46,6 +46,16 @@ and r27 repeated them: its DEF, ``runs/signoff.csv``, ``doc/supply.rst``,
 the drop maps and every hand-off view equal r26's, apart from the date
 records of the GDS and the date line of the SPEF files (r26 wrote no
 ``scan_order.txt``). The figures below are r27's.
+
+Run r28 then ran the same two targets from a clean checkout of the release
+commit 448d59b, which adds the records of r26 and r27, the documents and the
+heading fix of ``scripts/supply_maps.py`` to f39c7b2. It took 64 min 14 s
+and 1 min 7 s and gave the same verdict, SIGNOFF OPEN with 29 checks passing
+and the mutant bar open, with the strict antenna deck at 0 markers and every
+own and hand-off check passing. Its DEF, ``runs/signoff.csv`` and every
+hand-off view equal r27's, apart from the date records of the GDS and the
+date line of the SPEF files, and the checkout stayed clean: ``doc/supply.rst``
+and the drop maps that ``make signoff`` writes equal the committed ones.
 
 Sign-off
 --------

@@ -26,3 +26,4 @@ r24,make signoff from a clean checkout (0b7d3a9): SIGNOFF OPEN,+0.472,0.000,+0.1
 r25,make signoff from a clean checkout (39cd752): SIGNOFF OPEN; repeats r24,+0.472,0.000,+0.122,0 over real,0,560035,r24_closure.rst
 r26,make signoff and make handoff from a clean checkout (48d1f3b): SIGNOFF OPEN; strict antenna deck did not start,+0.472,0.000,+0.122,0 over real,0,560035,r27_release.rst
 r27,make signoff and make handoff from a clean checkout (f39c7b2): SIGNOFF OPEN; release 1.0,+0.472,0.000,+0.122,0 over real,0,560035,r27_release.rst
+r28,make signoff and make handoff from a clean checkout of the release commit (448d59b): SIGNOFF OPEN; repeats r27,+0.472,0.000,+0.122,0 over real,0,560035,r27_release.rst
