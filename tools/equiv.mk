@@ -31,7 +31,8 @@ $(EQUIV_INPUTS)/placed.v: $(FLOW_DIR)/$(EQUIV_STAGE).def flow/write_netlist.tcl
 	$(FLOW_ENV) STAGE=$(EQUIV_STAGE) STAGE_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
 		|| (tail -20 $(EQUIV_DIR)/netlist.log; exit 1)
 
-# job file for one candidate netlist in the inputs folder
+# job file for one candidate netlist in the inputs folder (of EQUIV_DIR,
+# or of the folder given second)
 # The pad outputs carry the scan chains' ends, so with scan_en held at 0 the
 # stub_data ports are compared as they are and none is removed. Both resets
 # are named because without them a fault behind registers can run out of
@@ -55,7 +56,7 @@ equiv_job = printf '%s\n' \
 	"report_json: $(1).json" \
 	"log_file: $(1).log" \
 	"threads: $(EQUIV_THREADS)" \
-	"budget_wall_s: 150" > $(EQUIV_DIR)/$(1).yaml
+	"budget_wall_s: 150" > $(or $(2),$(EQUIV_DIR))/$(1).yaml
 
 # eqcheck refuses a path through a symbolic link, so it runs in the real folder
 equiv: $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/placed.v
