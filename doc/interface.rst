@@ -114,6 +114,15 @@ Acceptance
 
 Words are accepted only while the logic behind the ports is out of reset and ready. After the core domain's reset is released at the start of slot *R*, the banks are cleared and words are accepted from slot *R* + 88 on. For ``rst_n``, *R* is 0. A slot is accepted or discarded as a whole on all six ports. ``STATUS.READY`` reads 1 while words are accepted. A word that is not accepted has no effect and is not counted.
 
+Port mask
+^^^^^^^^^
+
+A port whose bit is set in ``FE_MASK`` is taken out of the data, so that a module whose front-end chip fails or sends noise goes on with the other ports. A word of a masked port is taken as an empty word, whatever it holds. It is written to no bank and enters no seed queue, and it is not counted in ``FE_CLUSTERS``, ``FE_PARITY_ERRORS`` or ``FE_PARITY_PORTS``. The words, stubs and counters of the other ports are exactly those without the mask. The mask does not change acceptance, ``STATUS.READY`` or the slot grid.
+
+The mask is applied once to each word, at the capture edge of its slot. The word of slot *k* is masked when its port's bit is already set in the core cycle that ends at core edge *C*\ :sub:`k`, so a write that reaches the register at edge *C*\ :sub:`k` or later applies from slot *k* + 1. A word accepted before the bit was set is handled in full, so its top cluster stays in its bank until it is overwritten or scrubbed, its seed is searched and its stubs are sent and counted. A cleared bit opens the port from the first slot whose capture edge sees it clear. A ring write reaches the core within 8 ring cycles after the parity bit of its frame, so for a slot whose capture edge falls in those 8 ring cycles the order is free, and the words of the changed ports in that slot may be masked or not. Software that needs a clean change writes the mask while the port sends empty words.
+
+``FE_MASK`` is configuration. It is reset by ``rst_n`` alone and holds through the reset of the core domain, the reset of the crossing domain, the memory self-test and ``ring_rst_n``.
+
 Top clusters and banks
 ----------------------
 
@@ -319,6 +328,11 @@ Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes, and the
      - R
      - 0x0000
      - [10:0] as ``BIST_FAIL``, set for each macro that finished without a miscompare
+   * - 0x05
+     - ``FE_MASK``
+     - RW
+     - 0x0000
+     - [5:0] one bit a port, set to mask it, in the order of ``FE_PARITY_PORTS``; [15:6] read 0
    * - 0x10
      - ``ROWA_WINDOW``
      - RW
@@ -430,7 +444,7 @@ Counters are 16 bits wide and stop at 0xFFFF. They are reset by ``rst_n`` and cl
 Configuration writes during traffic
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A configuration or table write takes effect for every search that starts after it reaches the core. A search that starts in the 8 ring cycles after the frame's parity bit may use the old or the new value, and the order is free. Software that needs a clean change writes while no seed is in flight. The factor table's port is shared with the search (rule 5), and the ring access always wins.
+A configuration or table write takes effect for every search that starts after it reaches the core, and ``FE_MASK`` for every slot whose capture edge follows (Port mask). A search that starts in the 8 ring cycles after the frame's parity bit may use the old or the new value, and the order is free. Software that needs a clean change writes while no seed is in flight. The factor table's port is shared with the search (rule 5), and the ring access always wins.
 
 ``ECC_INJECT`` arms a one-shot error. The next top cluster written to a bank (top port 0 first when two are written in one cycle) has its codeword XORed with ``{ECC_MASK_HIGH, ECC_MASK_LOW}``, and ``ECC_INJECT`` then clears itself and reads 0. It serves tests of the bank code. The factor tables keep their contents through every reset and power up random, so they must be loaded before the first search that uses them.
 
