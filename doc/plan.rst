@@ -409,3 +409,89 @@ Keeping them
 Every spare cell is named ``spare_c``\ *NN*\ ``_``\ *cell*\ ``_``\ *n* and placed as FIXED. The tie cells, the gates and the tie nets are marked dont-touch in the floorplan, and the flops from the tree stage on, since the tree builder must first reconnect their clock pins. Repair, the ECO stage and the filler cells therefore never size, move or remove them, and the metal and active fill of the GDS keeps to the free sites. The spare cells drive nothing, so they add no compare point, and the equivalence of the netlist with the RTL is proved with them in. LVS compares them as ordinary cells of the netlist.
 
 The spare-cell check (``make check-spares``) holds the final DEF and netlist to this section. A later change lists the spare cells that it uses, so that the check leaves them out, and renames nothing, since the equivalence checks pair registers by function. The base-layer comparison (``make base-layers``) lists the layers in which two GDS files of the die differ, base layers apart from metal and via layers.
+
+Release 1.2: front-end port mask
+--------------------------------
+
+Release 1.2 adds ``FE_MASK`` (:doc:`interface`, Port mask), so that a module whose front-end chip fails or sends noise goes on with the other ports. The change is made in the metal and via layers alone, on the routed database of release 1.1, from the spare cells of that release. No cell is added, moved, sized or removed, filler cells included, and the base layers of the 1.2 GDS are those of 1.1.
+
+RTL
+^^^
+
+The frozen RTL, tests and scripts of release 1.1 stay as they are. The change is the patch ``eco/fe_mask.patch``, which ``make`` applies to a copy of the sources in ``build/eco/src``. In the RTL it touches the units that own the function:
+
+* ``reg_file`` holds ``fe_mask[5:0]`` at address 0x05, written by a ring write and cleared by the chip reset like the other configuration registers, and returns it on a read.
+* ``fe_rx`` takes the port's mask bit and uses ``accept & ~mask`` where it used ``accept``, for both ``word_valid`` and ``parity_error``. A masked port's word therefore reaches the core as an empty word with good parity at the capture edge, and the counters, bank writer and seed queue see nothing of it.
+* ``maesteg_core`` wires the six bits.
+
+The mask register is on the core clock and the receivers on the crossing clock. The path is timed as synchronous with the 0.5 ns alignment uncertainty of every core-to-crossing path, and no exception is added.
+
+Netlist change
+^^^^^^^^^^^^^^
+
+Synthesis gave the receivers one shared net for capture-and-accept, in both polarities, through a buffer tree. The ECO cuts that tree at its 11 loads, each in the cone of one receiver register, and feeds each port's loads from a gate that holds the signal inactive while the port's mask bit is set. This is the RTL's ``accept & ~mask`` exactly, because the shared net enters each cone only as capture-and-accept. The write decode joins the ring command's address, the register file's write and read strobes and new gates for address 0x05. The read-back enters in front of the D pins of ``response_data[5:0]``, whose value at an unlisted address is 0.
+
+The frozen netlist has generated net names, so ``scripts/eco_nets.py`` finds each net that the change joins by the function that it computes, from the truth tables of the ring command, the handshake and the slot timer's registers, and fails when a net is missing or a load of the shared tree reaches another register. The cells are chosen in ``flow/eco_fe_mask.tcl`` by instance name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit, port
+     - Register, write select
+     - Read-back
+     - Hold delay
+     - Mask gates at the receivers
+   * - 0, ``top0``
+     - ``spare_c10_sdfrbpq_1_0``, ``spare_c10_mux2_1_0``
+     - ``spare_c10_a21o_1_0``
+     - ``spare_c13_dlygate4sd3_1_0``
+     - ``spare_c13_nor2_1_0``
+   * - 1, ``top1``
+     - ``spare_c10_sdfrbpq_1_1``, ``spare_c10_mux2_1_1``
+     - ``spare_c06_a21o_1_0``
+     - ``spare_c10_dlygate4sd3_1_0``
+     - ``spare_c13_a21o_1_0`` (inverted polarity only)
+   * - 2, ``rowa0``
+     - ``spare_c06_sdfrbpq_1_0``, ``spare_c06_mux2_1_0``
+     - ``spare_c23_mux2_1_1``
+     - ``spare_c06_dlygate4sd3_1_0``
+     - ``spare_c10_nor2_1_0``, ``spare_c10_inv_2_0``
+   * - 3, ``rowa1``
+     - ``spare_c06_sdfrbpq_1_1``, ``spare_c06_mux2_1_1``
+     - ``spare_c22_a21o_1_0``
+     - ``spare_c21_dlygate4sd3_1_0``
+     - ``spare_c10_nor2_1_1``, ``spare_c10_inv_2_1``
+   * - 4, ``rowb0``
+     - ``spare_c23_sdfrbpq_1_0``, ``spare_c23_mux2_1_0``
+     - ``spare_c23_a21o_1_0``
+     - ``spare_c23_dlygate4sd3_1_0``
+     - ``spare_c10_a21oi_1_0``, ``spare_c10_nand2_1_0``
+   * - 5, ``rowb1``
+     - ``spare_c22_sdfrbpq_1_0``, ``spare_c22_mux2_1_0``
+     - ``spare_c22_mux2_1_1``
+     - ``spare_c22_dlygate4sd3_1_0``
+     - ``spare_c10_o21ai_1_0``, ``spare_c10_nand2_1_1``
+
+The decode of address 0x05 uses ``spare_c23_nor2_1_0`` (bits 7:3 zero), ``spare_c23_nand2_1_0`` and ``spare_c23_nor2_1_1`` (bits 2:0 are 101) and ``spare_c23_nand2_1_1``, and the write and read selects ``spare_c06_nor2_1_0`` and ``spare_c06_nor2_1_1``. That is 40 cells from six clusters (c06, c10, c13, c21, c22 and c23), 6.4% of the pool of 624, and 584 stay spare.
+
+Each used input leaves its tie net, and the released tie cells stay in place with fewer loads or none. The gates that need a constant (an ``a21oi`` or ``o21ai`` used as a NOR, a ``nand2`` used as an inverter, an ``a21o`` used as an OR) take their cluster's ``sg13g2_tiehi`` net. Each mask register takes the chip reset from the reset net of the nearest register of ``reg_file`` that stays within the fanout limit of 8. The gates sit where the cells are: the registers between the register file and the receivers, the read-back beside ``response_data``, and the mask gates beside the receivers' registers, which the placer put in one group near cluster c10.
+
+Clocks and scan
+^^^^^^^^^^^^^^^
+
+Every mask register is a spare flop of the register tree, the tree of ``reg_file`` itself (review P1), so the clock trees keep their cells, places and sinks. The six registers stay out of the scan chains. Stitching them would have needed six chain links cut and joined beside register-tree flops, a new chain record and its own shift-hold check, for six flops of 4,547. What that leaves untested by scan: stuck faults on the six registers, their write selects and read-back gates, and on the mask gates where the mask holds them at 0. The mask gates and the receivers' registers stay in the scan-tested cones with the mask at its reset value, and the ring test of ``FE_MASK`` (write, read back, traffic on a masked port) covers the rest at production test. The chains keep their ten lengths and the scan check's count of 4,541 flops.
+
+Timing, hold and antennas
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The longest new wires run about 700 um, between the register file's area and the receivers (the mask bits of ``top0`` and ``top1``, the read select), into the inputs of 1x cells, within their 300 fF limit. The write decode is a ring-to-core path under the 8.695 ns bound, and a mask path into the receivers has one core period, as every core-to-crossing path has. Hold is the concern. A core-to-crossing path must be 0.55 ns longer than the clock skew at the fast corner, and the short mask paths missed that by up to 0.075 ns in a first trial. Each port's mask therefore passes a ``sg13g2_dlygate4sd3_1`` of the pool on its way to the gates (review P4 asks the same of scan paths). The register's own write and read-back paths stay on the core tree and need no delay. The router's antenna check runs on the new wires; a violation fails the stage, and a long wire would get a cluster's ``sg13g2_antennanp`` (review P5), since a metal-only change cannot add a diode.
+
+Layout
+^^^^^^
+
+The ECO stage (``flow/eco_fe_mask.tcl``) reads release 1.1's routed database, makes the netlist edits with the database's own commands, removes the wires of every net whose pins changed, and routes them with incremental global routing and detailed routing in Metal1 to Metal5. It runs no placement, repair or fill command, records every cell's master, place and orientation before the change and fails if any differs after it, and writes the list of the used cells for ``check-spares --used``. The GDS takes release 1.1's Activ and GatPoly fill as it is and draws the metal fill anew around the new wires. The ECO's own sign-off configuration (``signoff/maesteg_eco.toml``) holds the same limits, and its ``[frozen]`` table holds the base layers, placement, ports, pins, outline and clock trees to release 1.1's database, with the grid layers above Metal5 unchanged.
+
+Rebuilding
+^^^^^^^^^^
+
+``make signoff`` rebuilds release 1.1 from this checkout, whose RTL and flow for that release are unchanged, then the ECO on its database. Committing 1.1's DEF and netlist as a frozen base was not chosen: the project commits no netlist or routed database, and the flow repeats exactly at a fixed thread count (run r31 repeated run r30 byte for byte). The ECO stage holds its base to the hashes of release 1.1's final DEF and netlist in ``eco/base.sha256`` and stops if the rebuilt base differs. Release 1.1 alone is ``make signoff-1v1`` in the same checkout, and release 1.0 is rebuilt from its release commit, 448d59b.
