@@ -2,6 +2,9 @@ BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 FINAL_DIR := $(BUILD)/final
+# release 1.2's ECO on release 1.1's database (mk/eco.mk)
+ECO_DIR := $(BUILD)/eco
+ECO_FINAL := $(ECO_DIR)/final
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -18,9 +21,14 @@ SLOW_LIBS := $(LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	views/tdmon_slow_1p08V_125C.lib
 STAGE_SCRIPTS := flow/cts.tcl flow/test_hold.tcl flow/route.tcl flow/detail_route.tcl flow/finish.tcl flow/eco.tcl flow/extract.tcl \
 	flow/power_sources.tcl flow/die_side.tcl flow/export_odb.tcl flow/keepout_box.tcl
-FLOW_SCRIPTS := $(filter-out flow/picture.tcl flow/report_mode.tcl flow/global.tcl flow/detail.tcl flow/stage_settings.tcl flow/handoff_%.tcl \
+# scripts that only read a stage's results are no inputs of the floorplan
+REPORT_SCRIPTS := flow/report_corner.tcl flow/clock_report.tcl flow/clock_trees.tcl flow/write_netlist.tcl flow/eco_fe_mask.tcl
+FLOW_SCRIPTS := $(filter-out flow/picture.tcl flow/report_mode.tcl flow/global.tcl flow/detail.tcl flow/stage_settings.tcl flow/handoff_%.tcl $(REPORT_SCRIPTS) \
 	$(STAGE_SCRIPTS),$(wildcard flow/*.tcl)) flow/pad_order.tcl
 FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/maesteg.v FLOW_SDC=$(FLOW_SDC) EXTRACTION="$(EXTRACTION)"
+# modes, and the corners of the routed stages' timing
+MODES := func shift capture bist
+ECO_CORNERS := slow fast
 TDMON_VIEWS := views/tdmon.lef views/tdmon_slow_1p08V_125C.lib views/tdmon_typ_1p20V_25C.lib views/tdmon_fast_1p32V_m40C.lib
 
 .PHONY: all synth floorplan place place-global timing picture views check-floorplan check-floorplan-fails ci clean-flow \
@@ -63,7 +71,6 @@ $(FLOW_DIR)/2_place.def: $(FLOW_DIR)/2_3_global_timing.def flow/detail.tcl flow/
 
 # timing of every mode at a stage: placed at the slow corner, later stages
 # with propagated clocks at both corners (make timing TIMING_STAGE=6_final)
-MODES := func shift capture bist
 TIMING_STAGE ?= 2_place
 timing: $(foreach mode,$(MODES),$(FLOW_DIR)/timing_$(TIMING_STAGE)_$(mode).txt)
 	@cat $^
@@ -99,7 +106,6 @@ $(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/6_final.def flow/eco.tcl flow/extract.tcl flo
 
 # each mode at each corner on the ECO's wires, one corner a session as
 # sign-off times them, and the final clock trees at slow and fast
-ECO_CORNERS := slow fast
 ECO_TIMING := $(foreach mode,$(MODES),$(foreach corner,$(ECO_CORNERS),$(FLOW_DIR)/eco_timing_$(mode)_$(corner).txt))
 CLOCK_TREES := $(foreach corner,$(ECO_CORNERS),$(FLOW_DIR)/clock_trees_$(corner).txt)
 eco-timing: $(ECO_TIMING)
@@ -145,7 +151,9 @@ $(FINAL_DIR)/maesteg.gds: $(FLOW_DIR)/maesteg.gds
 	cp $(FLOW_DIR)/7_eco.v $(FINAL_DIR)/maesteg.v
 	cp $(FLOW_DIR)/maesteg.gds $@
 
-# the whole chip from a clean checkout, then sign-off and the project's own checks
+# the whole chip from a clean checkout, then sign-off and the project's own
+# checks: release 1.2 with the port-mask ECO (make signoff, variables in
+# mk/eco.mk), or its frozen base, release 1.1 (make signoff-1v1)
 OWN_CHECKS ?=
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 # --record renews runs/signoff.csv from this run, to be committed
@@ -155,7 +163,7 @@ SIGNOFF_FLAGS ?=
 # planted faults of the full run read the supply run made first. The strict
 # antenna deck runs beside the full run on one thread. The drop maps and the
 # supply section of the sign-off notes are renewed in doc/ from the supply run.
-signoff: $(FINAL_DIR)/maesteg.gds
+signoff-1v1: $(FINAL_DIR)/maesteg.gds
 	$(MAKE) -j 5 THREADS=2 $(ECO_TIMING) $(CLOCK_TREES)
 	$(MAKE) supply-run
 	@status=0; \
@@ -165,14 +173,26 @@ signoff: $(FINAL_DIR)/maesteg.gds
 	$(MAKE) timing-correlation || status=1; \
 	exit $$status
 
-.PHONY: signoff-full
+signoff: $(ECO_FINAL)/maesteg.gds $(ECO_DIR)/synth/maesteg.v $(ECO_DIR)/design.json
+	$(MAKE) -j 5 THREADS=2 $(ECO_1V2_TIMING) $(ECO_CLOCK_TREES)
+	$(MAKE) supply-run $(RELEASE_VARS)
+	@status=0; \
+	$(MAKE) -k -j 2 signoff-full antenna-strict $(RELEASE_VARS) || status=1; \
+	for check in $(OWN_CHECKS) $(ECO_CHECKS); do $(MAKE) $$check $(RELEASE_VARS) || status=1; done; \
+	$(MAKE) supply-maps $(RELEASE_VARS) || status=1; \
+	$(MAKE) timing-correlation $(RELEASE_VARS) || status=1; \
+	exit $$status
+
+.PHONY: signoff-full signoff-1v1
 signoff-full: $(FINAL_DIR)/maesteg.gds
-	signoff run signoff/maesteg.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_TOML) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # the ECO's worst paths of each mode and corner beside sign-off's
-timing-correlation: $(ECO_TIMING)
-	@$(PYTHON) scripts/compare_timing.py --flow $(FLOW_DIR) --signoff $(SIGNOFF_OUT) > $(FLOW_DIR)/timing_correlation.txt; \
-	status=$$?; cat $(FLOW_DIR)/timing_correlation.txt; exit $$status
+CORRELATION_DIR ?= $(FLOW_DIR)
+CORRELATION_TIMING ?= $(ECO_TIMING)
+timing-correlation: $(CORRELATION_TIMING)
+	@$(PYTHON) scripts/compare_timing.py --flow $(CORRELATION_DIR) --signoff $(SIGNOFF_OUT) > $(CORRELATION_DIR)/timing_correlation.txt; \
+	status=$$?; cat $(CORRELATION_DIR)/timing_correlation.txt; exit $$status
 
 # the routed layout after the ECO, with the spare clusters marked
 picture: doc/layout.png

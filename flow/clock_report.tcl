@@ -4,8 +4,9 @@ source $flow_dir/clock_trees.tcl
 # insertion delay and skew of the final clock trees at one corner, on the
 # ECO's wires and in the functional mode
 set corner_name $::env(CORNER)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "7_eco"}]
 set sdc_file $root_dir/constraints/maesteg_func.sdc
-load_signoff_corner 7_eco $corner_name $build_dir/eco_wires/$corner_name.spef
+load_signoff_corner $stage $corner_name $build_dir/eco_wires/$corner_name.spef
 set report [open $build_dir/clock_trees_$corner_name.txt w]
 
 proc arrival_figures {pins} {

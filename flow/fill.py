@@ -134,10 +134,22 @@ for name, number in METALS.items():
 iterator = top.begin_shapes_rec(index(*OUTLINE))
 iterator.min_depth = 1
 outlines = pya.Region(iterator) + macro_boxes + pad_ring
-area = seal_inner.sized(-um(seal_margin)) - keepout - outlines.sized(um(front_margin))
-front = fill_cell("fill_activ_gatpoly", [(ACTIV, activ_box), (GATPOLY, gatpoly_box)])
-fill(area, front, (front_tile[0] - 1.1, front_tile[1] - 1.1), front_tile[0], front_tile[1])
-print(f"Activ and GatPoly filled, {time.time() - started:.0f} s", flush=True)
+# A metal-only change keeps the Activ and GatPoly fill of the layout that it
+# changes (front_from), because those layers belong to the base masks.
+if "front_from" in globals():
+    reference = pya.Layout()
+    reference.read(front_from)
+    front = layout.create_cell("fill_activ_gatpoly")
+    for number in (ACTIV, GATPOLY):
+        shapes = reference.top_cell().begin_shapes_rec(reference.layer(number, FILLER))
+        front.shapes(index(number, FILLER)).insert(pya.Region(shapes))
+    top.insert(pya.CellInstArray(front.cell_index(), pya.Trans()))
+    print(f"Activ and GatPoly fill taken from {front_from}, {time.time() - started:.0f} s", flush=True)
+else:
+    area = seal_inner.sized(-um(seal_margin)) - keepout - outlines.sized(um(front_margin))
+    front = fill_cell("fill_activ_gatpoly", [(ACTIV, activ_box), (GATPOLY, gatpoly_box)])
+    fill(area, front, (front_tile[0] - 1.1, front_tile[1] - 1.1), front_tile[0], front_tile[1])
+    print(f"Activ and GatPoly filled, {time.time() - started:.0f} s", flush=True)
 
 # fill cells that found no room
 for cell in list(layout.top_cells()):

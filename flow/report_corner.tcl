@@ -3,8 +3,9 @@ source [file join [file dirname [info script]] read_design.tcl]
 # one mode at one corner on the ECO's wires, as sign-off times it
 set mode $::env(MODE)
 set corner_name $::env(CORNER)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "7_eco"}]
 set sdc_file $root_dir/constraints/maesteg_$mode.sdc
-load_signoff_corner 7_eco $corner_name $build_dir/eco_wires/$corner_name.spef
+load_signoff_corner $stage $corner_name $build_dir/eco_wires/$corner_name.spef
 
 set summary [open $build_dir/eco_timing_${mode}_$corner_name.txt w]
 puts $summary "mode $mode corner $corner_name"

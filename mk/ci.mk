@@ -11,7 +11,12 @@ signoff-function:
 signoff-early: $(FLOW_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
-CI_TARGETS := cases-check $(CI_TARGETS) signoff-early signoff-function
+# the same on release 1.2's patched sources
+.PHONY: signoff-function-eco
+signoff-function-eco: $(ECO_DIR)/design.json
+	signoff run signoff/maesteg_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function_eco
+
+CI_TARGETS := cases-check $(CI_TARGETS) signoff-early signoff-function signoff-function-eco
 
 # spare cells of the placed design, and the check on its bad inputs
 .PHONY: spares-placed

@@ -1,10 +1,11 @@
 include tools/handoff.mk
 
-# views for chip integration, from the last stage of the layout
-# The filled GDS is made from 7_eco alone, so FINAL_GDS must follow an
-# earlier FINAL_STAGE by hand.
-FINAL_STAGE ?= 7_eco
-FINAL_GDS ?= $(FLOW_DIR)/maesteg.gds
+# views for chip integration, from the last stage of the layout: release
+# 1.2's ECO stage (release 1.1: FINAL_STAGE=7_eco FINAL_STAGE_DIR=build/flow
+# FINAL_GDS=build/flow/maesteg.gds). FINAL_GDS must follow FINAL_STAGE by hand.
+FINAL_STAGE ?= 8_fe_mask
+FINAL_STAGE_DIR ?= $(ECO_DIR)
+FINAL_GDS ?= $(ECO_DIR)/maesteg.gds
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_THREADS ?= 3
@@ -24,7 +25,7 @@ HANDOFF_COMMON := flow/handoff_views.tcl flow/settings.tcl flow/stage_settings.t
 .PHONY: handoff pinout check-pinout check-pinout-fails check-supply-netlist-fails check-scan-order-fails
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_DIR)/pinout.txt $(HANDOFF_DIR)/scan_order.txt
-	cmp $(FLOW_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/maesteg.def
+	cmp $(FINAL_STAGE_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/maesteg.def
 	cmp $(FINAL_GDS) $(HANDOFF_DIR)/maesteg.gds
 	@for check in $(HANDOFF_CHECKS); do echo "$$(basename $$check .txt):"; cat $$check; done
 
@@ -47,18 +48,18 @@ handoff_run = $(HANDOFF_ENV) $(4) $(if $(5),$(5),$(HANDOFF_LAYOUT)) $(1) > $(HAN
 # from, and a stream older than the DEF.
 .PHONY: handoff-sources
 handoff-sources: ;
-FINAL_STREAM = $(FLOW_DIR)/$(FINAL_STAGE).gds
+FINAL_STREAM = $(FINAL_STAGE_DIR)/$(FINAL_STAGE).gds
 
-$(HANDOFF_DIR)/maesteg.def: $(FLOW_DIR)/$(FINAL_STAGE).def handoff-sources
+$(HANDOFF_DIR)/maesteg.def: $(FINAL_STAGE_DIR)/$(FINAL_STAGE).def handoff-sources
 	@mkdir -p $(HANDOFF_LOGS)
 	@for view in $(TDMON_VIEWS); do test ! $$view -nt $< || { echo "hand-off: $$view is newer than $(FINAL_STAGE).def"; exit 1; }; done
 	@cmp -s $< $@ || { echo "cp $< $@"; cp $< $@; }
 	@$(call handoff_outputs,$@)
 
-$(HANDOFF_DIR)/maesteg.gds: $(FINAL_GDS) $(FLOW_DIR)/$(FINAL_STAGE).def handoff-sources
+$(HANDOFF_DIR)/maesteg.gds: $(FINAL_GDS) $(FINAL_STAGE_DIR)/$(FINAL_STAGE).def handoff-sources
 	@mkdir -p $(HANDOFF_LOGS)
-	@test $< -nt $(FLOW_DIR)/$(FINAL_STAGE).def || { echo "hand-off: $< is older than $(FINAL_STAGE).def"; exit 1; }
-	@test ! -e $(FINAL_STREAM) -o \( $(FINAL_STREAM) -nt $(FLOW_DIR)/$(FINAL_STAGE).def -a ! $(FINAL_STREAM) -nt $< \) \
+	@test $< -nt $(FINAL_STAGE_DIR)/$(FINAL_STAGE).def || { echo "hand-off: $< is older than $(FINAL_STAGE).def"; exit 1; }
+	@test ! -e $(FINAL_STREAM) -o \( $(FINAL_STREAM) -nt $(FINAL_STAGE_DIR)/$(FINAL_STAGE).def -a ! $(FINAL_STREAM) -nt $< \) \
 		|| { echo "hand-off: $< is not filled from a stream of $(FINAL_STAGE).def"; exit 1; }
 	@cmp -s $< $@ || { echo "cp $< $@"; cp $< $@; }
 	@$(call handoff_outputs,$@)

@@ -9,6 +9,7 @@ OWN_CHECKS = scan-shift four-state bist-netlist ir-em figures check-spares base-
 # run, so that the full run's planted faults find them in their copies.
 SUPPLY_RUN_DIR = $(BUILD)/signoff/supply
 SUPPLY_COPY = $(OWN_DIR)/supply_run
+SIGNOFF_TOML ?= signoff/maesteg.toml
 NETLIST ?= $(OWN_DIR)/placed.v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.json
 IR_RUN ?= $(SUPPLY_COPY)
@@ -23,7 +24,7 @@ KIT_MODELS = $(LIB_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(LIB_DIR)/sg13g2_io
 
 # the run that the supply and figure checks read
 supply-run:
-	signoff run signoff/maesteg.toml --only bench,placement,power,ir -j 8 --out $(SUPPLY_RUN_DIR)
+	signoff run $(SIGNOFF_TOML) --only bench,placement,power,ir -j 8 --out $(SUPPLY_RUN_DIR)
 	rm -rf $(SUPPLY_COPY) && mkdir -p $(SUPPLY_COPY)/ir
 	cp $(SUPPLY_RUN_DIR)/report.json $(SUPPLY_COPY)/
 	cp $(SUPPLY_RUN_DIR)/ir/VDD.current.csv $(SUPPLY_RUN_DIR)/ir/VDD.voltage.csv \
@@ -77,9 +78,11 @@ four_state_run = mkdir -p $(FOUR_STATE_DIR) && rm -f $(FOUR_STATE_DIR)/$(2).log 
 	&& $(call own_sim,$(FOUR_STATE_DIR)/$(2).f,four_state_tb,,$(FOUR_STATE_DIR)/$(2).log,$(3))
 
 # the RTL with its registers watched, then the netlist at its pins
-four-state: $(RTL_FILES) $(NETLIST) $(SCAN_MODELS) tests/four_state/four_state_tb.sv
+# the RTL that the four-state run watches, by default the design's
+FOUR_STATE_RTL ?= $(RTL_FILES)
+four-state: $(FOUR_STATE_RTL) $(NETLIST) $(SCAN_MODELS) tests/four_state/four_state_tb.sv
 	@for run in rtl netlist; do \
-		if [ $$run = rtl ]; then $(call four_state_run,$(RTL_FILES) $(FOUR_STATE_MODELS),rtl); \
+		if [ $$run = rtl ]; then $(call four_state_run,$(FOUR_STATE_RTL) $(FOUR_STATE_MODELS),rtl); \
 		else $(call four_state_run,$(NETLIST) $(SCAN_MODELS),netlist,NETLIST); fi; status=$$?; \
 		if [ $$status -eq 0 ] && tail -n 1 $(FOUR_STATE_DIR)/$$run.log | grep -q '^FOUR STATE PASS'; then \
 			echo "$$run: $$(tail -n 1 $(FOUR_STATE_DIR)/$$run.log)"; \
@@ -155,7 +158,7 @@ figures-fails:
 
 # drop maps, supply pad currents and worst supply items of the supply run,
 # for the sign-off notes (generated into doc/)
-SUPPLY_CONFIG = signoff/maesteg.toml
+SUPPLY_CONFIG = $(SIGNOFF_TOML)
 supply_maps = $(PYTHON) scripts/supply_maps.py --run $(1) --config $(2) --lef $(TECH_LEF) $(addprefix --pad-lef ,$(PAD_LEFS)) \
 	--out-dir $(3) --rst $(3)/supply.rst
 .PHONY: supply-maps supply-maps-fails
@@ -186,7 +189,8 @@ antenna_run = timeout $(ANTENNA_SECONDS) $(KLAYOUT_BATCH) -r $(1) -rd input=$(ab
 $(STRICT_DECK): scripts/strict_antenna.py
 	$(PYTHON) scripts/strict_antenna.py derive --kit-deck $(KIT_ANTENNA_DECK) --out $@
 
-antenna-strict: $(FINAL_DIR)/maesteg.gds $(STRICT_DECK)
+ANTENNA_GDS ?= $(FINAL_DIR)/maesteg.gds
+antenna-strict: $(ANTENNA_GDS) $(STRICT_DECK)
 	@rm -f $(ANTENNA_DIR)/maesteg.*; $(call antenna_run,$(STRICT_DECK),$<,maesteg,maesteg); status=$$?; \
 	if [ $$status -eq 0 ]; then cat $(ANTENNA_DIR)/maesteg.txt; \
 	else tail -n 5 $(ANTENNA_DIR)/maesteg.log; cat $(ANTENNA_DIR)/maesteg.txt 2>/dev/null; echo "ANTENNA FAIL: $< (exit $$status)"; exit 1; fi

@@ -3,8 +3,10 @@
 # (make check-spares SPARE_DEF=$(FLOW_DIR)/2_place.def).
 SPARE_DEF ?= $(FINAL_DIR)/maesteg.def
 SPARE_RECORD = $(FLOW_DIR)/spare_cells.tsv
+# spare cells that a change uses, one name a line
+SPARE_USED ?=
 SPARE_CASES = $(BUILD)/cases
-spare_check = $(PYTHON) scripts/check_spares.py --def $(1) --netlist $(2) --spares $(SPARE_RECORD)
+spare_check = $(PYTHON) scripts/check_spares.py --def $(1) --netlist $(2) --spares $(SPARE_RECORD) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 .PHONY: check-spares check-spares-fails
 
