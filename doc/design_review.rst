@@ -170,3 +170,42 @@ The spare-cell section of the plan was reviewed in the same way, against the spe
      - Clock pins are held to a clock net instead, and ``check-spares --used`` leaves out the spare cells that a change lists.
      - ``check-spares`` and ``check-spares-fails`` in CI and in run r30
 
+
+The port-mask change of release 1.2 (:doc:`plan`, Release 1.2) was reviewed in the same way, against the specification and the plan alone: the function at mode changes and resets, the clock domain of each new register, scan, equivalence, timing and hold, antennas and DRC of the ECO's routing, fill and the base layers. The plan and the specification were changed as given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - medium
+     - The mask registers stayed out of the chains with scan enable and scan input tied low, so they load from D in every shift cycle. Their write select comes from ring command registers that hold moving chain data, so a register can load a 1 during shift, and in the capture cycle a masked ``rowa0`` word that a pattern expects as valid captures 0. Regenerated patterns would see the mask as unknown and lose the receivers' parity and width cones.
+     - The six registers join the chains, each cluster's between two chained registers of the register tree near it, with their scan enable; the chain record of release 1.2 is traced from the ECO's netlist.
+     - ``scan-shift`` on the final netlist of run r32 with the new chain record; shift and capture timing in the sign-off run; the hand-off's scan order
+   * - M2
+     - medium
+     - The plan took each mask register's reset from the nearest register of ``reg_file`` by distance, which no check tied to the chip reset. A register on the ring or core reset there would clear the mask on ``ring_rst_n``, ``CORE_RESET`` or BIST, against the specification.
+     - ``scripts/eco_nets.py`` finds the chip reset's nets by function (the registered ``rst_n``, or ``rst_n`` in test mode), and the ECO takes the nearest of those alone.
+     - sign-off's ``equiv`` (each register's reset) and ``gatesim`` of the ``mask`` case on the final netlist in run r32, which holds the mask through those resets
+   * - M3
+     - high
+     - The base-layer comparison is against release 1.1 as this checkout rebuilds it, and the hashes covered only its DEF and netlist. A changed cell layout in the kit or a new streaming and fill tool would change the rebuilt 1.1 and 1.2 alike, and the comparison would pass new metal masks over base layers that differ from the 1.1 wafers.
+     - ``eco/base.sha256`` also holds the hashes of the kit's and platform's cell layouts and seal ring script and the KLayout version, and the ECO stops on any difference (``make eco-base-fails`` shows it).
+     - ``make eco-base-fails`` and the base record check in every ECO build, run r32
+   * - M4
+     - medium
+     - After a tool change the rebuilt release 1.1 differs from the recorded one and release 1.2 can no longer be built.
+     - None in the project: a release built with other tools is a new base, and the ECO must stop rather than draw metal masks over it. The hand-off's GDS and DEF of each release are the reference kept for mask orders.
+     - the base record check; ``README.rst``, Release 1.2
+   * - M5
+     - low
+     - The specification said the other ports' stubs and counters are exactly those without the mask, which contention contradicts: with ``rowa0`` masked, a crossing's second stub can come from ``rowa1`` where it came from ``rowa0``, and seed drops change.
+     - The chip works as if the masked port sent an empty word, contention included; all bits of one write take effect together; ``FE_PARITY_PORTS`` bits set before a port was masked stay set.
+     - the ``mask`` case, whose every stub and counter read is the reference model's
+
+Two further cases showed no fault. The ring-to-core bound is set between clocks (``constraints/crossings.sdc``), so it covers the spare registers too, and the ECO stage compares the instances before and after in both directions.

@@ -117,9 +117,9 @@ Words are accepted only while the logic behind the ports is out of reset and rea
 Port mask
 ^^^^^^^^^
 
-A port whose bit is set in ``FE_MASK`` is taken out of the data, so that a module whose front-end chip fails or sends noise goes on with the other ports. A word of a masked port is taken as an empty word, whatever it holds. It is written to no bank and enters no seed queue, and it is not counted in ``FE_CLUSTERS``, ``FE_PARITY_ERRORS`` or ``FE_PARITY_PORTS``. The words, stubs and counters of the other ports are exactly those without the mask. The mask does not change acceptance, ``STATUS.READY`` or the slot grid.
+A port whose bit is set in ``FE_MASK`` is taken out of the data, so that a module whose front-end chip fails or sends noise goes on with the other ports. A word of a masked port is taken as an empty word with good parity, whatever it holds. It is written to no bank and enters no seed queue, and it is not counted in ``FE_CLUSTERS``, ``FE_PARITY_ERRORS`` or ``FE_PARITY_PORTS``. The chip then works exactly as if the masked port had sent that empty word, so the stubs and counters are those of the other ports' words alone, contention included. The mask does not change acceptance, ``STATUS.READY`` or the slot grid, and a bit of ``FE_PARITY_PORTS`` set before its port was masked stays set until ``COUNTER_CLEAR``.
 
-The mask is applied once to each word, at the capture edge of its slot. The word of slot *k* is masked when its port's bit is already set in the core cycle that ends at core edge *C*\ :sub:`k`, so a write that reaches the register at edge *C*\ :sub:`k` or later applies from slot *k* + 1. A word accepted before the bit was set is handled in full, so its top cluster stays in its bank until it is overwritten or scrubbed, its seed is searched and its stubs are sent and counted. A cleared bit opens the port from the first slot whose capture edge sees it clear. A ring write reaches the core within 8 ring cycles after the parity bit of its frame, so for a slot whose capture edge falls in those 8 ring cycles the order is free, and the words of the changed ports in that slot may be masked or not. Software that needs a clean change writes the mask while the port sends empty words.
+The mask is applied once to each word, at the capture edge of its slot. The word of slot *k* is masked when its port's bit is already set in the core cycle that ends at core edge *C*\ :sub:`k`, so a write that reaches the register at edge *C*\ :sub:`k` or later applies from slot *k* + 1. A word accepted before the bit was set is handled in full, so its top cluster stays in its bank until it is overwritten or scrubbed, its seed is searched and its stubs are sent and counted. A cleared bit opens the port from the first slot whose capture edge sees it clear. All six bits of one write take effect at the same core edge. A ring write reaches the core within 8 ring cycles after the parity bit of its frame, so for a slot whose capture edge falls in those 8 ring cycles the order is free, and the words of the changed ports in that slot may be masked or not. Software that needs a clean change writes the mask while the port sends empty words.
 
 ``FE_MASK`` is configuration. It is reset by ``rst_n`` alone and holds through the reset of the core domain, the reset of the crossing domain, the memory self-test and ``ring_rst_n``.
 

@@ -474,24 +474,24 @@ The frozen netlist has generated net names, so ``scripts/eco_nets.py`` finds eac
 
 The decode of address 0x05 uses ``spare_c23_nor2_1_0`` (bits 7:3 zero), ``spare_c23_nand2_1_0`` and ``spare_c23_nor2_1_1`` (bits 2:0 are 101) and ``spare_c23_nand2_1_1``, and the write and read selects ``spare_c06_nor2_1_0`` and ``spare_c06_nor2_1_1``. That is 40 cells from six clusters (c06, c10, c13, c21, c22 and c23), 6.4% of the pool of 624, and 584 stay spare.
 
-Each used input leaves its tie net, and the released tie cells stay in place with fewer loads or none. The gates that need a constant (an ``a21oi`` or ``o21ai`` used as a NOR, a ``nand2`` used as an inverter, an ``a21o`` used as an OR) take their cluster's ``sg13g2_tiehi`` net. Each mask register takes the chip reset from the reset net of the nearest register of ``reg_file`` that stays within the fanout limit of 8. The gates sit where the cells are: the registers between the register file and the receivers, the read-back beside ``response_data``, and the mask gates beside the receivers' registers, which the placer put in one group near cluster c10.
+Each used input leaves its tie net, and the released tie cells stay in place with fewer loads or none. The gates that need a constant (an ``a21oi`` or ``o21ai`` used as a NOR, a ``nand2`` used as an inverter, an ``a21o`` used as an OR) take their cluster's ``sg13g2_tiehi`` net. Each mask register takes the chip reset from the nearest of the nets that carry it, which ``scripts/eco_nets.py`` finds by function (the registered ``rst_n``, or ``rst_n`` itself in test mode), among those with room under the fanout limit of 8. The gates sit where the cells are: the registers between the register file and the receivers, the read-back beside ``response_data``, the rows' mask gates in cluster c10 beside the receivers' registers, and the top ports' gates in cluster c13, north of them and nearer their loads.
 
 Clocks and scan
 ^^^^^^^^^^^^^^^
 
-Every mask register is a spare flop of the register tree, the tree of ``reg_file`` itself (review P1), so the clock trees keep their cells, places and sinks. The six registers stay out of the scan chains. Stitching them would have needed six chain links cut and joined beside register-tree flops, a new chain record and its own shift-hold check, for six flops of 4,547. What that leaves untested by scan: stuck faults on the six registers, their write selects and read-back gates, and on the mask gates where the mask holds them at 0. The mask gates and the receivers' registers stay in the scan-tested cones with the mask at its reset value, and the ring test of ``FE_MASK`` (write, read back, traffic on a masked port) covers the rest at production test. The chains keep their ten lengths and the scan check's count of 4,541 flops.
+Every mask register is a spare flop of the register tree, the tree of ``reg_file`` itself (:doc:`design_review`, P1), so the clock trees keep their cells, places and sinks. The six registers join the scan chains. Left out, they would load from their D inputs in every shift cycle, whose write select comes from the shifting ring command, and reach the capture cycle in an unknown state that blocks the receivers' cones (:doc:`design_review`, M1). The ECO stage therefore cuts, for each cluster's registers, the chain link between the two chained registers of the register tree nearest to it, and puts the cluster's registers between them, with the scan enable of the register that follows. No lock-up latch is needed between registers of one tree (P4). Three chains grow, chain 5 by two flops, chain 6 by one and chain 7 by three, to 4,547 chained flops, and ``scripts/eco_chains.py`` writes release 1.2's chain record by tracing every chain through the ECO's netlist.
 
 Timing, hold and antennas
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The longest new wires run about 700 um, between the register file's area and the receivers (the mask bits of ``top0`` and ``top1``, the read select), into the inputs of 1x cells, within their 300 fF limit. The write decode is a ring-to-core path under the 8.695 ns bound, and a mask path into the receivers has one core period, as every core-to-crossing path has. Hold is the concern. A core-to-crossing path must be 0.55 ns longer than the clock skew at the fast corner, and the short mask paths missed that by up to 0.075 ns in a first trial. Each port's mask therefore passes a ``sg13g2_dlygate4sd3_1`` of the pool on its way to the gates (review P4 asks the same of scan paths). The register's own write and read-back paths stay on the core tree and need no delay. The router's antenna check runs on the new wires; a violation fails the stage, and a long wire would get a cluster's ``sg13g2_antennanp`` (review P5), since a metal-only change cannot add a diode.
+The longest new wires run about 700 um, between the register file's area and the receivers (the mask bits of ``top0`` and ``top1``, the read select), into the inputs of 1x cells, within their 300 fF limit. The write decode is a ring-to-core path under the 8.695 ns bound, and a mask path into the receivers has one core period, as every core-to-crossing path has. Hold is the concern. A core-to-crossing path must be 0.55 ns longer than the clock skew at the fast corner, and the short mask paths missed that by up to 0.075 ns in a first trial. Each port's mask therefore passes a ``sg13g2_dlygate4sd3_1`` of the pool on its way to the gates. The register's own write and read-back paths stay on the core tree and need no delay. The router's antenna check runs on the new wires; a violation fails the stage, and a long wire would get a cluster's ``sg13g2_antennanp`` (:doc:`design_review`, P5), since a metal-only change cannot add a diode.
 
 Layout
 ^^^^^^
 
-The ECO stage (``flow/eco_fe_mask.tcl``) reads release 1.1's routed database, makes the netlist edits with the database's own commands, removes the wires of every net whose pins changed, and routes them with incremental global routing and detailed routing in Metal1 to Metal5. It runs no placement, repair or fill command, records every cell's master, place and orientation before the change and fails if any differs after it, and writes the list of the used cells for ``check-spares --used``. The GDS takes release 1.1's Activ and GatPoly fill as it is and draws the metal fill anew around the new wires. The ECO's own sign-off configuration (``signoff/maesteg_eco.toml``) holds the same limits, and its ``[frozen]`` table holds the base layers, placement, ports, pins, outline and clock trees to release 1.1's database, with the grid layers above Metal5 unchanged.
+The ECO stage (``flow/eco_fe_mask.tcl``) reads release 1.1's routed database, makes the netlist edits with the database's own commands, removes the wires of every net whose pins changed, and routes them with incremental global routing and detailed routing in Metal1 to Metal5. It runs no placement, repair or fill command, records every cell's master, place and orientation before the change and fails if any differs after it, and writes the list of the used cells for ``check-spares --used``. The GDS takes release 1.1's Activ and GatPoly fill as it is and draws the metal fill of Metal1 to Metal5 anew around the new wires. The masks that change are Metal1 to Metal5 and Via1 to Via4; TopVia1, TopMetal1, TopVia2 and TopMetal2 stay as they are. The ECO's own sign-off configuration (``signoff/maesteg_eco.toml``) holds the same limits, and its ``[frozen]`` table holds the base layers, placement, ports, pins, outline and clock trees to release 1.1's database, with the grid layers above Metal5 unchanged.
 
 Rebuilding
 ^^^^^^^^^^
 
-``make signoff`` rebuilds release 1.1 from this checkout, whose RTL and flow for that release are unchanged, then the ECO on its database. Committing 1.1's DEF and netlist as a frozen base was not chosen: the project commits no netlist or routed database, and the flow repeats exactly at a fixed thread count (run r31 repeated run r30 byte for byte). The ECO stage holds its base to the hashes of release 1.1's final DEF and netlist in ``eco/base.sha256`` and stops if the rebuilt base differs. Release 1.1 alone is ``make signoff-1v1`` in the same checkout, and release 1.0 is rebuilt from its release commit, 448d59b.
+``make signoff`` rebuilds release 1.1 from this checkout, whose RTL and flow for that release are unchanged, then the ECO on its database. Committing 1.1's DEF and netlist as a frozen base was not chosen: the project commits no netlist or routed database, and the flow repeats exactly at a fixed thread count (run r31 repeated run r30 byte for byte). The ECO holds its base to ``eco/base.sha256`` (``scripts/base_record.py``): the hashes of release 1.1's final DEF and netlist, of the cell layouts that the GDS takes from the kit and the platform, of the kit's seal ring script, and the KLayout version that streams and fills the GDS. It stops if any of them differs, so a changed kit or tool cannot pass a different base off as release 1.1's. A release built with other tools is a new base, and its metal masks cannot be drawn by this ECO. Release 1.1 alone is ``make signoff-1v1`` in the same checkout, and release 1.0 is rebuilt from its release commit, 448d59b.
