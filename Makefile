@@ -173,7 +173,7 @@ signoff-1v1: $(FINAL_DIR)/maesteg.gds
 	$(MAKE) timing-correlation || status=1; \
 	exit $$status
 
-signoff: $(ECO_FINAL)/maesteg.gds $(ECO_DIR)/synth/maesteg.v $(ECO_DIR)/design.json
+signoff: $(ECO_FINAL)/maesteg.gds $(ECO_DIR)/synth/maesteg.v $(ECO_DIR)/design.json $(ECO_DIR)/scan_chains.json
 	$(MAKE) -j 5 THREADS=2 $(ECO_1V2_TIMING) $(ECO_CLOCK_TREES)
 	$(MAKE) supply-run $(RELEASE_VARS)
 	@status=0; \

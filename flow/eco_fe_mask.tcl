@@ -120,25 +120,30 @@ proc attach {inst pin net} {
   lappend touched [$net getName]
 }
 
-# the chip reset, from the nearest register of the register file whose
-# reset net has room for one more load under the fanout limit of 8
+# The chip reset, from the nets that scripts/eco_nets.py found to carry it:
+# the one with a load nearest to the register, and room for one more load
+# under the fanout limit of 8.
 proc reset_near {inst} {
-  global block
+  global block eco_chip_reset
   lassign [$inst getLocation] x y
   set best ""
-  foreach other [$block getInsts] {
-    if {![regexp {^u_core\\?/u_reg_file\\?/} [$other getName]]} {
+  foreach name $eco_chip_reset {
+    set net [net_named $name]
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]
+    if {[llength $loads] >= 8} {
       continue
     }
-    set pin [$other findITerm RESET_B]
-    if {$pin == "NULL" || [$pin getNet] == "NULL" || [llength [[$pin getNet] getITerms]] > 8} {
-      continue
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$best == "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
     }
-    lassign [$other getLocation] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best == "" || $distance < [lindex $best 0]} {
-      set best [list $distance [$pin getNet]]
-    }
+  }
+  if {$best == ""} {
+    check_fail "no chip reset net with room near [$inst getName]"
+    return [net_named [lindex $eco_chip_reset 0]]
   }
   return [lindex $best 1]
 }
@@ -224,6 +229,87 @@ foreach {bit port flop_name select_name read_back} $mask_bits {
   }
   attach $response D $new_d
 }
+
+# scan
+# The mask registers join the chains, so that their state is loaded and
+# unloaded like every register's and no unknown reaches the receivers in a
+# capture cycle. Each cluster's registers go between two chained registers of
+# the register tree nearest to it, so no lock-up latch is needed.
+proc clock_root {net} {
+  global roots
+  set name [$net getName]
+  if {![dict exists $roots $name]} {
+    set root $name
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set root [clock_root [[[$iterm getInst] findITerm A] getNet]]
+      }
+    }
+    dict set roots $name $root
+  }
+  return [dict get $roots $name]
+}
+
+set roots {}
+set mask_flops [lmap {bit port flop select read_back} $mask_bits {set flop}]
+set tree [clock_root [[[$block findInst [lindex $mask_flops 0]] findITerm CLK] getNet]]
+set links {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* $name]} {
+    continue
+  }
+  set scan_in [[$inst findITerm SCD] getNet]
+  if {$scan_in == "NULL"} {
+    continue
+  }
+  foreach iterm [$scan_in getITerms] {
+    set previous [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match sg13g2_sdf* [[$previous getMaster] getName]]
+        && [clock_root [[$inst findITerm CLK] getNet]] == $tree
+        && [clock_root [[$previous findITerm CLK] getNet]] == $tree} {
+      lappend links [list $previous $inst]
+    }
+  }
+}
+puts "chain links between registers of the register tree: [llength $links]"
+
+set groups {}
+foreach flop $mask_flops {
+  regexp {^(spare_c[0-9]+)_} $flop -> cluster
+  dict lappend groups $cluster $flop
+}
+set stitch [open $eco_dir/scan_stitch.txt w]
+dict for {cluster flops} $groups {
+  lassign [[$block findInst [lindex $flops 0]] getLocation] x y
+  set best ""
+  foreach link $links {
+    lassign $link previous next
+    lassign [$previous getLocation] previous_x previous_y
+    lassign [$next getLocation] next_x next_y
+    set distance [expr {abs($previous_x - $x) + abs($previous_y - $y) + abs($next_x - $x) + abs($next_y - $y)}]
+    if {$best == "" || $distance < [lindex $best 0]} {
+      set best [list $distance $previous $next]
+    }
+  }
+  lassign $best distance previous next
+  set links [lsearch -all -inline -not -exact $links [list $previous $next]]
+  set scan_enable [[$next findITerm SCE] getNet]
+  set scan_data [[$next findITerm SCD] getNet]
+  foreach flop $flops {
+    set inst [$block findInst $flop]
+    attach $inst SCD $scan_data
+    attach $inst SCE $scan_enable
+    set scan_data [[$inst findITerm Q] getNet]
+  }
+  attach $next SCD $scan_data
+  puts $stitch "[$previous getName] [join $flops { }] [$next getName]"
+  puts "scan: [join $flops {, }] between [$previous getName] and [$next getName]"
+}
+close $stitch
+set file [open $eco_dir/stitched_flops.txt w]
+puts $file [join $mask_flops "\n"]
+close $file
 
 # mask gates at the receivers
 set accept_n [net_named [dict get $eco_nets capture_accept_n]]

@@ -2,10 +2,12 @@ include tools/handoff.mk
 
 # views for chip integration, from the last stage of the layout: release
 # 1.2's ECO stage (release 1.1: FINAL_STAGE=7_eco FINAL_STAGE_DIR=build/flow
-# FINAL_GDS=build/flow/maesteg.gds). FINAL_GDS must follow FINAL_STAGE by hand.
+# FINAL_GDS=build/flow/maesteg.gds SCAN_RECORD=build/flow/scan_chains.json).
+# FINAL_GDS must follow FINAL_STAGE by hand.
 FINAL_STAGE ?= 8_fe_mask
 FINAL_STAGE_DIR ?= $(ECO_DIR)
 FINAL_GDS ?= $(ECO_DIR)/maesteg.gds
+SCAN_RECORD ?= $(ECO_DIR)/scan_chains.json
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_THREADS ?= 3
@@ -117,16 +119,16 @@ $(HANDOFF_LOGS)/check_%.txt: $(HANDOFF_VIEWS) flow/handoff_check.tcl flow/checks
 
 # order of every scan chain, traced through the delivered netlist and held
 # to the chain record of the layout flow
-$(HANDOFF_DIR)/scan_order.txt: $(HANDOFF_DIR)/maesteg.v $(FLOW_DIR)/scan_chains.json scripts/scan_order.py
-	$(PYTHON) scripts/scan_order.py --netlist $< --chains $(FLOW_DIR)/scan_chains.json --out $@ > $(HANDOFF_LOGS)/scan_order.txt \
+$(HANDOFF_DIR)/scan_order.txt: $(HANDOFF_DIR)/maesteg.v $(SCAN_RECORD) scripts/scan_order.py
+	$(PYTHON) scripts/scan_order.py --netlist $< --chains $(SCAN_RECORD) --out $@ > $(HANDOFF_LOGS)/scan_order.txt \
 		|| { cat $(HANDOFF_LOGS)/scan_order.txt; rm -f $@; exit 1; }
 	@tail -n 1 $(HANDOFF_LOGS)/scan_order.txt
 
 # the trace must reject a netlist with a chain cut
-check-scan-order-fails: $(HANDOFF_DIR)/maesteg.v $(FLOW_DIR)/scan_chains.json scripts/scan_order.py tests/cases/break_scan_chain.py
+check-scan-order-fails: $(HANDOFF_DIR)/maesteg.v $(SCAN_RECORD) scripts/scan_order.py tests/cases/break_scan_chain.py
 	@mkdir -p $(PINOUT_CASES)
-	$(PYTHON) tests/cases/break_scan_chain.py cut $< $(FLOW_DIR)/scan_chains.json $(PINOUT_CASES)/cut_chain.v
-	@$(PYTHON) scripts/scan_order.py --netlist $(PINOUT_CASES)/cut_chain.v --chains $(FLOW_DIR)/scan_chains.json \
+	$(PYTHON) tests/cases/break_scan_chain.py cut $< $(SCAN_RECORD) $(PINOUT_CASES)/cut_chain.v
+	@$(PYTHON) scripts/scan_order.py --netlist $(PINOUT_CASES)/cut_chain.v --chains $(SCAN_RECORD) \
 		--out $(PINOUT_CASES)/cut_chain_order.txt > $(PINOUT_CASES)/cut_chain.txt; status=$$?; \
 	if [ $$status -eq 1 ] && grep -q "^SCAN ORDER FAIL: chain 4" $(PINOUT_CASES)/cut_chain.txt; then \
 		tail -n 1 $(PINOUT_CASES)/cut_chain.txt; echo "the scan order trace rejected the cut chain, as it must"; \

@@ -12,6 +12,8 @@ SUPPLY_COPY = $(OWN_DIR)/supply_run
 SIGNOFF_TOML ?= signoff/maesteg.toml
 NETLIST ?= $(OWN_DIR)/placed.v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.json
+# spare flops that a change stitched into the chains
+SCAN_STITCHED ?=
 IR_RUN ?= $(SUPPLY_COPY)
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 FIGURE_REPORTS ?= $(SUPPLY_COPY)/report.json
@@ -49,6 +51,7 @@ $(SCAN_DIR)/sg13g2_stdcell.v: scripts/delayed_cell_models.py
 # one run: netlist, name
 scan_run = rm -f $(SCAN_DIR)/$(2).log \
 	&& $(PYTHON) scripts/scan_chains.py --chains $(SCAN_CHAINS) --netlist $(1) --out $(SCAN_DIR)/$(2).args \
+		$(if $(SCAN_STITCHED),--stitched $(SCAN_STITCHED)) \
 	&& printf '%s\n' $(1) $(SCAN_MODELS) tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/$(2).f \
 	&& $(call own_sim,$(SCAN_DIR)/$(2).f,scan_shift_tb,$(SCAN_DIR)/$(2).args,$(SCAN_DIR)/$(2).log)
 

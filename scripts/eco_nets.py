@@ -228,6 +228,17 @@ def main():
                      f"inverted {{{' '.join(sorted(loads['inverted']))}}}] \\")
     lines[-1] = lines[-1][:-2] + "]"
 
+    # the register file's reset: the chip reset, or rst_n itself in test mode
+    chip_reset = netlist.register_output(r"u_core/u_slot_timer/chip_reset_n\$\S*")
+    reset_pin = netlist.instances["u_pad_rst_n"][1]["p2c"]
+    test_pin = netlist.instances["u_pad_test_mode"][1]["p2c"]
+    values = netlist.simulate([chip_reset, reset_pin, test_pin])
+    target = ((values[test_pin] & values[reset_pin]) | (~values[test_pin] & values[chip_reset])) & ALL
+    reset_nets = nets_equal(values, target)
+    if not reset_nets:
+        sys.exit("ECO NETS FAIL: no net carries the chip reset")
+    lines.append(f"set eco_chip_reset {{{' '.join(reset_nets)}}}")
+
     # register file: command data and read data registers
     lines.append("set eco_bits [dict create \\")
     for bit in range(len(PORTS)):

@@ -31,10 +31,10 @@ max = 0
 # the project's own checks, each on its bad input
 [[fault]]
 name = "broken_scan_chain"
-build = "python3 tests/cases/break_scan_chain.py cut build/eco/final/maesteg.v build/flow/scan_chains.json build/eco/final/maesteg.v"
-command = "make scan-shift NETLIST=build/eco/final/maesteg.v"
+build = "python3 tests/cases/break_scan_chain.py cut build/eco/final/maesteg.v build/eco/scan_chains.json build/eco/final/maesteg.v"
+command = "make scan-shift NETLIST=build/eco/final/maesteg.v SCAN_CHAINS=build/eco/scan_chains.json SCAN_STITCHED=build/eco/final/stitched_flops.txt"
 says = "SCAN SHIFT FAIL"
-needs = ["build/eco/final/maesteg.v", "build/flow/scan_chains.json"]
+needs = ["build/eco/final/maesteg.v", "build/eco/scan_chains.json", "build/eco/final/stitched_flops.txt"]
 
 [[fault]]
 name = "cut_read_bit"
