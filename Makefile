@@ -194,12 +194,13 @@ timing-correlation: $(CORRELATION_TIMING)
 	@$(PYTHON) scripts/compare_timing.py --flow $(CORRELATION_DIR) --signoff $(SIGNOFF_OUT) > $(CORRELATION_DIR)/timing_correlation.txt; \
 	status=$$?; cat $(CORRELATION_DIR)/timing_correlation.txt; exit $$status
 
-# the routed layout after the ECO, with the spare clusters marked
+# the routed layout of release 1.2, with the spare clusters marked and those
+# that the port mask uses told apart
 picture: doc/layout.png
-doc/layout.png: $(FLOW_DIR)/7_eco.def flow/picture.tcl flow/picture_marks.py
-	DEF=$< IMAGE=$@ MARKS=$(FLOW_DIR)/picture_marks.txt $(VIEWER) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
-		|| (tail -20 $(FLOW_DIR)/picture.log; exit 1)
-	$(PYTHON) flow/picture_marks.py $@ $(FLOW_DIR)/picture_marks.txt
+doc/layout.png: $(ECO_DIR)/8_fe_mask.def flow/picture.tcl flow/picture_marks.py
+	DEF=$< IMAGE=$@ MARKS=$(ECO_DIR)/picture_marks.txt USED=$(ECO_DIR)/used_spares.txt $(VIEWER) flow/picture.tcl \
+		> $(ECO_DIR)/picture.log 2>&1 || (tail -20 $(ECO_DIR)/picture.log; exit 1)
+	$(PYTHON) flow/picture_marks.py $@ $(ECO_DIR)/picture_marks.txt
 
 # floorplan and scan targets held against the placed design
 check-floorplan: $(FLOW_DIR)/2_place.def

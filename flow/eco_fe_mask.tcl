@@ -120,14 +120,13 @@ proc attach {inst pin net} {
   lappend touched [$net getName]
 }
 
-# The chip reset, from the nets that scripts/eco_nets.py found to carry it:
-# the one with a load nearest to the register, and room for one more load
-# under the fanout limit of 8.
-proc reset_near {inst} {
-  global block eco_chip_reset
+# A net of those that scripts/eco_nets.py found to carry a signal (the chip
+# reset, the scan enable): the one with a load nearest to the register, and
+# room for one more load under the fanout limit of 8.
+proc net_near {inst names what} {
   lassign [$inst getLocation] x y
   set best ""
-  foreach name $eco_chip_reset {
+  foreach name $names {
     set net [net_named $name]
     set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]
     if {[llength $loads] >= 8} {
@@ -142,8 +141,8 @@ proc reset_near {inst} {
     }
   }
   if {$best == ""} {
-    check_fail "no chip reset net with room near [$inst getName]"
-    return [net_named [lindex $eco_chip_reset 0]]
+    check_fail "no $what net with room near [$inst getName]"
+    return [net_named [lindex $names 0]]
   }
   return [lindex $best 1]
 }
@@ -203,7 +202,7 @@ foreach {bit port flop_name select_name read_back} $mask_bits {
   dict set mask_nets $port $mask
   attach $flop Q $mask
   attach $flop D $next
-  attach $flop RESET_B [reset_near $flop]
+  attach $flop RESET_B [net_near $flop $eco_chip_reset "chip reset"]
   attach $select A0 $mask
   attach $select A1 [net_named [dict get $bit_nets data]]
   attach $select S $write_net
@@ -234,7 +233,9 @@ foreach {bit port flop_name select_name read_back} $mask_bits {
 # The mask registers join the chains, so that their state is loaded and
 # unloaded like every register's and no unknown reaches the receivers in a
 # capture cycle. Each cluster's registers go between two chained registers of
-# the register tree nearest to it, so no lock-up latch is needed.
+# the register tree nearest to it, so no lock-up latch is needed. Each takes
+# its scan enable from the nearest net of the enable's tree with room, because
+# the capture mode holds those nets to the fanout limit.
 proc clock_root {net} {
   global roots
   set name [$net getName]
@@ -294,12 +295,11 @@ dict for {cluster flops} $groups {
   }
   lassign $best distance previous next
   set links [lsearch -all -inline -not -exact $links [list $previous $next]]
-  set scan_enable [[$next findITerm SCE] getNet]
   set scan_data [[$next findITerm SCD] getNet]
   foreach flop $flops {
     set inst [$block findInst $flop]
     attach $inst SCD $scan_data
-    attach $inst SCE $scan_enable
+    attach $inst SCE [net_near $inst $eco_scan_enable "scan enable"]
     set scan_data [[$inst findITerm Q] getNet]
   }
   attach $next SCD $scan_data

@@ -24,7 +24,14 @@ foreach net [[ord::get_db_block] getNets] {
 
 # The picture shows the die with a small margin. The spare clusters are too
 # small to be seen at this scale, so their outlines, grown by 15 um, are
-# written in pixels for flow/picture_marks.py to draw over the image.
+# written in pixels for flow/picture_marks.py to draw over the image, each
+# with the number of its cells that a change uses (USED lists them).
+set used {}
+if {[info exists ::env(USED)] && $::env(USED) != ""} {
+  set file [open $::env(USED)]
+  set used [split [string trim [read $file]] "\n"]
+  close $file
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -35,6 +42,7 @@ set side [expr {[$die xMax] - [$die xMin] + 2 * $margin}]
 set width 512
 set scale [expr {double($width) / $side}]
 set boxes [dict create]
+set counts [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(spare_c\d+)_} [$inst getName] -> cluster]} {
     continue
@@ -46,12 +54,18 @@ foreach inst [$block getInsts] {
     set outline [list [expr {min($a, [$box xMin])}] [expr {min($b, [$box yMin])}] [expr {max($c, [$box xMax])}] [expr {max($d, [$box yMax])}]]
   }
   dict set boxes $cluster $outline
+  if {![dict exists $counts $cluster]} {
+    dict set counts $cluster 0
+  }
+  if {[$inst getName] in $used} {
+    dict incr counts $cluster
+  }
 }
 set grow [expr {15 * $dbu}]
 set marks [open $::env(MARKS) w]
 dict for {cluster outline} $boxes {
   lassign $outline a b c d
-  puts $marks [format "%s %d %d %d %d" $cluster \
+  puts $marks [format "%s %d %d %d %d %d" $cluster [dict get $counts $cluster] \
     [expr {round(($a - $grow - $x0) * $scale)}] [expr {round($width - ($d + $grow - $y0) * $scale)}] \
     [expr {round(($c + $grow - $x0) * $scale)}] [expr {round($width - ($b - $grow - $y0) * $scale)}]]
 }

@@ -1,9 +1,13 @@
-"""Draw the spare clusters' outlines that flow/picture.tcl wrote over the layout picture."""
+"""Draw the spare clusters' outlines that flow/picture.tcl wrote over the layout picture.
+
+Clusters whose cells a change uses are drawn in yellow, the others in white.
+"""
 import sys
 
 import klayout.lay
 
 COLOUR = 0xFFFFFFFF
+USED_COLOUR = 0xFFFFD700
 THICKNESS = 2
 
 image_file, marks_file = sys.argv[1:3]
@@ -11,20 +15,23 @@ image = klayout.lay.PixelBuffer.read_png(image_file)
 width = image.width()
 height = image.height()
 count = 0
+used_count = 0
 for line in open(marks_file):
-    name, left, top, right, bottom = line.split()
+    name, used, left, top, right, bottom = line.split()
     left, top, right, bottom = (int(value) for value in (left, top, right, bottom))
+    colour = USED_COLOUR if int(used) else COLOUR
     for offset in range(THICKNESS):
         for x in range(left, right + 1):
             for y in (top + offset, bottom - offset):
                 if 0 <= x < width and 0 <= y < height:
-                    image.set_pixel(x, y, COLOUR)
+                    image.set_pixel(x, y, colour)
         for y in range(top, bottom + 1):
             for x in (left + offset, right - offset):
                 if 0 <= x < width and 0 <= y < height:
-                    image.set_pixel(x, y, COLOUR)
+                    image.set_pixel(x, y, colour)
     count += 1
+    used_count += 1 if int(used) else 0
 if count == 0:
     sys.exit(f"{marks_file} lists no spare cluster")
 image.write_png(image_file)
-print(f"{count} spare clusters marked on {image_file}")
+print(f"{count} spare clusters marked on {image_file}, {used_count} of them used")

@@ -239,6 +239,14 @@ def main():
         sys.exit("ECO NETS FAIL: no net carries the chip reset")
     lines.append(f"set eco_chip_reset {{{' '.join(reset_nets)}}}")
 
+    # the scan enable, in the polarity of the scan registers' SCE pins
+    enable_pin = netlist.instances["u_pad_scan_en"][1]["p2c"]
+    values = netlist.simulate([enable_pin])
+    enable_nets = [net for net in nets_equal(values, values[enable_pin]) if net != enable_pin]
+    if not enable_nets:
+        sys.exit("ECO NETS FAIL: no net carries the scan enable")
+    lines.append(f"set eco_scan_enable {{{' '.join(enable_nets)}}}")
+
     # register file: command data and read data registers
     lines.append("set eco_bits [dict create \\")
     for bit in range(len(PORTS)):
