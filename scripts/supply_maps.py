@@ -217,6 +217,20 @@ def rst_table(header, lines):
     return out
 
 
+def feed_points(config):
+    """The [power] sources of a configuration and of the files that it includes."""
+    with open(config, "rb") as handle:
+        data = tomllib.load(handle)
+    sources = dict(data.get("power", {}).get("sources", {}))
+    includes = data.get("include", [])
+    for path in [includes] if isinstance(includes, str) else includes:
+        for net, points in feed_points(path).items():
+            if net in sources:
+                raise MapError(f"{config} and {path} both give {net} feed points")
+            sources[net] = points
+    return sources
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="sign-off run folder with report.json and ir/")
@@ -236,8 +250,7 @@ def main():
         if not isinstance(pad_mw, (int, float)):
             raise MapError(f"{run}/report.json has no pad_power_mw")
         core_ma = (power_mw - pad_mw) / supply_v
-        with open(args.config, "rb") as handle:
-            sources = tomllib.load(handle).get("power", {}).get("sources", {})
+        sources = feed_points(args.config)
         die, design = read_die(def_path)
         pads = pinout.pinout(design)
         lef_layers, lef_vias = check_supply.read_lef(args.lef)
