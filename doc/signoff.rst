@@ -3,9 +3,11 @@ Sign-off
 
 The design is signed off by the command ``signoff``, configured in ``signoff/maesteg.toml`` with the specification's limits in ``signoff/maesteg.limits.toml``. Items that are not met yet stand in ``signoff/pending`` with their figures. ``make signoff`` rebuilds the design from a clean checkout to the filled GDS and then runs, in this order: the ECO's timing of every mode at the slow and fast corners and the clock tree report (:doc:`plan`, Clock trees), a sign-off run of only the bench, placement, power and drop (``build/signoff/supply``), whose results the supply and figure checks read, the whole sign-off run (``build/signoff/full``) with the kit's stricter antenna deck beside it (Strict antenna deck below), the project's own checks below on the final netlist, the drop maps and supply pad currents (Supply at the peak workload below), and the comparison of the ECO's timing with the whole run's. ``make handoff`` follows it (:doc:`integration`, Hand-off views).
 
+From release 1.2 the released layout is the port-mask ECO on release 1.1's routed database (:doc:`plan`, Release 1.2), and ``make signoff`` signs it off with its own configuration, ``signoff/maesteg_eco.toml``. It takes the same limits and the tables that the two configurations share (``signoff/maesteg_common.toml``: power, corners, macros, modes, crossings), names release 1.2's design file, synthesized netlist and final views under ``build/eco``, and adds a ``[frozen]`` table and goals of no cell added, removed, resized or moved (Release 1.2 below). ``make signoff`` builds release 1.1 first as the ECO's base, and runs every step above on release 1.2's views, with the supply run in ``build/signoff/release_supply`` and the own checks' files in ``build/eco/own``. ``make signoff-1v1`` signs off release 1.1 alone with ``signoff/maesteg.toml``.
+
 The chip is laid out flat as one level, so the command's timing of that level is the flat timing of the whole die and no separate flat-timing script is needed.
 
-``runs/signoff.csv`` holds the main figures that the command's record check compares within 2%. It is written by the command itself under ``make signoff SIGNOFF_FLAGS=--record``, and the committed file comes from the release 1.1 run r30 (``runs/r30_release.rst``). Release 1.0's run r27 rebuilt r24's layout byte for byte, so the figures below that name r24 or r27 are those of release 1.0, without the spare cells.
+``runs/signoff.csv`` holds the main figures that the command's record check compares within 2%. It is written by the command itself under ``make signoff SIGNOFF_FLAGS=--record``; the rows named ``maesteg`` come from the release 1.1 run r30 (``runs/r30_release.rst``) and those named ``maesteg-eco`` from the release 1.2 run r34 (``runs/r33_release.rst``). Release 1.0's run r27 rebuilt r24's layout byte for byte, so the figures below that name r24 or r27 are those of release 1.0, without the spare cells.
 
 Project checks
 --------------
@@ -71,6 +73,32 @@ Each check's bad input is also a ``[[fault]]`` of ``signoff/maesteg.toml``, so t
      - ``scripts/check_floorplan.py``, ``FAIL  FIFO unrotated``
 
 The BIST run's own bad input, ``bist-netlist-fails``, swaps the kit's two-port SRAM model for one with a stuck read bit; the planted fault cuts a read bit in the netlist instead, because a fault can change only the project and its build, not the kit's models.
+
+Release 1.2
+^^^^^^^^^^^
+
+The ECO's configuration checks what the change may not alter. Its ``[frozen]`` table holds the base layers, placement, ports, pins and their order, outline and clock trees of release 1.2 to release 1.1's final database, and the wires of TopVia1 to TopMetal2 unchanged, and its goals bound the cells added, removed, resized and moved to 0. Its ``equiv`` check compares the ECO's netlist with release 1.2's synthesized RTL, and ``rtl`` with the patched RTL. The project adds four checks of the change, run by ``make signoff`` after those above, and the planted faults of the configuration include a base-layer one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Passes when
+     - Bad input
+   * - ``eco-equiv``
+     - the equivalence checker proves the ECO's netlist equal to release 1.2's RTL, with ``scan_en`` at 0
+     - ``eco-equiv-fails``: the ECO's netlist with the masks of ``rowa0`` and ``rowa1`` swapped at their gates, on which the checker ends without a proof (exit 2), which the check counts as a failure like a difference
+   * - ``base-layers``
+     - ``REFERENCE_GDS`` (release 1.1's GDS) and ``LAYOUT_GDS`` (release 1.2's) are the same in every base layer; the metal and via layers that differ are listed
+     - the ``moved_base_cell`` fault: one inverter of release 1.2's GDS moved by 4.8 um, ``BASE LAYERS DIFFER``
+   * - ``eco-base-fails``
+     - ``scripts/base_record.py`` rejects ``eco/base.sha256`` with one hash changed; the same script checks the real record before every ECO build
+     - itself a bad-input run
+   * - ``check-spares``
+     - as above, with ``SPARE_USED`` listing the 40 cells that the change uses, whose connections it leaves out; every other spare cell stays tied and in place
+     - ``spare_on_functional_net`` on release 1.2's netlist
+
+``scan-shift`` reads release 1.2's chain record, written from the ECO's netlist by ``scripts/eco_chains.py``, and counts the six stitched spare flops (``SCAN_STITCHED``). The planted faults of ``signoff/maesteg_eco.toml`` are those of the table above on release 1.2's views, with ``moved_base_cell`` added.
 
 Scan shift
 ^^^^^^^^^^
@@ -254,7 +282,7 @@ Figures
 Supply at the peak workload
 ---------------------------
 
-The sign-off run takes the power at the fast corner, ``fast_1p32V_m40C``, where the current is highest (:doc:`plan`, Power). ``make supply-maps`` reads the supply run's drop and current results (``build/own/supply_run``) and writes the text below (``doc/supply.rst``) and the two drop maps; ``make signoff`` renews them after the own checks, and the committed files come from the release 1.1 run r30. The current of a supply pad is the sum of the currents that leave its feed point, the square of its connection to the core ring that the sign-off configuration names under ``[power]``. The six pads of a rail must carry the grid's load, the run's power less the pad cells' own, within 1%, or the target fails; a configuration with one VDD feed point left out is rejected (``make supply-maps-fails``). The worst items at 1.25 times the peak are those that the ``ir-em`` check judges, which passes only with every item under 70% of its LEF limit and the drop under 2%.
+The sign-off run takes the power at the fast corner, ``fast_1p32V_m40C``, where the current is highest (:doc:`plan`, Power). ``make supply-maps`` reads the supply run's drop and current results (``build/own/supply_run``, for release 1.2 ``build/eco/own/supply_run``) and writes the text below (``doc/supply.rst``) and the two drop maps; ``make signoff`` renews them after the own checks, and the committed files come from the release 1.2 run r34. The current of a supply pad is the sum of the currents that leave its feed point, the square of its connection to the core ring that the sign-off configuration names under ``[power]``. The six pads of a rail must carry the grid's load, the run's power less the pad cells' own, within 1%, or the target fails; a configuration with one VDD feed point left out is rejected (``make supply-maps-fails``). The worst items at 1.25 times the peak are those that the ``ir-em`` check judges, which passes only with every item under 70% of its LEF limit and the drop under 2%.
 
 .. include:: supply.rst
 
@@ -263,7 +291,7 @@ Strict antenna deck
 
 The kit's antenna deck counts a gate as protected once a diode joins its net at any metal, so it judges such a gate against the limit with a diode (Ant.e, a ratio of 20,000). A diode that only a higher metal joins does not protect the gate while the lower metals are etched. ``scripts/strict_antenna.py`` therefore derives a stricter copy of the kit's deck at run time into ``build/antenna``, with four edits that must each match once: each step of the cumulative ratio evaluates the diode with the connectivity of that step and counts as zero only where a diode is already joined, and every gate is held to the limit without a diode (Ant.b, 200). Nothing of the kit is committed. ``make antenna-strict`` runs the copy on the final GDS; ``make signoff`` runs it beside the whole sign-off run, on one thread in about 45 minutes. It fails on any marker, when the run does not reach the deck's last rule (Ant.i), and when the report cannot be read. ``make antenna-strict-fails``, which CI runs, builds a gate of 0.13 um2 on 50 um2 of Metal1 whose diode only Metal2 joins: the kit's deck passes it and the strict deck reports Ant.b_Metal1 at a ratio of 384.6, as it must.
 
-A marker over the kit's limit would be mended by a diode next to the gate in the ECO stage. The release run r27 found none on the release GDS (31 rules, 0 markers), as the hand run on r24's GDS and the run on r26's had, so the ECO stage places no diode for it. The release 1.1 run r30 found none either, with the spare clusters' tie nets and diodes in.
+A marker over the kit's limit would be mended by a diode next to the gate in the ECO stage. The release run r27 found none on the release GDS (31 rules, 0 markers), as the hand run on r24's GDS and the run on r26's had, so the ECO stage places no diode for it. The release 1.1 run r30 found none either, with the spare clusters' tie nets and diodes in, and neither did the release 1.2 run r34, with the port mask's new wires.
 
 ECO timing against sign-off
 ---------------------------

@@ -30,3 +30,6 @@ r28,make signoff and make handoff from a clean checkout of the release commit (4
 r29,trial placements of the spare-cell pool (52c5cee and later settings): legal placement and clock trees; full run stopped,0.000,0.000,-0.52 (placed; ideal clocks),not routed,not routed,,r29_spare_trial.rst
 r30,make signoff and make handoff from a clean checkout (8b8622f): SIGNOFF OPEN; release 1.1 with the spare-cell pool,+1.004,0.000,+0.123,0 over real,0,572216,r30_release.rst
 r31,make signoff and make handoff from a clean checkout of the release commit (636c3b6): SIGNOFF OPEN; repeats r30,+1.004,0.000,+0.123,0 over real,0,572216,r30_release.rst
+r32,make signoff from a clean checkout (718e793): release 1.2's ECO; stopped after electrical failed (capture fanout 10 of 8 on the scan enable); slack from the ECO stage's timing,+0.979,0.000,+0.123,0 over real,0,572216,r33_release.rst
+r33,make signoff and make handoff from a clean checkout (ccdf039): SIGNOFF OPEN; the supply maps failed at the last step,+0.928,0.000,+0.123,0 over real,0,572216,r33_release.rst
+r34,make signoff and make handoff from a clean checkout (50c53d6): SIGNOFF OPEN; release 1.2 with the port-mask ECO,+0.928,0.000,+0.123,0 over real,0,572216,r33_release.rst
