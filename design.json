@@ -84,7 +84,8 @@
       "+test=random",
       "+test=reset_chip",
       "+test=reset_domains",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=mask"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,14 +9,14 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from maesteg_model import (ACCEPT_DELAY, BIST_CYCLES, IDLE_STUB, Chip, RingOp, Timebase, fe_word,
-                           frame_timing, groups_per_cycle, latency)
+from maesteg_model import (ACCEPT_DELAY, ALL_PORTS, BIST_CYCLES, FE_MASK, IDLE_STUB, Chip, RingOp, Timebase,
+                           fe_word, frame_timing, groups_per_cycle, latency)
 
 COMMAND = "python3 model/gen_cases.py --out tests/cases"
 SPACING = 64
 ECHO_SLOTS = 130
 REGISTER_NAMES = {
-    0x00: "ID", 0x01: "CONTROL", 0x02: "STATUS", 0x03: "BIST_FAIL", 0x04: "BIST_PASS",
+    0x00: "ID", 0x01: "CONTROL", 0x02: "STATUS", 0x03: "BIST_FAIL", 0x04: "BIST_PASS", 0x05: "FE_MASK",
     0x10: "ROWA_WINDOW", 0x11: "ROWA_GEOMETRY", 0x12: "ROWB_WINDOW", 0x13: "ROWB_GEOMETRY",
     0x14: "PT_LIMIT", 0x18: "TABLE_ADDR", 0x19: "TABLE_DATA", 0x1A: "ECC_MASK_LOW",
     0x1B: "ECC_MASK_HIGH", 0x20: "FE_CLUSTERS", 0x21: "FE_PARITY_ERRORS", 0x22: "FE_PARITY_PORTS",
@@ -146,6 +146,13 @@ class Segment:
                     if word >> 2 & 3 and (256 * (port % 2) + (word >> 4)) // 2 == index:
                         self.words[slot][port] = 0
 
+    # changed ports of a mask write, in the slots whose capture edge may meet it
+    def quiet_ports(self, low, high, ports):
+        changed = [port for port in range(6) if ports >> port & 1]
+        for slot in range(len(self.words)):
+            if low - 2 <= 6 * slot + 3 <= high + 2:
+                self.clear(slot, slot, changed)
+
     def quiet_all(self, low, high):
         for slot in range(len(self.words)):
             if 6 * slot <= high + 2 and 6 * slot + 3 + 48 >= low - 2:
@@ -153,11 +160,16 @@ class Segment:
 
     # a reset that traffic runs into is left out, since its uncertain outputs are not checked
     def quiet_ring(self):
+        mask = 0
         for op in self.ops:
             timing = self.timing(op.slot)
             if getattr(op, "through", False):
                 continue
-            if op.kind == "write" or op.address == 0x19:
+            if op.kind == "write" and op.address == FE_MASK:
+                if not op.bad_parity:
+                    self.quiet_ports(*timing["effect"], (op.data ^ mask) & ALL_PORTS)
+                    mask = op.data & ALL_PORTS
+            elif op.kind == "write" or op.address == 0x19:
                 low, high = timing["port"] if op.kind == "read" else timing["effect"]
                 self.quiet_seeds(low, high)
 
@@ -769,7 +781,7 @@ def case_config(groups):
         slot += 2 * SPACING
 
     # unmapped addresses and a read-only register
-    for kind, address, value in (("write", 0x30, 0xBEEF), ("read", 0x30, 0), ("read", 0x05, 0),
+    for kind, address, value in (("write", 0x30, 0xBEEF), ("read", 0x30, 0), ("read", 0x06, 0),
                                  ("read", 0xFF, 0), ("write", 0x00, 0x1234), ("read", 0x00, 0)):
         if kind == "write":
             segment.write(slot, address, value)
@@ -1079,8 +1091,155 @@ def case_random(groups):
     return case
 
 
+# a cluster on each top port and a seed on each bottom port, each seed with a match in its own crossing
+def probe(segment, slot):
+    segment.clear(slot, slot)
+    segment.top(slot, 254, 1, 0)
+    segment.top(slot, 258, 2, 1)
+    segment.seed(slot, 0, 254, 1, 0)
+    segment.seed(slot, 0, 257, 1, 1)
+    segment.seed(slot, 1, 255, 2, 1)
+    segment.seed(slot, 1, 256, 1, 0)
+
+
+def case_mask(groups):
+    case = Case("mask", 112)
+    rng = case.random
+    segment = case.reset()
+    segment.rreset(0, 4)
+    last, near = setup_common(case, segment)
+    tops = list(range(236, 276))
+    first = after_ring(segment, last)
+    held = []
+
+    # rowa0, then top0, masked during traffic
+    slot = first + 20
+    segment.write(slot, FE_MASK, 0x0004)
+    segment.read(slot + SPACING, FE_MASK)
+    segment.write(slot + 2 * SPACING, FE_MASK, 0x0001)
+    segment.read(slot + 3 * SPACING, FE_MASK)
+    segment.write(slot + 4 * SPACING, FE_MASK, 0x0000)
+    end = slot + 5 * SPACING
+    fill(segment, rng, first, end, tops, near, 0.8, 0.6, 0.02)
+    for index in range(first + 10, end, 9):
+        probe(segment, index)
+    slot = segment.read_counters(end + 10, (0x20, 0x21, 0x25, 0x27))
+
+    # parity errors on masked and open ports
+    segment.write(slot, FE_MASK, 0xFFE2)
+    segment.read(slot + SPACING, FE_MASK)
+    clear = slot + 2 * SPACING
+    segment.write(clear, 0x01, 0x0008)
+    segment.quiet_all(*segment.timing(clear)["effect"])
+    start = control_slots(segment, clear)[1] + 2
+    fill(segment, rng, start, start + 60, tops, near, 0.8, 0.6)
+    for index in range(start + 4, start + 56, 8):
+        probe(segment, index)
+    for offset, ports in ((10, (1, 4)), (20, (5, 0)), (30, (1, 5)), (40, (5, 2))):
+        for port in ports:
+            word = segment.words[start + offset][port] or fe_word(rng.randrange(256), rng.randrange(1, 4), 0)
+            segment.put(start + offset, port, word ^ 1 << rng.randrange(12))
+    slot = segment.read_counters(max(start + 70, clear + SPACING), (0x20, 0x21, 0x22, 0x25, 0x27, 0x28))
+
+    # every port masked
+    segment.write(slot, FE_MASK, 0x003F)
+    start = after_ring(segment, slot)
+    segment.read(slot + SPACING, FE_MASK)
+    end = segment.read_counters(slot + 2 * SPACING, (0x02, 0x20, 0x21, 0x22, 0x25, 0x27, 0x28))
+    fill(segment, rng, start, end, tops, near, 1.0, 1.0, 0.2)
+
+    # core reset with rowa1 masked
+    slot = end + 10
+    segment.write(slot, FE_MASK, 0x0008)
+    core = slot + SPACING
+    segment.write(core, 0x01, 0x0001)
+    segment.read(core + SPACING, FE_MASK)
+    segment.write(core + 2 * SPACING, 0x01, 0x0000)
+    asserted = control_slots(segment, core)
+    released = control_slots(segment, core + 2 * SPACING)
+    held.append((asserted[1], released[0] + ACCEPT_DELAY))
+    accepted = released[1] + ACCEPT_DELAY
+    probe(segment, accepted)
+    fill(segment, rng, accepted + 1, accepted + 60, tops, near, 0.8, 0.6)
+    for index in range(accepted + 6, accepted + 60, 6):
+        probe(segment, index)
+    slot = segment.read_counters(max(accepted + 70, core + 3 * SPACING), (0x20, 0x25, 0x27))
+
+    # crossing reset with rowb0 masked
+    segment.write(slot, FE_MASK, 0x0010)
+    crossing = slot + SPACING
+    segment.write(crossing, 0x01, 0x0002)
+    segment.read(crossing + SPACING, FE_MASK)
+    segment.write(crossing + 2 * SPACING, 0x01, 0x0000)
+    asserted = control_slots(segment, crossing)
+    released = control_slots(segment, crossing + 2 * SPACING)
+    held.append((asserted[1], released[0]))
+    segment.quiet_all(*segment.timing(crossing)["effect"])
+    segment.clear(released[0], released[1] - 1)
+    probe(segment, released[1])
+    fill(segment, rng, released[1] + 1, released[1] + 60, tops, near, 0.8, 0.6)
+    for index in range(released[1] + 6, released[1] + 60, 6):
+        probe(segment, index)
+    slot = segment.read_counters(max(released[1] + 70, crossing + 3 * SPACING), (0x20, 0x25, 0x27))
+
+    # self-test with top0 and rowb1 masked
+    # The test leaves zero factors, which pass any bend, so the windows stay closed until the tables are
+    # loaded again.
+    segment.write(slot, FE_MASK, 0x0021)
+    slot = segment.configure(slot + SPACING, [(0x10, window_register(-12, 0)), (0x12, window_register(-12, 0))])
+    test, busy, done = self_test(segment, slot)
+    segment.read(slot + SPACING, FE_MASK)
+    segment.read(max(done, slot + 2 * SPACING), 0x02)
+    held.append((test[1], bist_release(segment, test)[0] + ACCEPT_DELAY))
+    accepted = bist_release(segment, test)[1] + ACCEPT_DELAY
+    segment.clear(bist_release(segment, test)[0] + ACCEPT_DELAY, accepted - 1)
+    probe(segment, accepted)
+    slot = max(accepted + 2, done + SPACING)
+    factors = [rng.randrange(500, 3000) for _ in range(4)]
+    for row in range(2):
+        slot = segment.load_table(slot, row, 127, factors[2 * row:2 * row + 2])
+    slot = segment.configure(slot, [(0x10, window_register(-12, 25)), (0x12, window_register(-12, 25))])
+    segment.read(slot, FE_MASK)
+    resume = after_ring(segment, slot - SPACING)
+    fill(segment, rng, resume, resume + 60, tops, near, 0.8, 0.6)
+    for index in range(resume, resume + 60, 6):
+        probe(segment, index)
+    slot = segment.read_counters(max(resume + 70, slot + SPACING), (0x20, 0x25, 0x27))
+
+    # ring reset with top1 masked
+    segment.write(slot, FE_MASK, 0x0002)
+    start = after_ring(segment, slot)
+    reset_slot, cycles = ring_reset_before(segment, slot + ECHO_SLOTS)
+    segment.rreset(reset_slot, cycles)
+    segment.read(reset_slot + SPACING, FE_MASK)
+    end = reset_slot + 2 * SPACING
+    fill(segment, rng, start, end, tops, near, 0.8, 0.6)
+    for index in range(start, end, 7):
+        probe(segment, index)
+    slot = segment.read_counters(end + 10, (0x20, 0x25, 0x27))
+
+    # every port masked before rst_n
+    segment.write(slot, FE_MASK, 0x003F)
+    segment.quiet_ring()
+    for low, high in held:
+        flood(segment, rng, low, high, tops, near)
+
+    # rst_n opens every port
+    segment = case.reset(5)
+    segment.read(1, FE_MASK)
+    probe(segment, ACCEPT_DELAY)
+    slot = full_setup(segment, 1 + SPACING, [(-12, 25), (-12, 25)], None, 30000, [])
+    resume = after_ring(segment, slot - SPACING)
+    fill(segment, rng, resume, resume + 60, tops, near, 0.8, 0.6)
+    for index in range(resume, resume + 60, 6):
+        probe(segment, index)
+    segment.quiet_ring()
+    segment.read_counters(resume + 70, (0x20, 0x21, 0x22, 0x25, 0x27, 0x28))
+    return case
+
+
 CASES = [case_workload, case_latency, case_reset_chip, case_reset_domains, case_errors, case_config,
-         case_bist, case_edges, case_overload, case_wrap, case_random]
+         case_bist, case_edges, case_overload, case_wrap, case_random, case_mask]
 
 
 def generate(out):

@@ -215,6 +215,8 @@ COUNTERS = {0x20: "FE_CLUSTERS", 0x21: "FE_PARITY_ERRORS", 0x23: "BANK_CORRECTED
             0x2A: "STUBS_DROPPED"}
 COUNTER_ADDRESS = {name: address for address, name in COUNTERS.items()}
 CONFIG_REGISTERS = (0x10, 0x11, 0x12, 0x13, 0x14, 0x1A, 0x1B)
+FE_MASK = 0x05
+ALL_PORTS = 0x3F
 
 
 # state that outlives rst_n: the macros and the ring domain
@@ -259,9 +261,11 @@ class Segment:
         self.ecc_mask = 0
         self.ecc_armed = False
         self.table_busy = set()
+        self.masks = Timeline()
 
         # ring side registers
         self.ring_registers = {address: 0 for address in CONFIG_REGISTERS}
+        self.fe_mask = 0
         self.control = 0
         self.table_address = 0
 
@@ -307,6 +311,9 @@ class Segment:
             if not op.executed:
                 continue
             if op.kind == "write":
+                # a slot is accepted at its boundary, before the events up to its capture edge, so mask changes are timed here
+                if op.address == FE_MASK:
+                    self.masks.set(FE_MASK, op.effect[1] if self.late else op.effect[0], op.data & ALL_PORTS)
                 if op.address == 0x18:
                     table_address = op.data & 0x1FF
                 elif op.address == 0x19:
@@ -335,6 +342,8 @@ class Segment:
         address, data = op.address, op.data
         if address in CONFIG_REGISTERS:
             self.ring_registers[address] = data
+        elif address == FE_MASK:
+            self.fe_mask = data & ALL_PORTS
         elif address == 0x01:
             self.control = data & 0x13
             if data & 0x08:
@@ -399,6 +408,8 @@ class Segment:
             return CHIP_ID
         if address in CONFIG_REGISTERS:
             return self.ring_registers[address]
+        if address == FE_MASK:
+            return self.fe_mask
         if address == 0x01:
             return (self.control & 0x03) | self.timeline.at(0x01, edge) << 4
         if address == 0x18:
@@ -711,9 +722,13 @@ class Segment:
     def accept(self, slot, edge, seeds_waiting, tops_waiting):
         words = self.slots[slot]
         capture = edge + 3
+        # a mask write that lands on the capture edge itself is too late for this slot
+        mask = self.masks.at(FE_MASK, capture - 1)
         tops = []
         seeds = {0: [], 1: []}
         for port, word in enumerate(words):
+            if mask >> port & 1:
+                continue
             if parity(word):
                 self.count("FE_PARITY_ERRORS", capture)
                 self.parity_ports |= 1 << port

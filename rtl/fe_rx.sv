@@ -3,6 +3,7 @@ module fe_rx (
   input  logic       rst_n,
   input  logic       capture,
   input  logic       accept,
+  input  logic       mask,
   input  logic [5:0] data,
   output logic       word_valid,
   output logic [7:0] word_centroid,
@@ -32,11 +33,11 @@ module fe_rx (
       word_xparity <= 1'b0;
       parity_error <= 1'b0;
     end else if (capture) begin
-      word_valid <= accept & parity_good & (word[3:2] != 2'd0);
+      word_valid <= accept & ~mask & parity_good & (word[3:2] != 2'd0);
       word_centroid <= word[11:4];
       word_width <= word[3:2];
       word_xparity <= word[1];
-      parity_error <= accept & ~parity_good;
+      parity_error <= accept & ~mask & ~parity_good;
     end
   end
 

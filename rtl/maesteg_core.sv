@@ -60,6 +60,7 @@ module maesteg_core (
   logic [1:0][5:0] cfg_shift;
   logic [1:0][1:0] cfg_zscale;
   logic [15:0]     cfg_pt_limit;
+  logic [5:0]      fe_mask;
   logic            table_req;
   logic            table_write;
   logic            table_row;
@@ -188,6 +189,7 @@ module maesteg_core (
     .rst_n         (chip_rst_n),
     .capture       (capture),
     .accept        (accept),
+    .mask          (fe_mask[0]),
     .data          (fe_top0_data),
     .word_valid    (word_valid[0]),
     .word_centroid (word_centroid[0]),
@@ -201,6 +203,7 @@ module maesteg_core (
     .rst_n         (chip_rst_n),
     .capture       (capture),
     .accept        (accept),
+    .mask          (fe_mask[1]),
     .data          (fe_top1_data),
     .word_valid    (word_valid[1]),
     .word_centroid (word_centroid[1]),
@@ -214,6 +217,7 @@ module maesteg_core (
     .rst_n         (chip_rst_n),
     .capture       (capture),
     .accept        (accept),
+    .mask          (fe_mask[2]),
     .data          (fe_rowa0_data),
     .word_valid    (word_valid[2]),
     .word_centroid (word_centroid[2]),
@@ -227,6 +231,7 @@ module maesteg_core (
     .rst_n         (chip_rst_n),
     .capture       (capture),
     .accept        (accept),
+    .mask          (fe_mask[3]),
     .data          (fe_rowa1_data),
     .word_valid    (word_valid[3]),
     .word_centroid (word_centroid[3]),
@@ -240,6 +245,7 @@ module maesteg_core (
     .rst_n         (chip_rst_n),
     .capture       (capture),
     .accept        (accept),
+    .mask          (fe_mask[4]),
     .data          (fe_rowb0_data),
     .word_valid    (word_valid[4]),
     .word_centroid (word_centroid[4]),
@@ -253,6 +259,7 @@ module maesteg_core (
     .rst_n         (chip_rst_n),
     .capture       (capture),
     .accept        (accept),
+    .mask          (fe_mask[5]),
     .data          (fe_rowb1_data),
     .word_valid    (word_valid[5]),
     .word_centroid (word_centroid[5]),
@@ -309,6 +316,7 @@ module maesteg_core (
     .cfg_shift              (cfg_shift),
     .cfg_zscale             (cfg_zscale),
     .cfg_pt_limit           (cfg_pt_limit),
+    .fe_mask                (fe_mask),
     .table_req              (table_req),
     .table_write            (table_write),
     .table_row              (table_row),

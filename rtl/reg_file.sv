@@ -23,6 +23,7 @@ module reg_file (
   output logic [1:0][5:0] cfg_shift,
   output logic [1:0][1:0] cfg_zscale,
   output logic [15:0]     cfg_pt_limit,
+  output logic [5:0]      fe_mask,
   output logic            table_req,
   output logic            table_write,
   output logic            table_row,
@@ -48,6 +49,7 @@ module reg_file (
   localparam logic [7:0] StatusAddress = 8'h02;
   localparam logic [7:0] BistFailAddress = 8'h03;
   localparam logic [7:0] BistPassAddress = 8'h04;
+  localparam logic [7:0] FeMaskAddress = 8'h05;
   localparam logic [7:0] RowaWindowAddress = 8'h10;
   localparam logic [7:0] RowaGeometryAddress = 8'h11;
   localparam logic [7:0] RowbWindowAddress = 8'h12;
@@ -216,6 +218,15 @@ module reg_file (
     end
   end
 
+  // front-end port mask, applied at each slot's capture edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fe_mask <= '0;
+    end else if (write_strobe && command_address == FeMaskAddress) begin
+      fe_mask <= command_data[5:0];
+    end
+  end
+
   assign cfg_start[0] = rowa_window[7:0];
   assign cfg_width[0] = rowa_window[15:8];
   assign cfg_offset[0] = rowa_geometry[7:0];
@@ -290,6 +301,7 @@ module reg_file (
       StatusAddress: read_mux = {12'd0, |bist_fail, bist_done, bist_busy, accept};
       BistFailAddress: read_mux = {5'd0, bist_fail};
       BistPassAddress: read_mux = {5'd0, bist_pass};
+      FeMaskAddress: read_mux = {10'd0, fe_mask};
       RowaWindowAddress: read_mux = rowa_window;
       RowaGeometryAddress: read_mux = rowa_geometry;
       RowbWindowAddress: read_mux = rowb_window;
