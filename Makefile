@@ -2,10 +2,11 @@ BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 FINAL_DIR := $(BUILD)/final
-# release 1.2's ECO on release 1.1's database (mk/eco.mk)
-ECO_DIR := $(BUILD)/eco
-ECO_FINAL := $(ECO_DIR)/final
 PYTHON ?= python3
+# the 130 MHz grade that the layout is built for
+GRADE_PERIOD_NS := 7.692
+GRADE_CASES := tests/cases_130
+GRADE_DESIGN := $(BUILD)/grade/design.json
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 6
@@ -22,7 +23,7 @@ SLOW_LIBS := $(LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 STAGE_SCRIPTS := flow/cts.tcl flow/test_hold.tcl flow/route.tcl flow/detail_route.tcl flow/finish.tcl flow/eco.tcl flow/extract.tcl \
 	flow/power_sources.tcl flow/die_side.tcl flow/export_odb.tcl flow/keepout_box.tcl
 # scripts that only read a stage's results are no inputs of the floorplan
-REPORT_SCRIPTS := flow/report_corner.tcl flow/clock_report.tcl flow/clock_trees.tcl flow/write_netlist.tcl flow/eco_fe_mask.tcl
+REPORT_SCRIPTS := flow/report_corner.tcl flow/clock_report.tcl flow/clock_trees.tcl flow/write_netlist.tcl
 FLOW_SCRIPTS := $(filter-out flow/picture.tcl flow/report_mode.tcl flow/global.tcl flow/detail.tcl flow/stage_settings.tcl flow/handoff_%.tcl $(REPORT_SCRIPTS) \
 	$(STAGE_SCRIPTS),$(wildcard flow/*.tcl)) flow/pad_order.tcl
 FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/maesteg.v FLOW_SDC=$(FLOW_SDC) EXTRACTION="$(EXTRACTION)"
@@ -151,41 +152,41 @@ $(FINAL_DIR)/maesteg.gds: $(FLOW_DIR)/maesteg.gds
 	cp $(FLOW_DIR)/7_eco.v $(FINAL_DIR)/maesteg.v
 	cp $(FLOW_DIR)/maesteg.gds $@
 
-# the whole chip from a clean checkout, then sign-off and the project's own
-# checks: release 1.2 with the port-mask ECO (make signoff, variables in
-# mk/eco.mk), or its frozen base, release 1.1 (make signoff-1v1)
+# the whole chip from a clean checkout, then sign-off under the 130 MHz
+# grade's limits and under the specification's 115 MHz limits, and the
+# project's own checks at the grade's clock
 OWN_CHECKS ?=
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
+SIGNOFF_115_OUT ?= $(BUILD)/signoff/full_115
 # --record renews runs/signoff.csv from this run, to be committed
 SIGNOFF_FLAGS ?=
 # The project's checks run on the final netlist even when sign-off fails, and
 # the target fails if any of them does. The supply and figure checks and the
-# planted faults of the full run read the supply run made first. The strict
-# antenna deck runs beside the full run on one thread. The drop maps and the
-# supply section of the sign-off notes are renewed in doc/ from the supply run.
-signoff-1v1: $(FINAL_DIR)/maesteg.gds
+# planted faults of the full runs read the supply run made first. The strict
+# antenna deck runs beside the two full runs on one thread. The drop maps and
+# the supply section of the sign-off notes are renewed in doc/ from the
+# supply run.
+signoff: $(FINAL_DIR)/maesteg.gds $(GRADE_DESIGN)
 	$(MAKE) -j 5 THREADS=2 $(ECO_TIMING) $(CLOCK_TREES)
 	$(MAKE) supply-run
 	@status=0; \
-	$(MAKE) -k -j 2 signoff-full antenna-strict || status=1; \
+	$(MAKE) -k -j 3 signoff-full signoff-115 antenna-strict || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check NETLIST=$(FINAL_DIR)/maesteg.v || status=1; done; \
 	$(MAKE) supply-maps || status=1; \
 	$(MAKE) timing-correlation || status=1; \
 	exit $$status
 
-signoff: $(ECO_FINAL)/maesteg.gds $(ECO_DIR)/synth/maesteg.v $(ECO_DIR)/design.json $(ECO_DIR)/scan_chains.json
-	$(MAKE) -j 5 THREADS=2 $(ECO_1V2_TIMING) $(ECO_CLOCK_TREES)
-	$(MAKE) supply-run $(RELEASE_VARS)
-	@status=0; \
-	$(MAKE) -k -j 2 signoff-full antenna-strict $(RELEASE_VARS) || status=1; \
-	for check in $(OWN_CHECKS) $(ECO_CHECKS); do $(MAKE) $$check $(RELEASE_VARS) || status=1; done; \
-	$(MAKE) supply-maps $(RELEASE_VARS) || status=1; \
-	$(MAKE) timing-correlation $(RELEASE_VARS) || status=1; \
-	exit $$status
+# the grade's design file: the same sources and bench, its clocks and cases
+grade-design: $(GRADE_DESIGN)
+$(GRADE_DESIGN): design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/grade_design.py $< $@ --core-period-ns $(GRADE_PERIOD_NS) --cases $(GRADE_CASES)
 
-.PHONY: signoff-full signoff-1v1
-signoff-full: $(FINAL_DIR)/maesteg.gds
-	signoff run $(SIGNOFF_TOML) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+.PHONY: signoff-full signoff-115 grade-design
+signoff-full: $(FINAL_DIR)/maesteg.gds $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_TOML) -j 7 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+signoff-115: $(FINAL_DIR)/maesteg.gds
+	signoff run signoff/maesteg.toml -j 7 --out $(SIGNOFF_115_OUT) $(SIGNOFF_FLAGS)
 
 # the ECO's worst paths of each mode and corner beside sign-off's
 CORRELATION_DIR ?= $(FLOW_DIR)
@@ -194,13 +195,12 @@ timing-correlation: $(CORRELATION_TIMING)
 	@$(PYTHON) scripts/compare_timing.py --flow $(CORRELATION_DIR) --signoff $(SIGNOFF_OUT) > $(CORRELATION_DIR)/timing_correlation.txt; \
 	status=$$?; cat $(CORRELATION_DIR)/timing_correlation.txt; exit $$status
 
-# the routed layout of release 1.2, with the spare clusters marked and those
-# that the port mask uses told apart
+# the routed layout, with the spare clusters marked
 picture: doc/layout.png
-doc/layout.png: $(ECO_DIR)/8_fe_mask.def flow/picture.tcl flow/picture_marks.py
-	DEF=$< IMAGE=$@ MARKS=$(ECO_DIR)/picture_marks.txt USED=$(ECO_DIR)/used_spares.txt $(VIEWER) flow/picture.tcl \
-		> $(ECO_DIR)/picture.log 2>&1 || (tail -20 $(ECO_DIR)/picture.log; exit 1)
-	$(PYTHON) flow/picture_marks.py $@ $(ECO_DIR)/picture_marks.txt
+doc/layout.png: $(FLOW_DIR)/7_eco.def flow/picture.tcl flow/picture_marks.py
+	DEF=$< IMAGE=$@ MARKS=$(FLOW_DIR)/picture_marks.txt $(VIEWER) flow/picture.tcl \
+		> $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
+	$(PYTHON) flow/picture_marks.py $@ $(FLOW_DIR)/picture_marks.txt
 
 # floorplan and scan targets held against the placed design
 check-floorplan: $(FLOW_DIR)/2_place.def

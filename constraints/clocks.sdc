@@ -1,5 +1,6 @@
 # core clock
-set core_period 8.695
+# The mode file sets core_period: 7.692 ns for the 130 MHz grade that the
+# layout is built for, 8.695 ns for the 115 MHz limits (maesteg_115_*.sdc).
 create_clock -name core_clk -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup [format %.3f [expr {0.03 * $core_period}]] [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]

@@ -1,3 +1,4 @@
+set core_period 7.692
 set constraints [file dirname [info script]]
 source $constraints/clocks.sdc
 source $constraints/derates.sdc

@@ -1,13 +1,10 @@
 include tools/handoff.mk
 
-# views for chip integration, from the last stage of the layout: release
-# 1.2's ECO stage (release 1.1: FINAL_STAGE=7_eco FINAL_STAGE_DIR=build/flow
-# FINAL_GDS=build/flow/maesteg.gds SCAN_RECORD=build/flow/scan_chains.json).
-# FINAL_GDS must follow FINAL_STAGE by hand.
-FINAL_STAGE ?= 8_fe_mask
-FINAL_STAGE_DIR ?= $(ECO_DIR)
-FINAL_GDS ?= $(ECO_DIR)/maesteg.gds
-SCAN_RECORD ?= $(ECO_DIR)/scan_chains.json
+# views for chip integration, from the last stage of the layout
+FINAL_STAGE ?= 7_eco
+FINAL_STAGE_DIR ?= $(FLOW_DIR)
+FINAL_GDS ?= $(FLOW_DIR)/maesteg.gds
+SCAN_RECORD ?= $(FLOW_DIR)/scan_chains.json
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_THREADS ?= 3

@@ -1,7 +1,7 @@
 include tools/own.mk
 
 OWN_DIR := $(BUILD)/own
-OWN_CHECKS = scan-shift four-state bist-netlist ir-em figures check-spares base-layers-fails
+OWN_CHECKS = scan-shift four-state bist-netlist ir-em figures check-spares
 
 # inputs, each replaceable on the command line
 # The supply and figure checks read a copy of a sign-off run of the final
@@ -9,11 +9,9 @@ OWN_CHECKS = scan-shift four-state bist-netlist ir-em figures check-spares base-
 # run, so that the full run's planted faults find them in their copies.
 SUPPLY_RUN_DIR = $(BUILD)/signoff/supply
 SUPPLY_COPY = $(OWN_DIR)/supply_run
-SIGNOFF_TOML ?= signoff/maesteg.toml
+SIGNOFF_TOML ?= signoff/maesteg_g130.toml
 NETLIST ?= $(OWN_DIR)/placed.v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.json
-# spare flops that a change stitched into the chains
-SCAN_STITCHED ?=
 IR_RUN ?= $(SUPPLY_COPY)
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 FIGURE_REPORTS ?= $(SUPPLY_COPY)/report.json
@@ -25,7 +23,7 @@ KIT_MODELS = $(LIB_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(LIB_DIR)/sg13g2_io
 .PHONY: own-checks $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) supply-run
 
 # the run that the supply and figure checks read
-supply-run:
+supply-run: $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_TOML) --only bench,placement,power,ir -j 8 --out $(SUPPLY_RUN_DIR)
 	rm -rf $(SUPPLY_COPY) && mkdir -p $(SUPPLY_COPY)/ir
 	cp $(SUPPLY_RUN_DIR)/report.json $(SUPPLY_COPY)/
@@ -51,7 +49,6 @@ $(SCAN_DIR)/sg13g2_stdcell.v: scripts/delayed_cell_models.py
 # one run: netlist, name
 scan_run = rm -f $(SCAN_DIR)/$(2).log \
 	&& $(PYTHON) scripts/scan_chains.py --chains $(SCAN_CHAINS) --netlist $(1) --out $(SCAN_DIR)/$(2).args \
-		$(if $(SCAN_STITCHED),--stitched $(SCAN_STITCHED)) \
 	&& printf '%s\n' $(1) $(SCAN_MODELS) tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/$(2).f \
 	&& $(call own_sim,$(SCAN_DIR)/$(2).f,scan_shift_tb,$(SCAN_DIR)/$(2).args,$(SCAN_DIR)/$(2).log)
 
@@ -104,7 +101,7 @@ four-state-fails: $(RTL_FILES) tests/four_state/four_state_tb.sv tests/cases/stu
 
 # memory BIST through the ring on the netlist, the bench's own bist case
 BIST_DIR := $(OWN_DIR)/bist
-BIST_ARGS = +test=bist +period_ns=8.695
+BIST_ARGS = +test=bist +cases=$(GRADE_CASES) +period_ns=$(GRADE_PERIOD_NS)
 
 # one run: netlist, models, name
 bist_run = mkdir -p $(BIST_DIR) && rm -f $(BIST_DIR)/$(3).log \
@@ -112,7 +109,7 @@ bist_run = mkdir -p $(BIST_DIR) && rm -f $(BIST_DIR)/$(3).log \
 	&& printf '%s\n' $(1) $(2) tb/maesteg_tb.sv > $(BIST_DIR)/$(3).f \
 	&& $(call own_sim,$(BIST_DIR)/$(3).f,maesteg_tb,$(BIST_DIR)/$(3).args,$(BIST_DIR)/$(3).log)
 
-bist-netlist: $(NETLIST) $(SCAN_MODELS) tb/maesteg_tb.sv tests/cases/bist.hex
+bist-netlist: $(NETLIST) $(SCAN_MODELS) tb/maesteg_tb.sv $(GRADE_CASES)/bist.hex
 	@$(call bist_run,$(NETLIST),$(SCAN_MODELS),netlist); status=$$?; \
 	if [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $(BIST_DIR)/netlist.log && grep -v '^- ' $(BIST_DIR)/netlist.log | tail -n 1 | grep -qx 'BENCH PASS'; then \
 		echo "bist-netlist: BENCH PASS on $(NETLIST)"; \
@@ -120,7 +117,7 @@ bist-netlist: $(NETLIST) $(SCAN_MODELS) tb/maesteg_tb.sv tests/cases/bist.hex
 
 # the check must reject the netlist on a two-port SRAM model with a stuck read bit
 BIST_BAD_MODEL = $(BIST_DIR)/stuck_core_model.v
-bist-netlist-fails: $(NETLIST) $(SCAN_MODELS) tb/maesteg_tb.sv tests/cases/bist.hex tests/cases/stuck_read_bit.py
+bist-netlist-fails: $(NETLIST) $(SCAN_MODELS) tb/maesteg_tb.sv $(GRADE_CASES)/bist.hex tests/cases/stuck_read_bit.py
 	@mkdir -p $(BIST_DIR) && $(PYTHON) tests/cases/stuck_read_bit.py \
 		$(LIB_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(BIST_BAD_MODEL) || exit 1; \
 	$(call bist_run,$(NETLIST),$(subst $(LIB_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v,$(BIST_BAD_MODEL),$(SCAN_MODELS)),stuck); status=$$?; \

@@ -20,7 +20,6 @@ def main():
     parser.add_argument("--chains", required=True, help="scan_chains.json written by the layout flow")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True, help="plusargs file for the testbench")
-    parser.add_argument("--stitched", help="spare flops that a change stitched into the chains, one name a line")
     args = parser.parse_args()
 
     try:
@@ -49,16 +48,6 @@ def main():
     # Every scan flop must be in a chain. The testbench shifts only what the
     # record lists, so an unstitched flop would otherwise go unseen.
     in_netlist = len(SCAN_FLOP.findall(netlist))
-    if args.stitched:
-        try:
-            with open(args.stitched) as handle:
-                stitched = {line.split("#")[0].strip() for line in handle} - {""}
-        except OSError as error:
-            fail(f"cannot read {args.stitched} ({error})")
-        present = {name for name in stitched if re.search(rf"^\s*sg13g2_sdf\w+\s+{re.escape(name)}\s", netlist, re.MULTILINE)}
-        if present != stitched:
-            fail(f"stitched flops not in the netlist: {sorted(stitched - present)}")
-        in_netlist += len(stitched)
     in_chains = sum(lengths)
     if in_netlist != in_chains or record.get("flops") != in_chains:
         fail(f"{in_netlist} scan flops in the netlist, {in_chains} in the chains, {record.get('flops')} in the record")

@@ -35,20 +35,6 @@ lef = "views/tdmon.lef"
 lib = { slow = "views/tdmon_slow_1p08V_125C.lib", typical = "views/tdmon_typ_1p20V_25C.lib", fast = "views/tdmon_fast_1p32V_m40C.lib" }
 model = ["views/tdmon_model.sv"]
 
-# modes, the first is the main one
-[[mode]]
-name = "func"
-sdc = ["constraints/maesteg_func.sdc"]
-[[mode]]
-name = "bist"
-sdc = ["constraints/maesteg_bist.sdc"]
-[[mode]]
-name = "shift"
-sdc = ["constraints/maesteg_shift.sdc"]
-[[mode]]
-name = "capture"
-sdc = ["constraints/maesteg_capture.sdc"]
-
 # capture runs on the scan clock with the tester's budgets, as shift does
 [[timing.clock]]
 name = "scan_clk"
@@ -121,3 +107,45 @@ reason = "test mode bypasses the reset synchronizers, and ring_rst_n is then a t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join the parts of a scan chain that lie in different clock trees; they are transparent in function mode, where scan_en is held low"
+
+# the project's own checks, each on its bad input
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 tests/cases/break_scan_chain.py cut build/final/maesteg.v build/flow/scan_chains.json build/final/maesteg.v"
+command = "make scan-shift NETLIST=build/final/maesteg.v"
+says = "SCAN SHIFT FAIL"
+needs = ["build/final/maesteg.v", "build/flow/scan_chains.json"]
+
+[[fault]]
+name = "cut_read_bit"
+build = "python3 tests/cases/cut_read_bit.py build/final/maesteg.v build/final/maesteg.v"
+command = "make bist-netlist NETLIST=build/final/maesteg.v"
+says = "BIST FAIL"
+needs = ["build/final/maesteg.v"]
+
+[[fault]]
+name = "raised_strap_current"
+build = "python3 tests/cases/raise_current.py build/own/supply_run build/own/supply_run"
+command = "make ir-em"
+says = "SUPPLY FAIL"
+needs = ["build/own/supply_run/ir/VDD.current.csv", "build/own/supply_run/ir/VDD.voltage.csv", "build/own/supply_run/ir/VSS.current.csv", "build/own/supply_run/ir/VSS.voltage.csv", "build/final/maesteg.odb", "build/final/maesteg.def"]
+
+[[fault]]
+name = "missed_latency"
+build = "python3 tests/cases/miss_figures.py build/own/supply_run/report.json build/own/supply_run/report.json"
+command = "make figures"
+says = "FIGURES FAIL"
+
+[[fault]]
+name = "spare_on_functional_net"
+build = "python3 tests/cases/spare_fault.py net build/final/maesteg.v build/final/maesteg.v"
+command = "make check-spares NETLIST=build/final/maesteg.v"
+says = "SPARE CELLS FAIL"
+needs = ["build/final/maesteg.v", "build/final/maesteg.def", "build/flow/spare_cells.tsv"]
+
+[[fault]]
+name = "rotated_fifo"
+build = "python3 tests/cases/rotate_fifo.py build/flow/2_place.def build/flow/2_place.def"
+command = "python3 scripts/check_floorplan.py --def build/flow/2_place.def --chains build/flow/scan_chains.json"
+says = "FAIL  FIFO unrotated"
+needs = ["build/flow/2_place.def", "build/flow/scan_chains.json"]
