@@ -1,6 +1,8 @@
 SIM_DIR ?= build/sim
 SIM_PERIOD_NS ?= 8.695
-SIM_CASES ?= $(sort $(basename $(notdir $(wildcard tests/cases/*.hex))))
+SIM_CASES_DIR ?= tests/cases
+SIM_CASES ?= $(sort $(basename $(notdir $(wildcard $(SIM_CASES_DIR)/*.hex))))
+SIM_ARGS = +period_ns=$(SIM_PERIOD_NS) +cases=$(SIM_CASES_DIR)
 
 # sources: the rtl without the monitor's black box, then models, then the testbench
 SIM_RTL = $(filter-out rtl/tdmon.sv,$(shell python3 scripts/rtl_files.py))
@@ -39,7 +41,7 @@ sim-build: $(SIM_BIN)
 
 sim: $(SIM_BIN)
 	@test -n "$(TEST)" || { echo "usage: make sim TEST=name"; exit 1; }
-	@$(SIM_BIN) +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$(TEST).log 2>&1; status=$$?; \
+	@$(SIM_BIN) +test=$(TEST) $(SIM_ARGS) > $(SIM_DIR)/$(TEST).log 2>&1; status=$$?; \
 	cat $(SIM_DIR)/$(TEST).log; \
 	$(call sim_verdict,$(SIM_DIR)/$(TEST).log,$$status)
 
@@ -47,7 +49,7 @@ sim-all: $(SIM_BIN)
 	@failed=""; total=0; \
 	for case in $(SIM_CASES); do \
 		start=$$(date +%s.%N); \
-		$(SIM_BIN) +test=$$case +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$$case.log 2>&1; status=$$?; \
+		$(SIM_BIN) +test=$$case $(SIM_ARGS) > $(SIM_DIR)/$$case.log 2>&1; status=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		if $(call sim_verdict,$(SIM_DIR)/$$case.log,$$status); then verdict=pass; else verdict=FAIL; failed="$$failed $$case"; fi; \
 		printf '%-16s %-5s %6.2f s\n' $$case $$verdict $$seconds; \

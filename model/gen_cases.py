@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import filecmp
+import math
 import random
 import sys
 import tempfile
@@ -13,8 +14,10 @@ from maesteg_model import (ACCEPT_DELAY, ALL_PORTS, BIST_CYCLES, FE_MASK, IDLE_S
                            fe_word, frame_timing, groups_per_cycle, latency)
 
 COMMAND = "python3 model/gen_cases.py --out tests/cases"
-SPACING = 64
-ECHO_SLOTS = 130
+BASE_PERIOD_NS = 8.695
+BASE_SPACING = 64
+BASE_ECHO_SLOTS = 130
+PERIOD_NS, SPACING, ECHO_SLOTS = BASE_PERIOD_NS, BASE_SPACING, BASE_ECHO_SLOTS
 REGISTER_NAMES = {
     0x00: "ID", 0x01: "CONTROL", 0x02: "STATUS", 0x03: "BIST_FAIL", 0x04: "BIST_PASS", 0x05: "FE_MASK",
     0x10: "ROWA_WINDOW", 0x11: "ROWA_GEOMETRY", 0x12: "ROWB_WINDOW", 0x13: "ROWB_GEOMETRY",
@@ -213,7 +216,7 @@ class Case:
         self.filler = random.Random(seed + 1000)
         self.segments = []
         self.figure = None
-        self.chip_options = {"timebase": Timebase(), "ring_margin": 1, "bist_cycles": (BIST_CYCLES, BIST_CYCLES)}
+        self.chip_options = {"timebase": Timebase(PERIOD_NS), "ring_margin": 1, "bist_cycles": (BIST_CYCLES, BIST_CYCLES)}
         self.chip_options.update(chip_options)
         self.summary = {}
 
@@ -602,10 +605,10 @@ def ring_reset_before(segment, slot):
 
 
 def setup_common(case, segment, indices=(127, 128), windows=((-12, 25), (-12, 25)), geometries=None,
-                 pt_limit=30000, first=SPACING):
+                 pt_limit=30000):
     rng = case.random
     tables = [(row, indices[0], [rng.randrange(500, 3000) for _ in indices]) for row in range(2)]
-    slot = full_setup(segment, first, list(windows), geometries, pt_limit, tables)
+    slot = full_setup(segment, SPACING, list(windows), geometries, pt_limit, tables)
     return slot - SPACING, {0: strips(indices), 1: strips(indices)}
 
 
@@ -622,14 +625,20 @@ def case_reset_domains(groups):
     # core domain alone, with traffic up to the reset and the counters cleared before acceptance,
     # since the slot at which the reset acts is not exact
     slot = first + 90
+    release = slot + 2 * SPACING
     segment.write(slot, 0x01, 0x0001).through = True
     segment.read(slot + SPACING, 0x02)
-    segment.write(slot + 2 * SPACING, 0x01, 0x0000)
-    segment.write(slot + 3 * SPACING, 0x01, 0x0008)
+    # at 7.692 ns a clear sent a frame after the release can reach the core after the acceptance delay,
+    # so there the counters are cleared while the core is still held
+    if control_slots(segment, release + SPACING)[1] >= control_slots(segment, release)[0] + ACCEPT_DELAY:
+        segment.write(release, 0x01, 0x0009)
+        release += SPACING
+        segment.write(release, 0x01, 0x0000)
+    else:
+        segment.write(release, 0x01, 0x0000)
+        segment.write(release + SPACING, 0x01, 0x0008)
     asserted = control_slots(segment, slot)
-    released = control_slots(segment, slot + 2 * SPACING)
-    if control_slots(segment, slot + 3 * SPACING)[1] >= released[0] + ACCEPT_DELAY:
-        raise GenerationError(f"{case.name}: counter clear after the acceptance delay")
+    released = control_slots(segment, release)
     flood(segment, rng, first + 80, asserted[1], tops, near)
     held = [(asserted[1], released[0] + ACCEPT_DELAY)]
     accepted = released[1] + ACCEPT_DELAY
@@ -1060,12 +1069,13 @@ def case_random(groups):
     segment.write(first + 200 + SPACING, 0x13, geometry_register(-2, 33, 3))
     segment.quiet_ring()
     # a factor read while seeds are searched, which may delay one of them by a cycle
-    segment.write(first + 336, 0x18, 0x0080)
-    segment.read(first + 400, 0x19)
+    slot = first + 200 + 2 * SPACING + 8
+    segment.write(slot, 0x18, 0x0080)
+    segment.read(slot + SPACING, 0x19)
 
     # factor writes of both rows while seeds are searched, read back at once, and then used;
     # only the seeds that read the entry keep clear of the write
-    slot = first + 464
+    slot += 2 * SPACING
     for row, index in ((1, 128), (0, 127)):
         segment.write(slot, 0x18, row << 8 | index)
         segment.write(slot + SPACING, 0x19, rng.randrange(500, 3000))
@@ -1269,12 +1279,28 @@ def report(cases):
             print(f"  {name} = {value:#06x} ({value})")
 
 
+# frames are spaced in ring time, and 64 slots at 7.692 ns are shorter than a frame, so at a shorter period
+# both spacings grow to cover at least the time they cover at the base period
+def set_period(period_ns):
+    global PERIOD_NS, SPACING, ECHO_SLOTS
+    PERIOD_NS = period_ns
+    SPACING = math.ceil(BASE_SPACING * BASE_PERIOD_NS / period_ns - 1e-9)
+    ECHO_SLOTS = math.ceil(BASE_ECHO_SLOTS * BASE_PERIOD_NS / period_ns - 1e-9)
+
+
 def main():
+    global COMMAND
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path, default=Path("tests/cases"))
+    parser.add_argument("--period-ns", type=float, default=BASE_PERIOD_NS)
     parser.add_argument("--check", action="store_true")
     parser.add_argument("--report", action="store_true")
     args = parser.parse_args()
+
+    COMMAND = f"python3 model/gen_cases.py --out {args.out.as_posix()}"
+    if args.period_ns != BASE_PERIOD_NS:
+        COMMAND += f" --period-ns {args.period_ns:g}"
+    set_period(args.period_ns)
     if args.check:
         with tempfile.TemporaryDirectory() as folder:
             cases = generate(Path(folder))
@@ -1284,9 +1310,9 @@ def main():
                          or not filecmp.cmp(args.out / name, Path(folder) / name, shallow=False)]
             stale = sorted(path.name for path in args.out.glob("*.hex") if path.name not in names)
             if different or stale:
-                print("case files differ from the generator: " + " ".join(different + stale))
+                print(f"case files in {args.out} differ from the generator: " + " ".join(different + stale))
                 sys.exit(1)
-            print(f"{len(cases)} case files match the generator")
+            print(f"{len(cases)} case files in {args.out} match the generator")
         return
     cases = generate(args.out)
     if args.report:
