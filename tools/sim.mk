@@ -7,7 +7,7 @@ POPPY_FLAGS = --top maesteg_tb --seed $(POPPY_SEED) -nospecify
 
 sim-poppy: $(SIM_DIR)/files.f
 	@test -n "$(TEST)" || { echo "usage: make sim-poppy TEST=name"; exit 1; }
-	@$(POPPY) sim -f $(SIM_DIR)/files.f $(POPPY_FLAGS) +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) \
+	@$(POPPY) sim -f $(SIM_DIR)/files.f $(POPPY_FLAGS) +test=$(TEST) $(SIM_ARGS) \
 		> $(SIM_DIR)/$(TEST).poppy.log 2>&1; status=$$?; \
 	cat $(SIM_DIR)/$(TEST).poppy.log; \
 	$(call sim_verdict,$(SIM_DIR)/$(TEST).poppy.log,$$status)
