@@ -23,7 +23,7 @@ SLOW_LIBS := $(LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 STAGE_SCRIPTS := flow/cts.tcl flow/test_hold.tcl flow/route.tcl flow/detail_route.tcl flow/finish.tcl flow/eco.tcl flow/extract.tcl \
 	flow/power_sources.tcl flow/die_side.tcl flow/export_odb.tcl flow/keepout_box.tcl
 # scripts that only read a stage's results are no inputs of the floorplan
-REPORT_SCRIPTS := flow/report_corner.tcl flow/clock_report.tcl flow/clock_trees.tcl flow/write_netlist.tcl
+REPORT_SCRIPTS := flow/report_corner.tcl flow/path_classes.tcl flow/clock_report.tcl flow/clock_trees.tcl flow/write_netlist.tcl
 FLOW_SCRIPTS := $(filter-out flow/picture.tcl flow/report_mode.tcl flow/global.tcl flow/detail.tcl flow/stage_settings.tcl flow/handoff_%.tcl $(REPORT_SCRIPTS) \
 	$(STAGE_SCRIPTS),$(wildcard flow/*.tcl)) flow/pad_order.tcl
 FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/maesteg.v FLOW_SDC=$(FLOW_SDC) EXTRACTION="$(EXTRACTION)"
@@ -78,6 +78,15 @@ timing: $(foreach mode,$(MODES),$(FLOW_DIR)/timing_$(TIMING_STAGE)_$(mode).txt)
 $(FLOW_DIR)/timing_$(TIMING_STAGE)_%.txt: $(FLOW_DIR)/$(TIMING_STAGE).def flow/report_mode.tcl
 	$(FLOW_ENV) STAGE=$(TIMING_STAGE) MODE=$* $(LAYOUT) flow/report_mode.tcl > $(FLOW_DIR)/timing_$(TIMING_STAGE)_$*.log 2>&1 \
 		|| (tail -20 $(FLOW_DIR)/timing_$(TIMING_STAGE)_$*.log; exit 1)
+
+# worst setup path of each class of the grade's budget, at the slow corner
+# (make path-classes CLASS_STAGE=4_global for the global route's estimate)
+CLASS_STAGE ?= 7_eco
+.PHONY: path-classes
+path-classes: $(FLOW_DIR)/$(CLASS_STAGE).def flow/path_classes.tcl
+	$(FLOW_ENV) STAGE=$(CLASS_STAGE) MODE=func $(LAYOUT) flow/path_classes.tcl > $(FLOW_DIR)/path_classes_$(CLASS_STAGE).log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/path_classes_$(CLASS_STAGE).log; exit 1)
+	@cat $(FLOW_DIR)/path_classes_$(CLASS_STAGE)_func.txt
 
 # clock trees and repair at both corners, then hold in the two test modes
 cts: $(FLOW_DIR)/3_cts.def

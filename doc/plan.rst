@@ -494,4 +494,103 @@ The ECO stage (``flow/eco_fe_mask.tcl``) reads release 1.1's routed database, ma
 Rebuilding
 ^^^^^^^^^^
 
-``make signoff`` rebuilds release 1.1 from this checkout, whose RTL and flow for that release are unchanged, then the ECO on its database. Committing 1.1's DEF and netlist as a frozen base was not chosen: the project commits no netlist or routed database, and the flow repeats exactly at a fixed thread count (run r31 repeated run r30 byte for byte). The ECO holds its base to ``eco/base.sha256`` (``scripts/base_record.py``): the hashes of release 1.1's final DEF and netlist, of the cell layouts that the GDS takes from the kit and the platform, of the kit's seal ring script, and the KLayout version that streams and fills the GDS. It stops if any of them differs, so a changed kit or tool cannot pass a different base off as release 1.1's. A release built with other tools is a new base, and its metal masks cannot be drawn by this ECO. Release 1.1 alone is ``make signoff-1v1`` in the same checkout, and release 1.0 is rebuilt from its release commit, 448d59b.
+Release 1.2 was built by ``make signoff`` at its release commit, 9ecf1ae: release 1.1 from that checkout, whose RTL and flow for that release were unchanged, then the ECO on its database, held to a record of the base's hashes so that a changed kit or tool could not pass a different base off as release 1.1's. Release 1.1 is ``make signoff-1v1`` at that commit or ``make signoff`` at 636c3b6, and release 1.0 is ``make signoff`` at 448d59b. From release 2.0 the change is part of the sources, and the patch and the ECO's scripts are no longer in the tree.
+
+Release 2.0: 130 MHz grade
+--------------------------
+
+Release 2.0 is a faster speed grade of the same chip. The die, pad ring, pinout, supply grid, keep-out, monitor abstract and function (release 1.2's, with ``FE_MASK``) stay, and the core is laid out anew with the core clock at 130 MHz. It is a new set of base layers with a fresh spare pool, and the same layout is signed off under the grade's limits (``signoff/maesteg_g130.toml``) and under the specification's 115 MHz limits (``signoff/maesteg.toml``). The port-mask change is now part of the sources, and releases 1.2, 1.1 and 1.0 are rebuilt from their release commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+   * - ``core_clk``
+     - 7.692 ns (130 MHz)
+     - 0.231 ns
+   * - ``xing_clk``
+     - 23.076 ns (3 x 7.692)
+     - 0.693 ns, plus the 0.5 ns alignment between the two clocks
+   * - ``ring_clk``
+     - 100 ns
+     - 3.0 ns
+   * - ``scan_clk``
+     - 40 ns (shift and capture)
+     - 1.2 ns
+
+The mode constraints take the core period from their top file: ``maesteg_MODE.sdc`` sets 7.692 ns and is read by synthesis, the layout flow and the grade's sign-off, and ``maesteg_115_func.sdc`` and ``maesteg_115_bist.sdc`` set 8.695 ns. Every other figure follows from the period as before: the crossing clock is three core periods, the stub output delay is 23.076 - 12 = 11.076 ns, and the ring handshakes are bounded by one core period. The latency of 10 crossings, one seed a core cycle, the one-cycle best-two loop and the size of every unit stay.
+
+Budget by path class
+^^^^^^^^^^^^^^^^^^^^
+
+The trial layout (run r35) is release 1.2's floorplan and flow with the constraints at 7.692 ns, taken through routing and the ECO stage. Its worst path of each class at the slow corner, with sign-off's extraction and the 5% derates, is below (``make path-classes``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - What sets the budget
+     - Slack in r35
+   * - bank read into its capture registers
+     - 7.04 ns to read data (6.70 ns in Liberty, late derate) and 0.32 ns of scan flop setup against 7.461 ns and the bank lead
+     - +0.187 ns
+   * - paths into the banks (address, write, BIST data)
+     - up to 1.4 ns of macro input setup and the bank lead come off the cycle
+     - +0.447 ns
+   * - FIFO write enable from the crossing domain
+     - the bank lead and the 0.5 ns clock alignment come off the cycle
+     - +0.199 ns
+   * - FIFO read into ``stub_tx``
+     - 5.25 ns to read data, one core period to the crossing edge, less the 0.5 ns alignment, plus the bank lead
+     - +0.975 ns
+   * - crossbar into the lanes
+     - one cycle from the capture registers
+     - +0.812 ns
+   * - best-two loop
+     - one cycle for reduction and merge, by the latency budget
+     - +0.747 ns
+   * - BIST comparators
+     - one cycle from the capture registers to ``fail``
+     - +0.978 ns
+   * - factor tables
+     - 4.99 ns to read data against the same lead
+     - +2.550 ns
+   * - search issue
+     - one cycle from the seed queue's head
+     - +1.050 ns
+   * - ring crossings
+     - 7.692 ns from the held command or response to the synchronized side
+     - +1.459 ns
+   * - front-end inputs
+     - 13 ns of input delay in a 23.076 ns crossing
+     - +5.973 ns
+   * - stub outputs
+     - 11.076 ns of output delay and the 10 pF board load
+     - +2.432 ns
+
+The trial meets 130 MHz with +0.187 ns at slow, and hold with +0.405 ns at slow and +0.135 ns at fast, so no class needs an RTL change. Its worst path explains the margin. Bank 4's comparator capture registers (``u_cmp_bank4/captured``) were placed at the bank's east end, up to 291 um from the read data pins in the middle of the pin edge, and design repair put six buffers into that wire in front of the pin's 64 fF limit. They cost 0.94 ns of the 1.13 ns that the budget leaves for the wire and the capture multiplexer.
+
+Bank lead and register tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The banks' clock leads the registers', which turns the bank read's shortfall into margin. In r35 the bank branch reaches the macros' clock pins at 1.42 to 1.96 ns at slow, and the register tree reaches its 3,790 pins at 2.90 ns from the east clock pad, because delay cells at its root hold it 1.3 ns behind the banks. The tree's own insertion is 1.83 ns. The 5% derates act on the unshared part of both clock paths, below the clock pad, which is 2.2 ns of the register tree and 1.15 ns of the bank branch, and cost a bank read about 0.17 ns. Every nanosecond of lead is taken from the paths into the banks and the FIFO and given to their read paths. With the read wire fixed, the reads need less of it: 1.0 ns leaves the bank reads about 0.4 ns, the paths into the banks and the FIFO's write enable 0.5 to 0.75 ns, and the FIFO read 0.67 ns.
+
+Changes for the release layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Each bank's comparator capture registers join its capture region, the half channel in front of the pin edge that already holds its crossbar capture registers (``flow/capture_regions.tcl``). The multiplexer in front of each register is then placed between the pins and the register.
+* The bank lead drops from 1.3 ns to 1.0 ns (``flow/stage_settings.tcl``).
+
+The floorplan, the macros' places and orientations, the grid, the pads and the spare pool's clusters stay as in release 1.2. If a class still fails, the next fixes in turn are the bank lead, the placement of the lane and crossbar registers, and then retiming in the RTL within the latency budget.
+
+Power and supply
+^^^^^^^^^^^^^^^^
+
+Power is nearly all dynamic and scales with the clock. Release 1.2's peak workload drew 47.92 mW at the fast corner at 115 MHz (run r34), so about 54 mW is expected at 130 MHz. The drop scales with it, from 0.41% to about 0.47% at the peak, and the worst current-density segment from 29.6% to about 33.5% at 1.25 times the peak, against 1.6% and 70%. The grid is kept as it is. The own supply check runs at 1.25 times the 130 MHz peak, from the power that sign-off takes from the bench at 7.692 ns.
+
+Test and spares
+^^^^^^^^^^^^^^^
+
+Scan is inserted and stitched as before, and the mask registers are now ordinary registers of the RTL, so the chains are rebuilt by location. Scan shift stays at 25 MHz and BIST runs at the core clock, 130 MHz. The spare pool keeps its clusters and mix, every input tied, and none is used.
