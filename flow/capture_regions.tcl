@@ -1,7 +1,7 @@
 # capture registers at their bank's pins
-# Each bank's read data has about 1.1 ns left after the macro's access time,
-# so its crossbar and comparator capture registers are held to the half
-# channel in front of its pin edge.
+# Each bank's read data has under 1.5 ns left after the macro's access time,
+# so its capture registers are held to the half channel in front of its pin
+# edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set capture_depth [expr {round($bank_channel / 2.0 * $dbu)}]
@@ -24,9 +24,6 @@ for {set bank 0} {$bank < 8} {incr bank} {
   foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     if {[regexp {^u_core/u_datapath/u_read_crossbar/capture\[(\d+)\]} $name -> bit] && $bit / 32 == $bank} {
-      $group addInst $inst
-      incr members
-    } elseif {[string match "u_core/u_cmp_bank$bank/captured*" $name]} {
       $group addInst $inst
       incr members
     }

@@ -10,8 +10,7 @@ set lockup_clock_cell sg13g2_buf_4
 set clock_delay_step 0.1
 # The banks lead the registers, because their read data arrives 6.6 ns after
 # their clock at the slow corner and crosses a channel to its capture register.
-# The lead is taken from every path into the banks and the FIFO.
-set bank_clock_lead 1.0
+set bank_clock_lead 1.3
 
 # ECO: read data capture registers keep this much setup on the ECO's own extraction
 set read_capture_margin 0.2
