@@ -41,8 +41,14 @@ set classes [list \
   stub_outputs {} [get_ports stub_data*] \
   front_end_inputs [get_ports {fe_* rst_n}] {} \
   ring_crossings [get_clocks ring_clk] {} \
+  ring_reset [get_ports ring_rst_n] {} \
   to_ring {} [get_clocks ring_clk] \
 ]
+
+# each bank's worst read, whatever register takes it
+for {set bank 0} {$bank < 8} {incr bank} {
+  lappend classes bank${bank}_read [pins u_core/u_bank$bank/u_macro/*CLK] {}
+}
 
 set report [open $build_dir/path_classes_${stage}_$mode.txt w]
 puts $report [format "%-18s %8s  %s" class slack_ns "start -> end"]
