@@ -14,22 +14,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 set block [ord::get_db_block]
 
-# The router's own extraction differs from sign-off's, so the current
-# database is written out and extracted by flow/extract.tcl in the
-# extraction tool that EXTRACTION names.
-proc time_wires {} {
-  global build_dir flow_dir corner_names
-  set ::env(EXTRACT_DEF) $build_dir/eco_wires.def
-  set ::env(EXTRACT_OUT) $build_dir/eco_wires
-  write_def $::env(EXTRACT_DEF)
-  if {[catch {exec {*}$::env(EXTRACTION) $flow_dir/extract.tcl > $build_dir/eco_wires.log 2>@1} message]} {
-    check_fail "extraction failed, see $build_dir/eco_wires.log"
-    return
-  }
-  foreach name $corner_names {
-    read_spef -corner $name $build_dir/eco_wires/$name.spef
-  }
-}
+source $flow_dir/eco_wires.tcl
 
 proc report_corners {label} {
   global corner_names
@@ -255,6 +240,8 @@ proc buffer_macro_pins {pins} {
       set buffer [insert_buffer -buffer_cell $macro_pin_cell -load_pins $pin -location $location \
         -buffer_name macro_pin_buffer -net_name macro_pin_net]
       set_dont_touch [get_nets -of_objects $pin]
+      place_on_free_site [$block findInst [get_full_name $buffer]] \
+        [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}] $step_y
     }
     set_dont_touch $buffer
     lappend changed_nets [get_full_name $net]
@@ -381,11 +368,12 @@ if {[check_antennas -report_file $build_dir/eco_antenna.rpt] > 0} {
     -top_routing_layer $top_layer -verbose 1
 }
 
-# read data outputs that the new routes took near their limit
+# macro pins that the new routes took over or near their limit
 for {set round 1} {$round <= 2} {incr round} {
   time_wires
-  set near_pins [macro_outputs_near_limit $macro_output_cap]
-  puts "round $round: macro outputs near their limit on the new routes: [llength $near_pins]"
+  set near_pins [lsort -unique [concat [macro_outputs_near_limit $macro_output_cap] \
+    [macro_pins_over $build_dir/eco_electrical_round$round.rpt]]]
+  puts "round $round: macro pins over or near their limit on the new routes: [llength $near_pins]"
   if {$near_pins == {}} {
     break
   }
@@ -428,7 +416,7 @@ detailed_route -check_only -output_drc $build_dir/eco_drc.rpt -verbose 1
 set violations [regexp -all -line {^violation type} [read [set file [open $build_dir/eco_drc.rpt]]]]
 close $file
 set antennas [check_antennas -report_file $build_dir/eco_antenna.rpt]
-save_stage 7_eco
+save_stage 7_1_eco
 
 set layout_only {}
 foreach inst [$block getInsts] {
@@ -437,7 +425,7 @@ foreach inst [$block getInsts] {
     lappend layout_only [$master getName]
   }
 }
-write_verilog -remove_cells [lsort -unique $layout_only] $build_dir/7_eco.v
+write_verilog -remove_cells [lsort -unique $layout_only] $build_dir/7_1_eco.v
 
 time_wires
 report_corners "after"
