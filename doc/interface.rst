@@ -16,11 +16,11 @@ Ports
    * - ``clk_core``
      - in
      -
-     - core clock, 115 MHz (8.695 ns); the scan clock in test mode
+     - core clock, 115 MHz (8.695 ns), or 130 MHz (7.692 ns) for the 130 MHz grade (Speed grades); the scan clock in test mode
    * - ``clk_xing``
      - in
      -
-     - crossing clock, exactly a third of ``clk_core`` (26.085 ns), rising edges aligned to ``clk_core`` within 0.5 ns
+     - crossing clock, exactly a third of ``clk_core`` (26.085 ns, or 23.076 ns for the 130 MHz grade), rising edges aligned to ``clk_core`` within 0.5 ns
    * - ``rst_n``
      - in
      - ``clk_xing``
@@ -71,6 +71,44 @@ Ports
      - supply and output of the temperature and dose monitor
 
 Budgets are given at the pins. Front-end inputs and ``rst_n`` have 13 ns of input delay and 2 ns of hold after the rising edge of ``clk_xing``. ``stub_data`` is valid 12 ns after the rising edge of ``clk_xing`` (an output delay of 14.085 ns) into 10 pF. Ring pins have 45 ns each way against ``ring_clk``. In scan shift every scanned port has 16 ns each way against the 25 MHz scan clock, with 2 ns of input hold.
+
+Speed grades
+^^^^^^^^^^^^
+
+From release 2.0 one layout serves two grades, which differ in the core and crossing clocks alone. Every rule of this specification is counted in core cycles, crossings, slots or ring cycles, so the function is the same in both, and the times below follow from the periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 115 MHz
+     - 130 MHz grade
+   * - ``clk_core`` period
+     - 8.695 ns
+     - 7.692 ns
+   * - ``clk_xing`` period (a crossing)
+     - 26.085 ns
+     - 23.076 ns
+   * - slot
+     - 52.17 ns
+     - 46.15 ns
+   * - ``stub_data`` output delay (valid 12 ns after the edge)
+     - 14.085 ns
+     - 11.076 ns
+   * - ring handshakes and ring reset, one core period
+     - 8.695 ns
+     - 7.692 ns
+   * - acceptance after a reset, 88 slots
+     - 4.59 us
+     - 4.06 us
+   * - memory self-test, 10,249 core cycles
+     - 89.1 us
+     - 78.8 us
+   * - 8 ring cycles after a frame's parity bit (order free)
+     - up to 16 slots
+     - up to 18 slots
+
+The front-end and ring budgets at the pins, the scan clock and the supply are the same in both grades. Software that counts a quiet window in slots around a ``FE_MASK`` or configuration write must count it for the grade in use.
 
 Crossings and slots
 -------------------

@@ -540,10 +540,10 @@ The trial layout (run r35) is release 1.2's floorplan and flow with the constrai
      - up to 1.4 ns of macro input setup and the bank lead come off the cycle
      - +0.447 ns
    * - FIFO write enable from the crossing domain
-     - the bank lead and the 0.5 ns clock alignment come off the cycle
+     - the bank lead and the crossing-to-core uncertainty (the 0.5 ns alignment and 3% of the core period, 0.731 ns) come off the cycle
      - +0.199 ns
    * - FIFO read into ``stub_tx``
-     - 5.25 ns to read data, one core period to the crossing edge, less the 0.5 ns alignment, plus the bank lead
+     - 5.25 ns to read data and one core period to the crossing edge, less the core-to-crossing uncertainty (the 0.5 ns alignment and 3% of the crossing period, 1.193 ns), plus the bank lead
      - +0.975 ns
    * - crossbar into the lanes
      - one cycle from the capture registers
@@ -570,20 +570,19 @@ The trial layout (run r35) is release 1.2's floorplan and flow with the constrai
      - 11.076 ns of output delay and the 10 pF board load
      - +2.432 ns
 
-The trial meets 130 MHz with +0.187 ns at slow, and hold with +0.405 ns at slow and +0.135 ns at fast, so no class needs an RTL change. Its worst path explains the margin. Bank 4's comparator capture registers (``u_cmp_bank4/captured``) were placed at the bank's east end, up to 291 um from the read data pins in the middle of the pin edge, and design repair put six buffers into that wire in front of the pin's 64 fF limit. They cost 0.94 ns of the 1.13 ns that the budget leaves for the wire and the capture multiplexer.
+The trial meets 130 MHz with +0.187 ns at slow, and hold with +0.405 ns at slow and +0.135 ns at fast. Its worst path shows where the margin goes. Bank 4's comparator capture registers (``u_cmp_bank4/captured``) were placed at the bank's east end, up to 291 um from the read data pins in the middle of the pin edge, and design repair put six buffers into that wire in front of the pin's 64 fF limit. They cost 0.94 ns of the 1.13 ns that the budget leaves for the wire and the capture multiplexer.
 
 Bank lead and register tree
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The banks' clock leads the registers', which turns the bank read's shortfall into margin. In r35 the bank branch reaches the macros' clock pins at 1.42 to 1.96 ns at slow, and the register tree reaches its 3,790 pins at 2.90 ns from the east clock pad, because delay cells at its root hold it 1.3 ns behind the banks. The tree's own insertion is 1.83 ns. The 5% derates act on the unshared part of both clock paths, below the clock pad, which is 2.2 ns of the register tree and 1.15 ns of the bank branch, and cost a bank read about 0.17 ns. Every nanosecond of lead is taken from the paths into the banks and the FIFO and given to their read paths. With the read wire fixed, the reads need less of it: 1.0 ns leaves the bank reads about 0.4 ns, the paths into the banks and the FIFO's write enable 0.5 to 0.75 ns, and the FIFO read 0.67 ns.
+The banks' clock leads the registers', which turns the bank read's shortfall into margin. In r35 the bank branch reaches the macros' clock pins at 1.42 to 1.96 ns at slow, and the register tree reaches its 3,790 pins at 2.90 ns from the east clock pad, because delay cells at its root hold it 1.3 ns behind the banks' mean. The tree's own insertion is 1.83 ns. The 5% derates act on the unshared part of both clock paths, below the clock pad, which is 2.2 ns of the register tree and 1.15 ns of the bank branch, and cost a bank read about 0.17 ns. Every nanosecond of lead is taken from the paths into the banks and the FIFO and given to their read paths, and the reads and the FIFO's write enable bind at the same lead, within 12 ps of each other. The lead is therefore held at 1.3 ns. Because the bank branch spreads over 0.54 ns, the lead differs from bank to bank, and each bank's worst read is reported on its own.
 
-Changes for the release layout
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Attempt on the read wire
+^^^^^^^^^^^^^^^^^^^^^^^^
 
-* Each bank's comparator capture registers join its capture region, the half channel in front of the pin edge that already holds its crossbar capture registers (``flow/capture_regions.tcl``). The multiplexer in front of each register is then placed between the pins and the register.
-* The bank lead drops from 1.3 ns to 1.0 ns (``flow/stage_settings.tcl``).
+The trial's worst read suggested two changes, tried together in run r36: the comparator capture registers of each bank joined its capture region, the half channel in front of its pin edge that holds its crossbar capture registers (``flow/capture_regions.tcl``), and the lead dropped to 1.0 ns, which the paths into the banks would gain once the reads had their 0.94 ns back. The region spans the whole 685 um pin edge and now held 64 registers a bank, and design repair again strung buffers into the read data, seven on bank 7's ``B_DOUT[15]`` (:doc:`design_review`, G1). The bank reads fell to -1.126 ns at global route and -0.506 ns after the ECO stage, and the paths into the banks to -0.010 ns. Both changes were taken back, and the release layout is built with the trial's placement and lead, which meet the grade.
 
-The floorplan, the macros' places and orientations, the grid, the pads and the spare pool's clusters stay as in release 1.2. If a class still fails, the next fixes in turn are the bank lead, the placement of the lane and crossbar registers, and then retiming in the RTL within the latency budget.
+The budget leaves room to spare in every class but the bank reads and the FIFO's write enable, so no RTL change is made. Should a later layout miss, the fixes in turn are a capture region bounded to the span of each bank's read pins, the placement of the lane and crossbar registers, and retiming in the RTL within the latency budget.
 
 Power and supply
 ^^^^^^^^^^^^^^^^
