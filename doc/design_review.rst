@@ -225,12 +225,12 @@ The 130 MHz grade of release 2.0 (:doc:`plan`, Release 2.0) was reviewed against
      - high
      - The plan cut the bank lead from 1.3 to 1.0 ns on the promise that the comparator capture registers, held to their bank's capture region, would shorten the read wire. The region spans the whole 685 um pin edge, so a register can still land 290 um from its pin, and with the buffers back the bank reads lose 0.3 ns and fail. Only each class's worst path was reported, so a bank read between +0.19 and +0.3 ns would fail unseen, and the lead cut also takes hold margin into the macros at the fast corner.
      - The change was tried (run r36) and failed as the case says: design repair strung seven buffers into bank 7's read data and the reads ended at -0.506 ns. The release layout keeps the trial's placement and the 1.3 ns lead. ``make path-classes`` reports each bank's worst read, and the plan gives the lead bank by bank.
-     - run r36 (failed); the bank reads and fast-corner hold of the release run r37 in both sign-off runs; ``make path-classes`` on r37
+     - run r36 (failed); the bank reads and fast-corner hold of the release run r39 in both sign-off runs; ``make path-classes`` on r39
    * - G2
      - medium
      - The plan gave the crossing paths 0.693 ns plus the 0.5 ns alignment in one table and only the alignment in another, and an inter-clock uncertainty replaces the clocks' own. The constraints also wrote 3% of 23.076 ns as 0.692 ns, which the grade's sign-off rejects against 0.693 ns.
      - The constraints set each inter-clock uncertainty to the 0.5 ns alignment plus 3% of the capturing clock's period, rounded up to the picosecond, and the plan's table says so.
-     - sign-off's ``sdc`` check under both limits (run r37), which failed on 0.692 ns before the fix; the FIFO read class in r37
+     - sign-off's ``sdc`` check under both limits in run r39, which the trial's timing run failed on 0.692 ns before the fix; the FIFO read class in r39
    * - G3
      - medium
      - Scan captures at 25 MHz and the memory self-test at the core clock exercises the macros and the comparators alone, so a die with a logic path 0.25 ns slow passes every production test and fails at 7.692 ns.
@@ -240,7 +240,7 @@ The 130 MHz grade of release 2.0 (:doc:`plan`, Release 2.0) was reviewed against
      - low
      - The specification gave only the 115 MHz periods and an output delay of 14.085 ns, so a receiver budgeted from it at 43.3 MHz would expect the stub data 3 ns early.
      - The specification's Speed grades table gives both grades' periods, output delay, acceptance, self-test time and the ring window in slots.
-     - the grade's bench at 7.692 ns on ``tests/cases_130`` and the grade's sign-off in run r37
+     - the grade's bench at 7.692 ns on ``tests/cases_130`` and the grade's sign-off in run r39
    * - G5
      - low
      - A release 1.2 die clocked at 130 MHz reads the same ``ID`` as a release 2.0 die, so software cannot refuse a part that was signed off at 115 MHz only.
