@@ -6,7 +6,7 @@ Maesteg-SF is delivered as a full die with its pad ring. This chapter gives what
 Hand-off views
 --------------
 
-``make handoff``, run after ``make signoff``, writes the views of the final layout into ``build/handoff`` and reads each one back. From release 1.2 that is the port-mask ECO's stage, ``8_fe_mask``; release 1.1's views are written with ``FINAL_STAGE=7_eco FINAL_STAGE_DIR=build/flow FINAL_GDS=build/flow/maesteg.gds SCAN_RECORD=build/flow/scan_chains.json``. Every check below is part of the target, which fails on any miss; the figures are those of the release 1.2 run r32 (``runs/r32_release.rst``).
+``make handoff``, run after ``make signoff``, writes the views of the final layout, the ECO stage ``7_eco``, into ``build/handoff`` and reads each one back. The views are the 130 MHz grade's: the constraints and timing models hold the core clock at 7.692 ns. The 115 MHz constraints of the functional and self-test modes are ``constraints/maesteg_115_func.sdc`` and ``constraints/maesteg_115_bist.sdc``, and the test modes' constraints serve both grades. Every check below is part of the target, which fails on any miss; the figures are those of the release 2.0 run r39 (``runs/r35_grade.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +54,7 @@ Hand-off views
    * - scan chain order
      - ``scan_order.txt``
      - ``shift``
-     - ``scripts/scan_order.py`` traces every chain through ``maesteg.v`` from its scan output to its scan input, through pads, buffers, inverters and lock-up latches only, and holds its length and end flops to the chain record (release 1.2's is written from the ECO's netlist by ``scripts/eco_chains.py``); a netlist with a chain cut is rejected (``make check-scan-order-fails``). The scan shift simulation of ``make signoff`` shifts a pattern through every chain of the same netlist
+     - ``scripts/scan_order.py`` traces every chain through ``maesteg.v`` from its scan output to its scan input, through pads, buffers, inverters and lock-up latches only, and holds its length and end flops to the chain record; a netlist with a chain cut is rejected (``make check-scan-order-fails``). The scan shift simulation of ``make signoff`` shifts a pattern through every chain of the same netlist
 
 The timing model holds the die's ports at the ``func`` mode's clocks, with propagated clock trees. The test modes are given by their constraints and the netlist: a tester or a board that needs them times the netlist with the SPEF.
 
@@ -245,12 +245,12 @@ Register ring
 
 The chips of a module are chained from ``ring_out`` of one to ``ring_in`` of the next, all on one ``ring_clk``. A frame passes a chip 32 ring cycles after it enters, and ``hop`` counts down by one at each chip, so the frame is executed by the chip that it reaches with ``hop`` at 0. A frame sent with ``hop`` *n* and read back at the end of the chain therefore shows ``ack`` set when the chip at position *n* executed it. After ``rst_n`` the chip needs its configuration and both factor tables loaded before the first slot is accepted, 88 slots after the release. After ``ring_rst_n`` the first frame must start no earlier than the fourth ring edge after the release.
 
-From release 1.2 a front-end port whose chip fails or sends noise is taken out of the data with ``FE_MASK`` (0x05), one bit a port in the order of ``FE_PARITY_PORTS`` (:doc:`interface`, Port mask). ``rst_n`` clears it, so every port is open after a chip reset, and it holds through the other resets and the memory self-test. A port is best masked while it sends empty words, since the order against a word in flight is free in the 8 ring cycles after the frame. ``FE_PARITY_PORTS`` tells which port to mask; its bit stays set until ``COUNTER_CLEAR``.
+A front-end port whose chip fails or sends noise is taken out of the data with ``FE_MASK`` (0x05), one bit a port in the order of ``FE_PARITY_PORTS`` (:doc:`interface`, Port mask). ``rst_n`` clears it, so every port is open after a chip reset, and it holds through the other resets and the memory self-test. A port is best masked while it sends empty words, since the order against a word in flight is free in the 8 ring cycles after the frame. ``FE_PARITY_PORTS`` tells which port to mask; its bit stays set until ``COUNTER_CLEAR``.
 
 Scan
 ----
 
-In test mode ``test_mode`` is high and every domain runs on ``clk_core``, which is then the scan clock of 25 MHz (40 ns). The ten chains are stitched by location after the first global placement, so their lengths belong to this layout. Release 1.2 adds the six ``FE_MASK`` registers, spare flops of the register tree, to chains 5, 6 and 7 (:doc:`plan`, Release 1.2). Lock-up latches (23) join the parts of a chain that lie in different clock trees and add no shift cycle. Each chain ends at the output register of its ``stub_data`` bit. The hand-off's ``scan_order.txt`` lists every flop of every chain in shift order, with the number of inverting cells between the flop and the scan output, which the tester's patterns must allow for.
+In test mode ``test_mode`` is high and every domain runs on ``clk_core``, which is then the scan clock of 25 MHz (40 ns). The ten chains are stitched by location after the first global placement, so their lengths belong to this layout, release 2.0's, in which the ``FE_MASK`` registers are ordinary registers of the chains. Lock-up latches (23) join the parts of a chain that lie in different clock trees and add no shift cycle. Each chain ends at the output register of its ``stub_data`` bit. The hand-off's ``scan_order.txt`` lists every flop of every chain in shift order, with the number of inverting cells between the flop and the scan output, which the tester's patterns must allow for.
 
 .. list-table::
    :header-rows: 1
@@ -266,63 +266,63 @@ In test mode ``test_mode`` is high and every domain runs on ``clk_core``, which 
      - ``stub_data[0]``
      - 454
      - ``u_core/u_stub_tx/stub_data[0]``
-     - ``u_core/u_slot_timer/slot[1]``
+     - ``u_core/u_fe_rx_rowb1/beat0[0]``
    * - 1
      - ``fe_rowb0_data[1]``
      - ``stub_data[1]``
-     - 454
+     - 455
      - ``u_core/u_stub_tx/stub_data[1]``
-     - ``u_core/u_fe_rx_rowa0/beat0[0]``
+     - ``u_core/u_fe_rx_rowb1/beat0[1]``
    * - 2
      - ``fe_rowb0_data[2]``
      - ``stub_data[2]``
-     - 454
+     - 455
      - ``u_core/u_stub_tx/stub_data[2]``
-     - ``u_core/u_fe_rx_rowb1/beat0[0]``
+     - ``u_core/u_fe_rx_rowb1/beat0[5]``
    * - 3
      - ``fe_rowb0_data[3]``
      - ``stub_data[3]``
      - 454
      - ``u_core/u_stub_tx/stub_data[3]``
-     - ``u_core/u_fe_rx_top0/beat0[4]``
+     - ``u_core/u_fe_rx_top0/word_centroid[0]``
    * - 4
      - ``fe_rowb0_data[4]``
      - ``stub_data[4]``
-     - 454
+     - 455
      - ``u_core/u_stub_tx/stub_data[4]``
-     - ``u_core/u_fe_rx_top0/beat0[5]``
+     - ``u_core/u_fe_rx_top0/beat0[0]``
    * - 5
      - ``fe_rowb0_data[5]``
      - ``stub_data[5]``
-     - 456
+     - 455
      - ``u_core/u_stub_tx/stub_data[5]``
-     - ``u_core/u_fe_rx_top0/beat0[0]``
+     - ``u_core/u_fe_rx_top0/beat0[1]``
    * - 6
      - ``fe_rowb1_data[0]``
      - ``stub_data[6]``
-     - 455
+     - 454
      - ``u_core/u_stub_tx/stub_data[6]``
-     - ``u_core/u_fe_rx_top0/word_centroid[7]``
+     - ``u_core/u_fe_rx_top0/word_centroid[3]``
    * - 7
      - ``fe_rowb1_data[1]``
      - ``stub_data[7]``
-     - 457
+     - 455
      - ``u_core/u_stub_tx/stub_data[7]``
      - ``u_core/u_fe_rx_top0/beat0[3]``
    * - 8
      - ``fe_rowb1_data[2]``
      - ``stub_data[8]``
-     - 454
+     - 455
      - ``u_core/u_stub_tx/stub_data[8]``
-     - ``u_core/u_fe_rx_top0/beat0[2]``
+     - ``u_core/u_fe_rx_top1/word_centroid[4]``
    * - 9
      - ``fe_rowb1_data[3]``
      - ``stub_data[9]``
      - 455
      - ``u_core/u_stub_tx/stub_data[9]``
-     - ``u_core/u_fe_rx_top0/beat0[1]``
+     - ``u_core/u_fe_rx_top0/word_xparity``
 
-The flops are named by the register that they hold. Their instance names in the netlist carry the synthesis suffix, for example ``u_core/u_slot_timer/slot[0]$_SDFFE_PP1P_``. Every chain shifts towards its output and is non-inverting from pin to pin. The bit applied at the first shift edge therefore ends in the output register and is on ``stub_data[i]`` after the load, and the first flop of the chain holds the bit applied at the last edge. On unload the output register's bit is read before the first shift edge, and the chain's first flop comes out after length minus one edges. All chains shift together for 457 edges, so each shorter chain is given as many leading padding bits as it is short (three for a 454-flop chain), which are shifted out and lost.
+The flops are named by the register that they hold. Their instance names in the netlist carry the synthesis suffix, for example ``u_core/u_slot_timer/slot[0]$_SDFFE_PP1P_``. Every chain shifts towards its output and is non-inverting from pin to pin. The bit applied at the first shift edge therefore ends in the output register and is on ``stub_data[i]`` after the load, and the first flop of the chain holds the bit applied at the last edge. On unload the output register's bit is read before the first shift edge, and the chain's first flop comes out after length minus one edges. All chains shift together for 455 edges, so each shorter chain is given as many leading padding bits as it is short (one for a 454-flop chain), which are shifted out and lost.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +344,7 @@ The flops are named by the register that they hold. Their instance names in the 
      - 1
      - 1
      - 1
-     - 457 rising edges
+     - 455 rising edges
    * - capture
      - 1
      - 0
@@ -356,11 +356,11 @@ The flops are named by the register that they hold. Their instance names in the 
      - 1
      - 1
      - 1
-     - 457 rising edges
+     - 455 rising edges
 
-``test_mode`` is raised before the first edge and held through the whole test. In test mode the chip and ring resets are taken straight from ``rst_n`` and ``ring_rst_n``, bypassing their synchronizers, so both are held high throughout, because a low level clears the flops of their domains at once. ``clk_xing`` and ``ring_clk`` are not used and are held low. ``scan_en``, the scan inputs and the other inputs change between 2 ns and 16 ns after a rising edge of ``clk_core``, the budgets with which the shift and capture modes are timed. ``scan_en`` falls after the last load edge and rises again after the capture edge, each within the same window. Outputs are valid from 24 ns after the rising edge that launches them until the next rising edge, so ``stub_data`` is strobed in that window. A load or unload of 457 edges takes 18.3 us.
+``test_mode`` is raised before the first edge and held through the whole test. In test mode the chip and ring resets are taken straight from ``rst_n`` and ``ring_rst_n``, bypassing their synchronizers, so both are held high throughout, because a low level clears the flops of their domains at once. ``clk_xing`` and ``ring_clk`` are not used and are held low. ``scan_en``, the scan inputs and the other inputs change between 2 ns and 16 ns after a rising edge of ``clk_core``, the budgets with which the shift and capture modes are timed. ``scan_en`` falls after the last load edge and rises again after the capture edge, each within the same window. Outputs are valid from 24 ns after the rising edge that launches them until the next rising edge, so ``stub_data`` is strobed in that window. A load or unload of 455 edges takes 18.2 us.
 
-The scan shift testbench, which pushes 128 bits through every chain with these levels, passes on the final netlist of the release 1.2 run r32.
+The scan shift testbench, which pushes 128 bits through every chain with these levels, passes on the final netlist of the release 2.0 run r39.
 
 Memory self-test
 ----------------
@@ -402,11 +402,18 @@ Macro bits 0 to 7 are the banks, bit 8 is ``u_stub_ram`` and bits 9 and 10 are `
    * - result: read ``BIST_FAIL``
      - 0x80060001
 
-Before the start both ``WIDTH`` fields (``ROWA_WINDOW`` and ``ROWB_WINDOW``, bits 15:8) are written to 0, because the test leaves every macro holding zeros and zero factors would pass every candidate. The start write reaches the core no later than 8 ring cycles after its parity bit, and ``BIST_BUSY`` rises one core cycle later. From the next slot boundary the core domain is held in reset while March C- runs on every port of the eleven macros at the core clock, and ``BIST_DONE`` is set exactly 10,249 core cycles after that boundary, 89.1 us at 115 MHz. A ``STATUS`` read that returns ``BIST_DONE`` set and ``BIST_BUSY`` clear ends the wait. A good chip then reads 0x07FF in ``BIST_PASS`` and 0 in ``BIST_FAIL``, with ``STATUS.BIST_FAIL`` clear. The core leaves reset at the next slot boundary and accepts words 88 slots (4.6 us) later, after which both factor tables are loaded again and the windows reopened. The self-test case of the testbench passes on the final netlist of the release 1.2 run r32.
+Before the start both ``WIDTH`` fields (``ROWA_WINDOW`` and ``ROWB_WINDOW``, bits 15:8) are written to 0, because the test leaves every macro holding zeros and zero factors would pass every candidate. The start write reaches the core no later than 8 ring cycles after its parity bit, and ``BIST_BUSY`` rises one core cycle later. From the next slot boundary the core domain is held in reset while March C- runs on every port of the eleven macros at the core clock, and ``BIST_DONE`` is set exactly 10,249 core cycles after that boundary, 78.8 us at 130 MHz and 89.1 us at 115 MHz. A ``STATUS`` read that returns ``BIST_DONE`` set and ``BIST_BUSY`` clear ends the wait. A good chip then reads 0x07FF in ``BIST_PASS`` and 0 in ``BIST_FAIL``, with ``STATUS.BIST_FAIL`` clear. The core leaves reset at the next slot boundary and accepts words 88 slots (4.06 us at 130 MHz) later, after which both factor tables are loaded again and the windows reopened. The self-test case of the testbench passes at 130 MHz on the final netlist of the release 2.0 run r39.
 
 Spare cells
 -----------
 
-From release 1.1 the standard-cell area carries 24 clusters of 26 unused cells for metal-only changes (:doc:`plan`, Spare cells). Every spare cell is named ``spare_c``\ *NN*\ ``_``\ *cell*\ ``_``\ *n*, is FIXED and appears in the netlists, the DEF, the GDS and LVS as an ordinary cell. Its inputs are held by tie cells of its cluster, its outputs are open, and the spare flops are clocked by the register, crossing and ring trees. The unused ones are in no scan chain, and ``scan_order.txt`` does not list them. Release 1.2 uses 40 of them for ``FE_MASK`` (:doc:`plan`, Release 1.2); ``build/eco/final/used_spares.txt`` lists them, and its six flops are in the chains. The flow's record ``build/flow/spare_cells.tsv`` gives each spare cell with its cluster, master, place and orientation.
+From release 1.1 the standard-cell area carries 24 clusters of 26 unused cells for metal-only changes (:doc:`plan`, Spare cells). Every spare cell is named ``spare_c``\ *NN*\ ``_``\ *cell*\ ``_``\ *n*, is FIXED and appears in the netlists, the DEF, the GDS and LVS as an ordinary cell. Its inputs are held by tie cells of its cluster, its outputs are open, and the spare flops are clocked by the register, crossing and ring trees. The unused ones are in no scan chain, and ``scan_order.txt`` does not list them. Release 2.0 lays the pool out anew and uses none of it. The flow's record ``build/flow/spare_cells.tsv`` gives each spare cell with its cluster, master, place and orientation.
 
-A change made in metal alone must leave the base layers as they are. ``make base-layers REFERENCE_GDS=...`` compares the final layout with the one that it changes and lists every layer that differs, base layers apart from metal and via layers.
+A change made in metal alone must leave the base layers as they are. Release 1.2's port mask was such a change on release 1.1, and its build at 9ecf1ae compares the base layers of the two layouts (``make base-layers``).
+
+Speed grades
+------------
+
+From release 2.0 one die serves the 115 MHz part and the 130 MHz grade (:doc:`interface`, Speed grades). The layout is signed off under the limits of both, and the hand-off's constraints and timing models are the 130 MHz grade's. The two parts differ only in the clocks that the module board gives them, and ``ID`` reads 0x5AF1 on both, as on release 1.2, so the grade is told by the part's marking.
+
+Scan captures at the 25 MHz scan clock and the memory self-test exercises the macros and their comparators alone, so neither shows a logic path that is too slow for 7.692 ns. No transition-fault patterns are provided. A die is therefore screened for the 130 MHz grade by running the workload case of the testbench at ``clk_core`` = 130 MHz with the core supply at 1.08 V, comparing every stub word, before it is marked for that grade.

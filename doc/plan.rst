@@ -577,6 +577,44 @@ Bank lead and register tree
 
 The banks' clock leads the registers', which turns the bank read's shortfall into margin. In r35 the bank branch reaches the macros' clock pins at 1.42 to 1.96 ns at slow, and the register tree reaches its 3,790 pins at 2.90 ns from the east clock pad, because delay cells at its root hold it 1.3 ns behind the banks' mean. The tree's own insertion is 1.83 ns. The 5% derates act on the unshared part of both clock paths, below the clock pad, which is 2.2 ns of the register tree and 1.15 ns of the bank branch, and cost a bank read about 0.17 ns. Every nanosecond of lead is taken from the paths into the banks and the FIFO and given to their read paths, and the reads and the FIFO's write enable bind at the same lead, within 12 ps of each other. The lead is therefore held at 1.3 ns. Because the bank branch spreads over 0.54 ns, the lead differs from bank to bank, and each bank's worst read is reported on its own.
 
+In the release layout (run r39) the register tree's mean arrival at slow is 3.050 ns. Each bank's lead is that less its clock pins' arrival, and its worst read is from ``make path-classes``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lead at slow, port A / port B
+     - Worst read at slow
+   * - bank 0
+     - 1.313 / 1.313 ns
+     - +0.570 ns
+   * - bank 1
+     - 1.061 / 1.061 ns
+     - +0.198 ns
+   * - bank 2
+     - 1.306 / 1.229 ns
+     - +0.212 ns
+   * - bank 3
+     - 1.174 / 1.195 ns
+     - +0.205 ns
+   * - bank 4
+     - 1.275 / 1.249 ns
+     - +0.232 ns
+   * - bank 5
+     - 1.216 / 1.216 ns
+     - +0.249 ns
+   * - bank 6
+     - 1.272 / 1.354 ns
+     - +0.338 ns
+   * - bank 7
+     - 1.201 / 1.183 ns
+     - +0.399 ns
+   * - FIFO
+     - 1.403 / 1.404 ns
+     - +0.835 ns (into ``stub_tx``)
+
+Bank 1, at the end of the branch with the least lead, has the worst read, and its margin sets the grade's.
+
 Attempt on the read wire
 ^^^^^^^^^^^^^^^^^^^^^^^^
 

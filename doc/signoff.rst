@@ -1,13 +1,13 @@
 Sign-off
 ========
 
-The design is signed off by the command ``signoff``, configured in ``signoff/maesteg.toml`` with the specification's limits in ``signoff/maesteg.limits.toml``. Items that are not met yet stand in ``signoff/pending`` with their figures. ``make signoff`` rebuilds the design from a clean checkout to the filled GDS and then runs, in this order: the ECO's timing of every mode at the slow and fast corners and the clock tree report (:doc:`plan`, Clock trees), a sign-off run of only the bench, placement, power and drop (``build/signoff/supply``), whose results the supply and figure checks read, the whole sign-off run (``build/signoff/full``) with the kit's stricter antenna deck beside it (Strict antenna deck below), the project's own checks below on the final netlist, the drop maps and supply pad currents (Supply at the peak workload below), and the comparison of the ECO's timing with the whole run's. ``make handoff`` follows it (:doc:`integration`, Hand-off views).
+The design is signed off by the command ``signoff``. From release 2.0 one layout is judged twice: under the 130 MHz grade's limits (``signoff/maesteg_g130.toml`` with ``signoff/maesteg_g130.limits.toml``) and under the specification's 115 MHz limits (``signoff/maesteg.toml`` with ``signoff/maesteg.limits.toml``). Both configurations share the tables in ``signoff/maesteg_common.toml`` (power, corners, macros, capture clock, crossings, planted faults) and differ in their limits, their mode constraints and their design file. The grade's design file, ``build/grade/design.json``, is written by ``scripts/grade_design.py`` from ``design.json`` with the clocks at 7.692 and 23.076 ns and every bench run on the cases of ``tests/cases_130``. Items that are not met yet stand in ``signoff/pending`` with their figures. ``make signoff`` rebuilds the design from a clean checkout to the filled GDS and then runs, in this order: the ECO's timing of every mode at the slow and fast corners and the clock tree report (:doc:`plan`, Clock trees), a sign-off run of the grade of only the bench, placement, power and drop (``build/signoff/supply``), whose results the supply and figure checks read, the two whole sign-off runs (``build/signoff/full`` for the grade, ``build/signoff/full_115``) with the kit's stricter antenna deck beside them (Strict antenna deck below), the project's own checks below on the final netlist, the drop maps and supply pad currents (Supply at the peak workload below), and the comparison of the ECO's timing with the whole run's. ``make handoff`` follows it (:doc:`integration`, Hand-off views).
 
-From release 1.2 the released layout is the port-mask ECO on release 1.1's routed database (:doc:`plan`, Release 1.2), and ``make signoff`` signs it off with its own configuration, ``signoff/maesteg_eco.toml``. It takes the same limits and the tables that the two configurations share (``signoff/maesteg_common.toml``: power, corners, macros, modes, crossings), names release 1.2's design file, synthesized netlist and final views under ``build/eco``, and adds a ``[frozen]`` table and goals of no cell added, removed, resized or moved (Release 1.2 below). ``make signoff`` builds release 1.1 first as the ECO's base, and runs every step above on release 1.2's views, with the supply run in ``build/signoff/release_supply`` and the own checks' files in ``build/eco/own``. ``make signoff-1v1`` signs off release 1.1 alone with ``signoff/maesteg.toml``.
+Release 1.2 was the port-mask ECO on release 1.1's routed database, signed off with a configuration of its own at its release commit, 9ecf1ae (:doc:`plan`, Release 1.2). Its checks of the change (a ``[frozen]`` table, the ECO's equivalence with its RTL, the base layers and the base record) belong to that build and are not part of release 2.0, which is a new layout.
 
 The chip is laid out flat as one level, so the command's timing of that level is the flat timing of the whole die and no separate flat-timing script is needed.
 
-``runs/signoff.csv`` holds the main figures that the command's record check compares within 2%. It is written by the command itself under ``make signoff SIGNOFF_FLAGS=--record``; the rows named ``maesteg`` come from the release 1.1 run r30 (``runs/r30_release.rst``) and those named ``maesteg-eco`` from the release 1.2 run r34 (``runs/r33_release.rst``). Release 1.0's run r27 rebuilt r24's layout byte for byte, so the figures below that name r24 or r27 are those of release 1.0, without the spare cells.
+``runs/signoff.csv`` holds the main figures that the command's record check compares within 2%. It is written by the command itself under ``make signoff SIGNOFF_FLAGS=--record``; the rows named ``maesteg_g130`` and ``maesteg`` come from the release 2.0 run r39 (``runs/r35_grade.rst``). Release 1.0's run r27 rebuilt r24's layout byte for byte, so the figures below that name r24 or r27 are those of release 1.0, without the spare cells.
 
 Project checks
 --------------
@@ -38,14 +38,11 @@ Seven checks of the project cover what the sign-off command does not measure. Ea
    * - ``check-spares``
      - ``SPARE_DEF`` (default: ``build/final/maesteg.def``), ``NETLIST``, ``build/flow/spare_cells.tsv``, ``flow/settings.tcl``
      - every spare cell of the record is in place with its master, orientation and FIXED status, clear of macros, pin strips, capture regions and blockages, every input on a tie net of its cluster (a flop's clock on a clock net), every output open, and every functional standard cell within ``spare_reach`` (600 um) of a cluster (:doc:`plan`, Spare cells)
-   * - ``base-layers-fails``
-     - ``build/final/maesteg.gds``
-     - ``scripts/compare_gds_layers.py`` finds the final GDS the same as itself in every layer, and finds a copy with one inverter moved by 4.8 um different in its base layers
 
 Planted faults
 ^^^^^^^^^^^^^^
 
-Each check's bad input is also a ``[[fault]]`` of ``signoff/maesteg.toml``, so the sign-off run's ``faults`` check plants it in a copy of the project and its build and sees the check pass on the clean copy and fail, with its failure line, on the planted one. The supply and figure checks read the supply run made before the whole run, because the whole run writes its own report only when it ends, after the faults are judged.
+Each check's bad input is also a ``[[fault]]`` of ``signoff/maesteg_common.toml``, so each of the two sign-off runs' ``faults`` check plants it in a copy of the project and its build and sees the check pass on the clean copy and fail, with its failure line, on the planted one. The supply and figure checks read the supply run made before the whole run, because the whole run writes its own report only when it ends, after the faults are judged.
 
 .. list-table::
    :header-rows: 1
@@ -73,32 +70,6 @@ Each check's bad input is also a ``[[fault]]`` of ``signoff/maesteg.toml``, so t
      - ``scripts/check_floorplan.py``, ``FAIL  FIFO unrotated``
 
 The BIST run's own bad input, ``bist-netlist-fails``, swaps the kit's two-port SRAM model for one with a stuck read bit; the planted fault cuts a read bit in the netlist instead, because a fault can change only the project and its build, not the kit's models.
-
-Release 1.2
-^^^^^^^^^^^
-
-The ECO's configuration checks what the change may not alter. Its ``[frozen]`` table holds the base layers, placement, ports, pins and their order, outline and clock trees of release 1.2 to release 1.1's final database, and the wires of TopVia1 to TopMetal2 unchanged, and its goals bound the cells added, removed, resized and moved to 0. Its ``equiv`` check compares the ECO's netlist with release 1.2's synthesized RTL, and ``rtl`` with the patched RTL. The project adds four checks of the change, run by ``make signoff`` after those above, and the planted faults of the configuration include a base-layer one.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Passes when
-     - Bad input
-   * - ``eco-equiv``
-     - the equivalence checker proves the ECO's netlist equal to release 1.2's RTL, with ``scan_en`` at 0
-     - ``eco-equiv-fails``: the ECO's netlist with the masks of ``rowa0`` and ``rowa1`` swapped at their gates, on which the checker ends without a proof (exit 2), which the check counts as a failure like a difference
-   * - ``base-layers``
-     - ``REFERENCE_GDS`` (release 1.1's GDS) and ``LAYOUT_GDS`` (release 1.2's) are the same in every base layer; the metal and via layers that differ are listed
-     - the ``moved_base_cell`` fault: one inverter of release 1.2's GDS moved by 4.8 um, ``BASE LAYERS DIFFER``
-   * - ``eco-base-fails``
-     - ``scripts/base_record.py`` rejects ``eco/base.sha256`` with one hash changed; the same script checks the real record before every ECO build
-     - itself a bad-input run
-   * - ``check-spares``
-     - as above, with ``SPARE_USED`` listing the 40 cells that the change uses, whose connections it leaves out; every other spare cell stays tied and in place
-     - ``spare_on_functional_net`` on release 1.2's netlist
-
-``scan-shift`` reads release 1.2's chain record, written from the ECO's netlist by ``scripts/eco_chains.py``, and counts the six stitched spare flops (``SCAN_STITCHED``). The planted faults of ``signoff/maesteg_eco.toml`` are those of the table above on release 1.2's views, with ``moved_base_cell`` added.
 
 Scan shift
 ^^^^^^^^^^
