@@ -627,6 +627,8 @@ Power and supply
 
 Power is nearly all dynamic and scales with the clock. Release 1.2's peak workload drew 47.92 mW at the fast corner at 115 MHz (run r34), so about 54 mW is expected at 130 MHz. The drop scales with it, from 0.41% to about 0.47% at the peak, and the worst current-density segment from 29.6% to about 33.5% at 1.25 times the peak, against 1.6% and 70%. The grid is kept as it is. The own supply check runs at 1.25 times the 130 MHz peak, from the power that sign-off takes from the bench at 7.692 ns.
 
+The release layout (run r39) drew 52.80 mW, with a drop of 0.57% at the peak. Its worst current-density item, a Metal1 rail at 51.8% of the bar, is not a scaled figure of release 1.2's: it lies under the register tree's root buffer, the bank branch's and the tap root and the register tree's eight delay cells, which the new placement put within 15 um of each other beside the east clock pad.
+
 Test and spares
 ^^^^^^^^^^^^^^^
 

@@ -253,7 +253,7 @@ Figures
 Supply at the peak workload
 ---------------------------
 
-The sign-off run takes the power at the fast corner, ``fast_1p32V_m40C``, where the current is highest (:doc:`plan`, Power). ``make supply-maps`` reads the supply run's drop and current results (``build/own/supply_run``, for release 1.2 ``build/eco/own/supply_run``) and writes the text below (``doc/supply.rst``) and the two drop maps; ``make signoff`` renews them after the own checks, and the committed files come from the release 1.2 run r34. The current of a supply pad is the sum of the currents that leave its feed point, the square of its connection to the core ring that the sign-off configuration names under ``[power]``. The six pads of a rail must carry the grid's load, the run's power less the pad cells' own, within 1%, or the target fails; a configuration with one VDD feed point left out is rejected (``make supply-maps-fails``). The worst items at 1.25 times the peak are those that the ``ir-em`` check judges, which passes only with every item under 70% of its LEF limit and the drop under 2%.
+The sign-off run takes the power at the fast corner, ``fast_1p32V_m40C``, where the current is highest (:doc:`plan`, Power). ``make supply-maps`` reads the supply run's drop and current results (``build/own/supply_run``, the grade's bench at 7.692 ns) and writes the text below (``doc/supply.rst``) and the two drop maps; ``make signoff`` renews them after the own checks, and the committed files come from the release 2.0 run r39, at the 130 MHz peak. The current of a supply pad is the sum of the currents that leave its feed point, the square of its connection to the core ring that the sign-off configuration names under ``[power]``. The six pads of a rail must carry the grid's load, the run's power less the pad cells' own, within 1%, or the target fails; a configuration with one VDD feed point left out is rejected (``make supply-maps-fails``). The worst items at 1.25 times the peak are those that the ``ir-em`` check judges, which passes only with every item under 70% of its LEF limit and the drop under 2%.
 
 .. include:: supply.rst
 
@@ -262,7 +262,7 @@ Strict antenna deck
 
 The kit's antenna deck counts a gate as protected once a diode joins its net at any metal, so it judges such a gate against the limit with a diode (Ant.e, a ratio of 20,000). A diode that only a higher metal joins does not protect the gate while the lower metals are etched. ``scripts/strict_antenna.py`` therefore derives a stricter copy of the kit's deck at run time into ``build/antenna``, with four edits that must each match once: each step of the cumulative ratio evaluates the diode with the connectivity of that step and counts as zero only where a diode is already joined, and every gate is held to the limit without a diode (Ant.b, 200). Nothing of the kit is committed. ``make antenna-strict`` runs the copy on the final GDS; ``make signoff`` runs it beside the whole sign-off run, on one thread in about 45 minutes. It fails on any marker, when the run does not reach the deck's last rule (Ant.i), and when the report cannot be read. ``make antenna-strict-fails``, which CI runs, builds a gate of 0.13 um2 on 50 um2 of Metal1 whose diode only Metal2 joins: the kit's deck passes it and the strict deck reports Ant.b_Metal1 at a ratio of 384.6, as it must.
 
-A marker over the kit's limit would be mended by a diode next to the gate in the ECO stage. The release run r27 found none on the release GDS (31 rules, 0 markers), as the hand run on r24's GDS and the run on r26's had, so the ECO stage places no diode for it. The release 1.1 run r30 found none either, with the spare clusters' tie nets and diodes in, and neither did the release 1.2 run r34, with the port mask's new wires.
+A marker over the kit's limit would be mended by a diode next to the gate in the ECO stage. The release run r27 found none on the release GDS (31 rules, 0 markers), as the hand run on r24's GDS and the run on r26's had, so the ECO stage places no diode for it. The release 1.1 run r30 found none either, with the spare clusters' tie nets and diodes in, and neither did the release 1.2 run r34, with the port mask's new wires, nor the release 2.0 run r39 on its new layout.
 
 ECO timing against sign-off
 ---------------------------
@@ -286,3 +286,5 @@ The ECO stage times on sign-off's extraction and cell Liberty (``flow/README.rst
      - +0.1216 / +0.1216 ns
 
 In ``capture`` the report adds the worst paths from ``scan_en``: setup +16.818 ns and hold +1.324 ns at slow, setup +20.477 ns and hold +1.614 ns at fast.
+
+On the release 2.0 layout (run r39), with the constraints at 7.692 ns and the test-mode hold repair after the ECO, they agreed within 1.0 ps: setup at slow +0.1984 / +0.1994 ns in func and bist, +8.7364 / +8.7366 ns in shift and capture, and hold at fast +0.1383 / +0.1383 ns in every mode.

@@ -33,3 +33,8 @@ r31,make signoff and make handoff from a clean checkout of the release commit (6
 r32,make signoff from a clean checkout (718e793): release 1.2's ECO; stopped after electrical failed (capture fanout 10 of 8 on the scan enable); slack from the ECO stage's timing,+0.979,0.000,+0.123,0 over real,0,572216,r33_release.rst
 r33,make signoff and make handoff from a clean checkout (ccdf039): SIGNOFF OPEN; the supply maps failed at the last step,+0.928,0.000,+0.123,0 over real,0,572216,r33_release.rst
 r34,make signoff and make handoff from a clean checkout (50c53d6): SIGNOFF OPEN; release 1.2 with the port-mask ECO,+0.928,0.000,+0.123,0 over real,0,572216,r33_release.rst
+r35,trial layout at 7.692 ns on release 1.2's floorplan (e6de563) to the ECO stage; sign-off's timing only: sdc failed on a rounded uncertainty,+0.191,0.000,+0.135,0 over real,not run,,r35_grade.rst
+r36,comparator capture registers in the capture regions and the bank lead at 1.0 ns (51b7012); ECO stage's timing,-0.506,-0.554,+0.058,0 over real,not run,,r35_grade.rst
+r37,make signoff from a clean checkout (e8af9a5): stopped in the flow; started without --record,,,,,not run,,r35_grade.rst
+r38,make signoff from a clean checkout (dce9c13): stopped in the DRC's extra decks; slew and test-mode hold and removal failed under both limits; setup from the ECO stage's timing,+0.180,0.000,-0.487,0 over real,not finished,574731,r35_grade.rst
+r39,make signoff and make handoff from a clean checkout (95d4bbf): SIGNOFF OPEN under both limits; release 2.0 at 130 MHz; slack of the 130 MHz limits,+0.199,0.000,+0.138,0 over real,0,575159,r35_grade.rst
