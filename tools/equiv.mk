@@ -39,8 +39,8 @@ $(EQUIV_INPUTS)/placed.v: $(FLOW_DIR)/$(EQUIV_STAGE).def flow/write_netlist.tcl
 # search time and end with no answer.
 equiv_job = printf '%s\n' \
 	"input_paths:" \
-	"  - ['in/ref.v', 'in/ref.v.boxes']" \
-	"  - ['in/$(1).v', 'in/ref.v.boxes']" \
+	"  - ['in/$(or $(3),ref).v', 'in/$(or $(3),ref).v.boxes']" \
+	"  - ['in/$(1).v', 'in/$(or $(3),ref).v.boxes']" \
 	"verilog_design1_top: 'maesteg'" \
 	"verilog_design2_top: 'maesteg'" \
 	"liberty_files:" \
@@ -75,3 +75,25 @@ equiv-fails: $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/placed.v
 	else tail -20 swapped.out; echo "equivalence check did not reject the swapped gate (exit $$status)"; exit 1; fi
 
 CI_TARGETS += equiv equiv-fails
+
+# Release 2.0's RTL as the reference: the clock gates of release 2.1 keep
+# the cycle behaviour of every register, so the placed netlist must equal
+# the RTL before them. The sources come from the release commit in this
+# checkout's history.
+EQUIV_BASE_COMMIT = d0c56ba
+EQUIV_BASE_DIR = $(EQUIV_DIR)/base_rtl
+$(EQUIV_INPUTS)/base.v: $(EQUIV_VIEWS) tools/equiv.mk
+	@rm -rf $(EQUIV_BASE_DIR) && mkdir -p $(EQUIV_BASE_DIR)
+	git archive $(EQUIV_BASE_COMMIT) rtl scripts/rtl_files.py | tar -x -C $(EQUIV_BASE_DIR)
+	cd $(EQUIV_BASE_DIR) && $(REFERENCE) --top maesteg $(foreach lib,$(EQUIV_KIT_LIBS) $(EQUIV_VIEWS),--lib $(abspath $(lib))) \
+		-o $(abspath $@) --findings $(abspath $(EQUIV_INPUTS))/base.findings \
+		$$($(PYTHON) scripts/rtl_files.py | grep -v rtl/tdmon.sv) > $(abspath $(EQUIV_DIR))/base.log 2>&1 \
+		|| (grep -v SV-265 $(abspath $(EQUIV_DIR))/base.log | tail -20; exit 1)
+
+.PHONY: equiv-base
+equiv-base: $(EQUIV_INPUTS)/base.v $(EQUIV_INPUTS)/placed.v
+	@$(call equiv_job,placed_base,,base)
+	@sed -i 's#placed_base.v#placed.v#' $(EQUIV_DIR)/placed_base.yaml
+	@cd -P $(EQUIV_DIR) && $(EQUIVALENCE) --config placed_base.yaml > placed_base.out 2>&1; status=$$?; \
+	grep 'Verdict:' placed_base.out | sed 's/.*Verdict: //'; \
+	test $$status -eq 0 || { tail -20 placed_base.out; echo "equivalence with release 2.0's RTL failed (exit $$status)"; exit 1; }
