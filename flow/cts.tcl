@@ -17,17 +17,29 @@ proc pin_location {pin} {
 # sinks of the core clock pad
 set pad [get_cells -of_objects [get_nets -of_objects [get_ports clk_core]]]
 set core_pad_net [output_net $pad]
+# The BIST clock gate and the test clock muxes take the tap branch; the
+# clock gates of registers are sinks of the register tree.
+set clock_control_cells {
+  u_core/u_clock_reset/u_bist_gate/u_cell
+  u_core/u_clock_reset/u_xing_mux/u_cell
+  u_core/u_clock_reset/u_ring_mux/u_cell
+}
 set macro_pins {}
 set tap_pins {}
 set register_pins {}
+set register_gates {}
 foreach pin [get_pins -of_objects $core_pad_net -filter "direction==input"] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
   if {[string match RM_IHPSG13_* $master]} {
     lappend macro_pins $pin
-  } elseif {$master in {sg13g2_slgcp_1 sg13g2_mux2_2}} {
+  } elseif {[get_full_name $cell] in $clock_control_cells} {
     lappend tap_pins $pin
   } else {
     lappend register_pins $pin
+    if {[string match sg13g2_slgcp* $master]} {
+      lappend register_gates $cell
+    }
   }
 }
 
@@ -99,6 +111,12 @@ set tree_nets {}
 foreach {name net} $root_nets {
   lappend tree_nets [get_full_name $net]
 }
+# the net behind each register clock gate gets a tree of its own, which the
+# builder balances against the rest of the register tree
+foreach gate $register_gates {
+  lappend tree_nets [get_full_name [output_net $gate]]
+}
+puts "register clock gates: [llength $register_gates]"
 clock_tree_synthesis -clk_nets $tree_nets \
   -buf_list $clock_buffer_cells -root_buf $clock_root_cell \
   -sink_clustering_size $clock_cluster_size \
