@@ -5,6 +5,7 @@ module best_two
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,    // opens the clock gates for scan shift
 
   input  logic [LANES-1:0]        lane_valid,
   input  logic [LANES-1:0][15:0]  lane_magnitude,
@@ -230,14 +231,37 @@ module best_two
 
   assign queue_tail = queue_head + queue_count[3:0];
 
-  always_ff @(posedge clk) begin
+  // the entries that this cycle writes, and their words
+  logic [QUEUE_DEPTH-1:0]        entry_write;
+  logic [QUEUE_DEPTH-1:0][29:0]  entry_word;
+
+  always_comb begin
     logic [1:0] position;
     position = '0;
+    entry_write = '0;
+    entry_word = '0;
     for (int i = 0; i < 3; i++) begin
       if (push_valid[i]) begin
-        queue[queue_tail + 4'(position)] <= push_word[i];
+        entry_write[queue_tail + 4'(position)] = 1'b1;
+        entry_word[queue_tail + 4'(position)] = push_word[i];
         position = position + 2'd1;
       end
+    end
+  end
+
+  // each entry is clocked only in the cycle that writes it
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic entry_clock;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      queue[e] <= entry_word[e];
     end
   end
 

@@ -7,6 +7,7 @@ module datapath
   input  logic [2:0]           core_phase,       // 0..5, equals 0 in core cycle C_k (the cycle that starts at the capture edge of slot k), 1 in C_k+1, ...
   input  logic [8:0]           slot,             // slot counter k from the crossing domain; changes at the capture edge C_k to k
   input  logic                 xing_run,         // crossing domain out of reset (crossing-domain flop); rule 8 of the interface
+  input  logic                 scan_en,          // opens the clock gates for scan shift
 
   // words of slot k from the front-end receivers, crossing-domain registers loaded at C_k and held for one slot
   // port order: 0 top0, 1 top1, 2 rowa0, 3 rowa1, 4 rowb0, 5 rowb1
@@ -117,6 +118,7 @@ module datapath
   seed_queue u_seed_queue (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .core_phase         (core_phase),
     .slot               (slot),
     .word_valid         (word_valid[5:2]),
@@ -281,6 +283,7 @@ module datapath
   ) u_best_two (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .lane_valid     (stub_valid),
     .lane_magnitude (stub_magnitude),
     .lane_top       (stub_top),

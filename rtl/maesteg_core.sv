@@ -294,6 +294,7 @@ module maesteg_core (
   reg_file u_reg_file (
     .clk                    (clk_core),
     .rst_n                  (chip_rst_n),
+    .scan_en                (scan_en),
     .request                (request),
     .command_address        (command_address),
     .command_write          (command_write),
@@ -339,6 +340,7 @@ module maesteg_core (
 
   datapath u_datapath (
     .clk                    (clk_core),
+    .scan_en                (scan_en),
     .chip_rst_n             (chip_rst_n),
     .core_rst_n             (core_rst_n),
     .core_phase             (core_phase),

@@ -1,6 +1,7 @@
 module reg_file (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,          // opens the clock gates for scan shift
   input  logic            request,
   input  logic [7:0]      command_address,
   input  logic            command_write,
@@ -194,8 +195,17 @@ module reg_file (
     end
   end
 
-  // configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  // configuration, clocked only in the cycles of a ring write
+  logic config_clock;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (write_strobe),
+    .test_enable (scan_en),
+    .gated_clk   (config_clock)
+  );
+
+  always_ff @(posedge config_clock or negedge rst_n) begin
     if (!rst_n) begin
       rowa_window <= '0;
       rowa_geometry <= '0;
@@ -204,7 +214,7 @@ module reg_file (
       cfg_pt_limit <= '0;
       ecc_mask_low <= '0;
       ecc_mask_high <= '0;
-    end else if (write_strobe) begin
+    end else begin
       case (command_address)
         RowaWindowAddress: rowa_window <= command_data;
         RowaGeometryAddress: rowa_geometry <= command_data;
@@ -273,12 +283,21 @@ module reg_file (
   assign increment[8] = {2'd0, inc_stubs_discarded};
   assign increment[9] = {4'd0, inc_stubs_dropped};
 
+  // each counter is clocked only in the cycles that change it
   for (genvar i = 0; i < Counters; i++) begin : g_counter
     logic [16:0] sum;
+    logic        counter_clock;
 
     assign sum = {1'b0, counter[i]} + {12'd0, increment[i]};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_counter_gate (
+      .clk         (clk),
+      .enable      (counter_clear || increment[i] != 5'd0),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clock)
+    );
+
+    always_ff @(posedge counter_clock or negedge rst_n) begin
       if (!rst_n) begin
         counter[i] <= '0;
       end else if (counter_clear) begin

@@ -3,6 +3,7 @@ module seed_queue
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,        // opens the clock gates for scan shift
   input  logic [2:0]         core_phase,
   input  logic [8:0]         slot,
 
@@ -59,13 +60,23 @@ module seed_queue
   logic [3:0]      captured_xparity;
   logic [8:0]      captured_slot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clocked only in the cycles that load it
+  logic capture_clock;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (core_phase == 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock or negedge rst_n) begin
     if (!rst_n) begin
       captured_valid <= '0;
       captured_centroid <= '0;
       captured_xparity <= '0;
       captured_slot <= '0;
-    end else if (core_phase == 3'd0) begin
+    end else begin
       captured_valid <= word_valid;
       captured_centroid <= word_centroid;
       captured_xparity <= word_xparity;
@@ -154,7 +165,17 @@ module seed_queue
   logic [2:0]       staged_total;
   logic [2:0]       full_drops;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the stage is clocked only in the cycle that loads it
+  logic stage_clock;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (core_phase == 3'd1),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock or negedge rst_n) begin
     if (!rst_n) begin
       staged_row <= '0;
       staged_seed <= '0;
@@ -163,19 +184,22 @@ module seed_queue
       staged_has_odd <= 1'b0;
       staged_slot <= '0;
       staged_total <= '0;
+    end else begin
+      staged_row <= ordered_row;
+      staged_seed <= ordered_seed;
+      staged_xparity <= ordered_xparity;
+      staged_last <= ordered_last;
+      staged_has_odd <= has_odd;
+      staged_slot <= captured_slot;
+      staged_total <= admitted_total;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       full_drops <= '0;
     end else begin
-      full_drops <= '0;
-      if (core_phase == 3'd1) begin
-        staged_row <= ordered_row;
-        staged_seed <= ordered_seed;
-        staged_xparity <= ordered_xparity;
-        staged_last <= ordered_last;
-        staged_has_odd <= has_odd;
-        staged_slot <= captured_slot;
-        staged_total <= admitted_total;
-        full_drops <= valid_total - admitted_total;
-      end
+      full_drops <= (core_phase == 3'd1) ? valid_total - admitted_total : 3'd0;
     end
   end
 
@@ -200,17 +224,26 @@ module seed_queue
   assign entering_empty = width_zero[entering_row] || entering_high[10] || (!entering_low[10] && entering_low[9]);
   assign tail = head + count[3:0];
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (entering) begin
-      entry_row[tail] <= entering_row;
-      entry_seed[tail] <= entering_seed;
-      entry_crossing[tail] <= entering_crossing;
-      entry_empty[tail] <= entering_empty;
-      entry_low[tail] <= entering_low[10] ? 9'd0 : entering_low[8:0];
-      entry_high[tail] <= entering_high[9] ? 9'd511 : entering_high[8:0];
-      entry_last[tail] <= staged_last[entering_index];
-      entry_has_odd[tail] <= staged_has_odd;
+  // storage: each entry is clocked only in the cycle that writes it
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entering && tail == 4'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_row[e] <= entering_row;
+      entry_seed[e] <= entering_seed;
+      entry_crossing[e] <= entering_crossing;
+      entry_empty[e] <= entering_empty;
+      entry_low[e] <= entering_low[10] ? 9'd0 : entering_low[8:0];
+      entry_high[e] <= entering_high[9] ? 9'd511 : entering_high[8:0];
+      entry_last[e] <= staged_last[entering_index];
+      entry_has_odd[e] <= staged_has_odd;
     end
   end
 
