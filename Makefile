@@ -184,11 +184,13 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINAL_DIR)/maesteg.gds $(GRADE_DESIGN)
 	$(MAKE) -j 5 THREADS=2 $(ECO_TIMING) $(CLOCK_TREES)
 	$(MAKE) supply-run
+	$(MAKE) supply-run-bist
 	@status=0; \
 	$(MAKE) -k -j 3 signoff-full signoff-115 antenna-strict || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check NETLIST=$(FINAL_DIR)/maesteg.v || status=1; done; \
 	$(MAKE) supply-maps || status=1; \
 	$(MAKE) timing-correlation || status=1; \
+	$(MAKE) power-report power-report-fails || status=1; \
 	exit $$status
 
 # the grade's design file: the same sources and bench, its clocks and cases

@@ -43,6 +43,7 @@ set classes [list \
   ring_crossings [get_clocks ring_clk] {} \
   ring_reset [get_ports ring_rst_n] {} \
   to_ring {} [get_clocks ring_clk] \
+  clock_gate_enables {} [pins u_core/*_gate/u_cell/GATE] \
 ]
 
 # each bank's worst read, whatever register takes it

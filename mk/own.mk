@@ -1,7 +1,7 @@
 include tools/own.mk
 
 OWN_DIR := $(BUILD)/own
-OWN_CHECKS = scan-shift four-state bist-netlist ir-em figures check-spares
+OWN_CHECKS = scan-shift four-state bist-netlist ir-em ir-em-bist figures check-spares
 
 # inputs, each replaceable on the command line
 # The supply and figure checks read a copy of a sign-off run of the final
@@ -20,7 +20,7 @@ SRAM_MODELS = $(foreach model,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x
 	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist,$(LIB_DIR)/sg13g2_sram/verilog/$(model).v)
 KIT_MODELS = $(LIB_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(LIB_DIR)/sg13g2_io/verilog/sg13g2_io.v $(SRAM_MODELS) views/tdmon_model.sv
 
-.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) supply-run
+.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) supply-run supply-run-bist
 
 # the run that the supply and figure checks read
 supply-run: $(GRADE_DESIGN)
@@ -29,6 +29,17 @@ supply-run: $(GRADE_DESIGN)
 	cp $(SUPPLY_RUN_DIR)/report.json $(SUPPLY_COPY)/
 	cp $(SUPPLY_RUN_DIR)/ir/VDD.current.csv $(SUPPLY_RUN_DIR)/ir/VDD.voltage.csv \
 		$(SUPPLY_RUN_DIR)/ir/VSS.current.csv $(SUPPLY_RUN_DIR)/ir/VSS.voltage.csv $(SUPPLY_COPY)/ir/
+
+# the same with the memory self-test as the workload, which reads all eleven
+# macros every cycle; its drop and current density are checked as the peak's
+SUPPLY_BIST_RUN_DIR = $(BUILD)/signoff/supply_bist
+SUPPLY_BIST_COPY = $(OWN_DIR)/supply_run_bist
+supply-run-bist: $(GRADE_DESIGN)
+	signoff run signoff/maesteg_g130_bist.toml --only bench,placement,power,ir -j 8 --out $(SUPPLY_BIST_RUN_DIR)
+	rm -rf $(SUPPLY_BIST_COPY) && mkdir -p $(SUPPLY_BIST_COPY)/ir
+	cp $(SUPPLY_BIST_RUN_DIR)/report.json $(SUPPLY_BIST_COPY)/
+	cp $(SUPPLY_BIST_RUN_DIR)/ir/VDD.current.csv $(SUPPLY_BIST_RUN_DIR)/ir/VDD.voltage.csv \
+		$(SUPPLY_BIST_RUN_DIR)/ir/VSS.current.csv $(SUPPLY_BIST_RUN_DIR)/ir/VSS.voltage.csv $(SUPPLY_BIST_COPY)/ir/
 
 own-checks: $(OWN_CHECKS)
 
@@ -133,6 +144,9 @@ supply_check = $(PYTHON) scripts/check_supply.py --run $(1) --lef $(TECH_LEF) $(
 
 ir-em:
 	@$(call supply_check,$(IR_RUN))
+
+ir-em-bist:
+	@$(call supply_check,$(SUPPLY_BIST_COPY))
 
 # the check must reject the run's results with one strap carrying 1 A
 ir-em-fails:
