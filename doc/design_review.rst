@@ -248,3 +248,57 @@ The 130 MHz grade of release 2.0 (:doc:`plan`, Release 2.0) was reviewed against
      - none; listed as open in the README
 
 Points that the review found unclear were settled as follows. The lead is given for each bank, not as one figure. The macros' minimum clock pulse width is 0.4 ns at the slow corner in their Liberty, against half periods of 3.85 ns. The ring reset's one-period bound is a class of its own in ``make path-classes``. Capture mode is timed on the 40 ns scan clock under both limits, from the shared part of the sign-off configuration. The memory self-test touches all eleven macros in every cycle, while the supply check runs at 1.25 times the peak workload's power, so the drop during the self-test at 130 MHz is not checked.
+
+The power plan of release 2.1 (:doc:`plan`, Release 2.1) was reviewed against the specification and the limits of both grades alone, with the RTL changes of its first cuts, before the release layout: what each clock gate holds in every cycle (resets, the core-alone reset, the BIST hold, counter clears and saturation), the gates' enables, scan, what equivalence can prove, the power estimates and the workloads that they rest on, and the supply check of the memory self-test. No case was found in which a gated register holds another value than before while ``scan_en`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - medium
+     - A gate's enable is checked against the gate's clock pin, which sits at least one buffer level and the gate's own delay ahead of its registers, so the enables form a new class of path. The seed queue's entry enable is an add and a compare of the head and count, not two levels of logic as the plan said, and the best-two queue's push decode sits behind the best-two loop.
+     - ``make path-classes`` reports the worst enable of every clock gate as the class ``clock_gate_enables``, at slow with sign-off's extraction from the ECO stage on. The plan's cost column no longer claims two levels.
+     - the class in the release run; +1.487 ns at the clock tree stage of r42 (the BIST gate; every register gate has more)
+   * - L2
+     - low
+     - The register file's estimate took every counter as stopped at the peak, but the seed, cluster and stub counters count in most slots, so the cut is nearer 1.9 mW than 2.1 mW.
+     - The trials measured each cut: the register file's registers fell from 2.17 to 0.44 mW in r41, and the plan gives the trials' figures.
+     - runs r41 and r42 (``make power-report POWER_STAGE=3_cts``)
+   * - L3
+     - medium
+     - The goal's figure averages the whole workload run, and the traffic window is less than a fifth of it, so the "peak" shows the banks read in 12% of cycles rather than the rate of a slot full of seeds.
+     - The goal is the limits' figure, as sign-off takes it over the whole run, and is kept as defined. The report adds the bench's measurement window of the workload (``peak_window``) beside it, so the power of the traffic itself is seen too.
+     - ``make power-report`` (runs ``peak`` and ``peak_window``) on r39 and on the release layout
+   * - L4
+     - low
+     - The memory self-test's power over its whole run includes the ring's set-up and read-out, so 1.25 times that average understates the grid's load during the test.
+     - The self-test's supply run takes the span of the test itself, from the rise of ``BUSY`` to its fall (``signoff/maesteg_g130_bist.toml``), and ``make ir-em-bist`` checks drop and current density at 1.25 times that power.
+     - ``make supply-run-bist`` and ``make ir-em-bist`` in the release run
+   * - L5
+     - low
+     - The gated RTL equals release 2.0's only with ``scan_en`` low: with it high every gate is open, so a test enable tied to the wrong net is invisible to the proof. The proof also means nothing if the checker takes the gate cell as a box.
+     - The proof against release 2.0's RTL (``make equiv-base``) holds ``scan_en`` at 0 and reports the macros and the monitor as its only boxes, so the gate cells are modelled. The test enables are checked by scan shift on the final netlist, which fails when a chain behind a closed gate loses its bits.
+     - ``make equiv-base`` and ``make equiv`` on r42 (equivalent); ``make scan-shift`` in the release run
+   * - L6
+     - low
+     - The trials are judged at the clock tree stage, without hold repair or routed wires, so the goal is only met once sign-off measures the final layout.
+     - The release's figure is sign-off's, from the release run; the trials only rank the cuts.
+     - the grade's sign-off in the release run
+   * - L7
+     - low
+     - The plan gave "three quarters" for the clock's share (68%) and 1.7 mW for the smaller units (0.92 mW).
+     - Corrected in the plan.
+     - the plan's breakdown against ``build/power/7_eco/summary.txt`` of r39
+   * - L8
+     - low
+     - Synthesis names logic cells without their unit, so the report put all logic under the layout's own cells and the estimate for operand isolation rested on the total alone.
+     - The report gives each logic cell to the unit of the registers that it feeds, else to the macro inputs or the output pads.
+     - ``make power-report`` on r39 and the trials
+
+Points that the review found unclear were settled as follows. The scan stitch treats a gated tree as part of the register tree, and shift hold between gated and ungated registers is timed in shift mode on sign-off's wires like any other. The bank lead and each bank's read are reported again for the release layout. ``scan_en`` is a port of ``maesteg_core`` already, and the bench already compiles the kit's gate model for the BIST gate. The hand-off's chain record is rebuilt with the layout, and test patterns must be generated from it anew. The spare pool is a fresh one on the new base layers. ``ID`` still does not tell release 2.1 from release 2.0 (G5). The self-test's supply check uses the same bars as the peak's: 2% drop and 70% of the current density bar at 1.25 times its power.

@@ -633,3 +633,148 @@ Test and spares
 ^^^^^^^^^^^^^^^
 
 Scan is inserted and stitched as before, and the mask registers are now ordinary registers of the RTL, so the chains are rebuilt by location. Scan shift stays at 25 MHz and BIST runs at the core clock, 130 MHz. The spare pool keeps its clusters and mix, every input tied, and none is used.
+
+Release 2.1: power
+------------------
+
+Release 2.1 recovers power on release 2.0's die, pad ring, pinout, supply grid, keep-out, monitor abstract and function, with the same testbench, and the layout is again signed off under the grade's limits and the 115 MHz limits. The grade's limits now hold the peak workload at 130 MHz at the fast corner to ``power_mw`` at most 47.5 mW, a tenth below release 2.0's 52.80 mW (run r39).
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+``make power-report`` (``flow/power_report.tcl``, ``mk/power.mk``) simulates the netlist of a layout stage on four runs, counts every net's toggles and time at one from the dump (``scripts/vcd_activity.cpp``), and reports the power at the fast corner by group and unit, with each net's activity on all its pins. On release 2.0's final layout with sign-off's extraction it gives 52.787 mW at the peak, against the 52.80 mW that sign-off measured, so the breakdown below is the goal's figure taken apart. Groups are found by query: pads and macros by their library, the clock network by walking each clock forward from its port to the clock pins (through buffers, the data inputs of the clock muxes and the clock input of clock gates), registers by cell, and logic by the unit whose registers, macro inputs or output pads it feeds. ``build/power/7_eco/summary.txt`` has the whole table; the excerpts in ``runs/r41_power.rst`` are of run r39.
+
+.. list-table:: Release 2.0 (run r39) at the fast corner, mW
+   :header-rows: 1
+
+   * - Group
+     - Peak (workload, 130 MHz)
+     - Memory self-test (130 MHz)
+     - Light case (random, 130 MHz)
+     - Scan shift (25 MHz)
+   * - Registers
+     - 24.25
+     - 26.34
+     - 24.04
+     - 9.55
+   * - Clock network
+     - 11.66
+     - 12.99
+     - 11.66
+     - 3.03
+   * - Macros
+     - 8.73
+     - 9.09
+     - 8.22
+     - 12.49
+   * - Pads
+     - 5.96
+     - 3.86
+     - 4.96
+     - 2.07
+   * - Logic
+     - 2.18
+     - 1.52
+     - 2.46
+     - 2.61
+   * - Total
+     - 52.79
+     - 53.80
+     - 51.33
+     - 29.74
+
+Sign-off takes the goal's figure over the whole workload run, 100.7 us at 7.692 ns, of which the bench's measurement window of traffic is 18.8 us (54.65 to 73.48 us). The ring's set-up before it and its counter read-out after it draw nearly as much, because power barely follows the data. The light case is the bench's random case: clusters on each top port in 60% of slots and seeds on each bottom port in 50%, against every slot in the workload. It draws 97% of the peak, and the memory self-test draws 2% more than the peak over its whole run.
+
+About two thirds of the peak (68%) is the clock reaching registers: 4,622 flip-flops at 5.2 uW each take 24.25 mW, nearly all of it internal power at their clock pins, and the clock network that drives them another 11.66 mW, whether or not a register's value changes. The registers by unit at the peak: seed queue 5.58 mW, best-two 4.83, lanes 4.51, search issue 2.84, register file 2.17, crossbar capture 1.45, top writer 1.02, FIFO 0.93 and 0.92 mW in the rest. Of the clock network, the register tree's 527 leaf buffers draw 7.50 mW, its 98 inner buffers 2.49 mW, its eight delay cells 0.08 mW and its root 0.03 mW. The bank branch draws 1.01 mW, the crossing, ring and BIST trees 0.43 mW together (the BIST tree is stopped outside the self-test), and the three ``sg13g2_buf_16`` roots of the register tree, bank branch and tap branch 0.17 mW.
+
+Each bank's write port is enabled in 36 to 37% of cycles (0.91 to 0.98 mW a bank): the scrub writes every bank in two of the six cycles of a slot and the hits take the rest, and both are function. Read ports are enabled in 12% of cycles on banks 0, 1, 6 and 7 and never on banks 2 to 5 at the peak (0.09 mW a port), and the factor tables and the FIFO's macro take 0.09 mW together. The pads' 5.96 mW are nearly all the ten 16 mA stub data outputs, set by the pinout and the data.
+
+Cuts
+^^^^
+
+A register whose RTL loads it on a condition can stop its clock on the other cycles behind a clock gate (``rtl/clock_gate.sv``, the kit's integrated gate, opened by ``scan_en`` for shift), which saves the register's clock-pin power and the leaf buffers behind the gate. Such a gate keeps the register's cycle behaviour, so the equivalence checker can prove the gated design against release 2.0's RTL. The cuts, by their estimate at the peak and in the order tried:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 40 28
+
+   * - Cut
+     - Estimate
+     - Cost
+     - Order
+   * - Seed queue: a gate for each of the 16 entries (41 bits, written at most four times a slot), for the capture stage (loaded in phase 0) and for the search-order stage (phase 1)
+     - -5.5 mW
+     - 18 gates; the entry gate's enable is the entry's write decode, two levels of logic from registers; no change of timing class
+     - first, with the register file
+   * - Register file: one gate for the configuration registers (ring writes only) and one for each of the ten counters (cycles with an increment or a clear)
+     - -2.1 mW
+     - 11 gates; the counters' enables are on the increment paths from the datapath, which end in the register file with several ns to spare
+     - first
+   * - Best-two write queue: a gate for each of the 16 entries (30 bits, at most three written a cycle)
+     - -3.0 mW
+     - 16 gates; the enable is the write decode of the push, behind the one-cycle best-two loop but not in it
+     - second
+   * - Crossbar capture registers clocked only in the cycle after their bank's read
+     - -1.5 mW
+     - changes what the capture registers hold between reads (the bank's output holds its last read, which the checker cannot see inside the macro); the bench and gate-level runs stand in
+     - third, only if the first two miss
+   * - Lanes and search issue: data stages loaded only when their valid is set
+     - -3 to -5 mW
+     - changes the data registers' values on invalid cycles; enables on the lanes' paths at 130 MHz
+     - fourth, only if needed
+   * - Clock tree: fewer or weaker root cells; the register tree's delay cells
+     - under 0.3 mW
+     - the three ``sg13g2_buf_16`` roots draw 0.17 mW and the register tree's eight delay cells 0.08 mW, against 11.7 mW for the whole network; the leaf buffers drive eight sinks each, the kit's fanout limit
+     - not tried
+   * - Macro enables
+     - none
+     - the write ports' enables are the scrub and the hits, both function; the read ports are enabled only on reads that the search uses, and the self-test ports are already off in functional mode
+     - not tried
+   * - Operand isolation in the crossbar and lanes; downsizing; hold buffers
+     - under 0.5 mW
+     - sign-off does not count glitches, the logic draws 2.2 mW in all and the layout's added buffers are in it
+     - not tried
+
+The first two cuts are expected to bring the peak to about 45 mW. Each is judged on a clock-tree stage run (``make power-report POWER_STAGE=3_cts``) against release 2.0's layout at the same stage, not on a full sign-off. The latency of 10 crossings, one seed per core cycle, the one-cycle best-two loop and every unit's size stay.
+
+Trials
+^^^^^^
+
+Both trials ran from synthesis to the clock tree and its repair at four threads, and their peak was taken at that stage with the placement estimate, beside release 2.0's layout at the same stage (54.30 mW there, 1.5 mW above its final figure).
+
+.. list-table:: Peak at the clock tree stage, mW
+   :header-rows: 1
+
+   * - Run
+     - Cuts
+     - Registers
+     - Clock network
+     - Total
+     - Setup, slow, after repair
+   * - r39 (release 2.0)
+     - none
+     - 24.29
+     - 12.98
+     - 54.30
+     - -0.139 ns
+   * - r41
+     - seed queue, register file
+     - 18.04
+     - 10.96
+     - 45.90
+     - +0.053 ns
+   * - r42
+     - and the best-two write queue
+     - 15.31
+     - 10.23
+     - 42.31
+     - +0.042 ns
+
+The seed queue's registers fell from 5.58 to 1.05 mW and the register file's from 2.17 to 0.44 mW, close to the estimates. The register file counters that count at the peak still clock in those cycles, and the estimate had taken them as stopped (:doc:`design_review`, L2). Scaled by release 2.0's ratio of final to clock tree stage, r41 would end near 44.6 mW, 2.9 mW under the goal. The best-two write queue takes another 2.7 mW of registers and 0.7 mW of clock network, and r42 ends near 41.1 mW, so it went into the release for margin. The crossbar and lane cuts, which change register values, were not needed. The first trial had left the new gates on the tap branch with no tree behind them (3.9 ns slew at the registers, -2.1 ns setup after the tree), which the change to ``flow/cts.tcl`` below fixed before r41's figures were taken.
+
+The clock tree takes each register clock gate as a sink of the register tree and builds a tree of its own behind it (``flow/cts.tcl``), which the tree builder balances against the rest of the register tree; the BIST gate and the test clock muxes stay on the tap branch.
+
+Test, supply and the 115 MHz part
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The gates are transparent while ``scan_en`` is high, so scan shift and the chains are unchanged; in capture they gate as in function. The memory self-test at 130 MHz draws more than the peak, so the supply check now runs on it too at 1.25 times its power, from a sign-off power and drop run with the self-test as the workload (``signoff/maesteg_g130_bist.toml``, ``make supply-run-bist``, ``make ir-em-bist``). The 115 MHz part's power is reported by its own sign-off run, with no goal.
