@@ -87,7 +87,7 @@ $(EQUIV_INPUTS)/base.v: $(EQUIV_VIEWS) tools/equiv.mk
 	git archive $(EQUIV_BASE_COMMIT) rtl scripts/rtl_files.py | tar -x -C $(EQUIV_BASE_DIR)
 	cd $(EQUIV_BASE_DIR) && $(REFERENCE) --top maesteg $(foreach lib,$(EQUIV_KIT_LIBS) $(EQUIV_VIEWS),--lib $(abspath $(lib))) \
 		-o $(abspath $@) --findings $(abspath $(EQUIV_INPUTS))/base.findings \
-		$$($(PYTHON) scripts/rtl_files.py | grep -v rtl/tdmon.sv) > $(abspath $(EQUIV_DIR))/base.log 2>&1 \
+		$$($(PYTHON) scripts/rtl_files.py | tr ' ' '\n' | grep -v rtl/tdmon.sv) > $(abspath $(EQUIV_DIR))/base.log 2>&1 \
 		|| (grep -v SV-265 $(abspath $(EQUIV_DIR))/base.log | tail -20; exit 1)
 
 .PHONY: equiv-base
