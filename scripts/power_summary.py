@@ -75,18 +75,19 @@ def main():
     keys.sort(key=lambda k: (order.get(k.split()[0], 9), k))
 
     width = max(len(k) for k in keys) + 2
+    column = max(10, max(len(run[0]) for run in runs) + 2)
     out = []
     out.append("power in mW at the fast corner, by run (flow/power_report.tcl)")
     for name, path, *_ in runs:
         out.append(f"  {name}: {path}")
     out.append("")
-    head = f"{'item':<{width}}" + "".join(f"{name:>10}" for name, *_ in runs)
+    head = f"{'item':<{width}}" + "".join(f"{name:>{column}}" for name, *_ in runs)
     out.append(head)
-    out.append(f"{'total':<{width}}" + "".join(f"{run[2]:>10.3f}" for run in runs))
+    out.append(f"{'total':<{width}}" + "".join(f"{run[2]:>{column}.3f}" for run in runs))
     for part in ("internal", "switching", "leakage"):
-        out.append(f"{'  ' + part:<{width}}" + "".join(f"{run[3][part]:>10.3f}" for run in runs))
+        out.append(f"{'  ' + part:<{width}}" + "".join(f"{run[3][part]:>{column}.3f}" for run in runs))
     for key in keys:
-        cells = "".join(f"{run[4][key][1]:>10.3f}" if key in run[4] else f"{'-':>10}" for run in runs)
+        cells = "".join(f"{run[4][key][1]:>{column}.3f}" if key in run[4] else f"{'-':>{column}}" for run in runs)
         out.append(f"{key:<{width}}" + cells)
     port_keys = []
     for run in runs:
