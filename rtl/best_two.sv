@@ -216,7 +216,7 @@ module best_two
   end
 
   // write queue
-  logic [29:0] queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][29:0] queue;
   logic [3:0]  queue_head;
   logic [4:0]  queue_count;
   logic [1:0]  push_total;
@@ -250,8 +250,11 @@ module best_two
   end
 
   // each entry is clocked only in the cycle that writes it
+  // Each entry holds a register of its own rather than a row of an array,
+  // because an array written under sixteen clocks is read as a memory.
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
-    logic entry_clock;
+    logic        entry_clock;
+    logic [29:0] stored;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -261,8 +264,10 @@ module best_two
     );
 
     always_ff @(posedge entry_clock) begin
-      queue[e] <= entry_word[e];
+      stored <= entry_word[e];
     end
+
+    assign queue[e] = stored;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

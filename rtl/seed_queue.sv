@@ -89,14 +89,14 @@ module seed_queue
   logic [4:0]      count;
   logic [7:0][2:0] slot_count;
 
-  logic            entry_row [DEPTH];
-  logic [8:0]      entry_seed [DEPTH];
-  logic [9:0]      entry_crossing [DEPTH];
-  logic            entry_empty [DEPTH];
-  logic [8:0]      entry_low [DEPTH];
-  logic [8:0]      entry_high [DEPTH];
-  logic            entry_last [DEPTH];
-  logic            entry_has_odd [DEPTH];
+  logic [DEPTH-1:0]       entry_row;
+  logic [DEPTH-1:0][8:0]  entry_seed;
+  logic [DEPTH-1:0][9:0]  entry_crossing;
+  logic [DEPTH-1:0]       entry_empty;
+  logic [DEPTH-1:0][8:0]  entry_low;
+  logic [DEPTH-1:0][8:0]  entry_high;
+  logic [DEPTH-1:0]       entry_last;
+  logic [DEPTH-1:0]       entry_has_odd;
 
   // search order and admission
   logic [3:0][1:0]  rank;
@@ -225,8 +225,18 @@ module seed_queue
   assign tail = head + count[3:0];
 
   // storage: each entry is clocked only in the cycle that writes it
+  // Each entry holds registers of its own rather than a row of an array,
+  // because an array written under sixteen clocks is read as a memory.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic entry_clock;
+    logic       entry_clock;
+    logic       row;
+    logic [8:0] seed;
+    logic [9:0] crossing;
+    logic       empty;
+    logic [8:0] low;
+    logic [8:0] high;
+    logic       last;
+    logic       has_odd;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -236,15 +246,24 @@ module seed_queue
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_row[e] <= entering_row;
-      entry_seed[e] <= entering_seed;
-      entry_crossing[e] <= entering_crossing;
-      entry_empty[e] <= entering_empty;
-      entry_low[e] <= entering_low[10] ? 9'd0 : entering_low[8:0];
-      entry_high[e] <= entering_high[9] ? 9'd511 : entering_high[8:0];
-      entry_last[e] <= staged_last[entering_index];
-      entry_has_odd[e] <= staged_has_odd;
+      row <= entering_row;
+      seed <= entering_seed;
+      crossing <= entering_crossing;
+      empty <= entering_empty;
+      low <= entering_low[10] ? 9'd0 : entering_low[8:0];
+      high <= entering_high[9] ? 9'd511 : entering_high[8:0];
+      last <= staged_last[entering_index];
+      has_odd <= staged_has_odd;
     end
+
+    assign entry_row[e] = row;
+    assign entry_seed[e] = seed;
+    assign entry_crossing[e] = crossing;
+    assign entry_empty[e] = empty;
+    assign entry_low[e] = low;
+    assign entry_high[e] = high;
+    assign entry_last[e] = last;
+    assign entry_has_odd[e] = has_odd;
   end
 
   // phase and slot of the next cycle, registered a cycle ahead
