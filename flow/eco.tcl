@@ -289,6 +289,41 @@ foreach latch [lsort -unique $late_latches] {
 }
 puts "lockup latches moved: $moved"
 
+# clock leaves over the slew bar
+# A leaf buffer that placement left far from its registers drives a long
+# wire, whose slew sign-off's clock check refuses at 150 ps at the typical
+# corner (about 185 ps at slow). Such a buffer moves to the free site
+# nearest the middle of its registers.
+set moved_leaves 0
+foreach inst $clock_cells {
+  set cell [get_cells [$inst getName]]
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+  set worst 0.0
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    if {![get_property $load is_register_clock]} {
+      set sinks 0
+      break
+    }
+    set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    lassign [[$block findITerm [get_full_name $load]] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if {$sinks == 0 || $worst <= $clock_leaf_slew} {
+    continue
+  }
+  set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+  place_on_free_site $inst [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}] 0
+  lappend changed_nets [get_full_name $net] [get_full_name $input_net]
+  incr moved_leaves
+  puts [format "clock leaf %s: %.3f ns slew at %d registers, moved to their middle" [$inst getName] $worst $sinks]
+}
+puts "clock leaves moved: $moved_leaves"
+
 # repair
 # Slew and capacitance limits first: the macros' pins allow far less than
 # the cells' (64 fF at a bank's read data output, 0.6 ns at its inputs), and

@@ -14,6 +14,8 @@ set bank_clock_lead 1.3
 
 # ECO: read data capture registers keep this much setup on the ECO's own extraction
 set read_capture_margin 0.2
+# ECO: a clock leaf whose registers see more slew at slow moves to their middle
+set clock_leaf_slew 0.160
 
 # buffers in front of macro pins, outside the halo
 # A read data output allows 64 fF, about 250 um of routed wire, so an output
