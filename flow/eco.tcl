@@ -308,7 +308,7 @@ foreach inst $clock_cells {
       break
     }
     set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
-    lassign [[$block findITerm [get_full_name $load]] getAvgXY] found x y
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
     incr sum_x $x
     incr sum_y $y
     incr sinks

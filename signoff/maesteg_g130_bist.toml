@@ -9,7 +9,7 @@ name = "maesteg_g130_bist"
 # the bench's bist run at 7.692 ns (make power-report, run bist_window); the
 # run's ring set-up and read-out around it draw less.
 [power]
-workload = "test=bist"
+workload = "test=bist,cases=cases_130"
 mode = "bist"
 from_ns = 41063.752
 to_ns = 310337.596
