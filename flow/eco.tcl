@@ -317,6 +317,7 @@ foreach inst $clock_cells {
     continue
   }
   set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+  $inst setPlacementStatus PLACED
   place_on_free_site $inst [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}] 0
   lappend changed_nets [get_full_name $net] [get_full_name $input_net]
   incr moved_leaves
