@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Static IR drop and DC current density of the supply grid at 1.25 times the peak power."""
+"""Static IR drop and DC current density of the supply grid at 1.25 times the power of a sign-off run (the peak workload, or the memory self-test)."""
 import argparse
 import collections
 import csv
@@ -419,7 +419,7 @@ def main():
     if failures:
         print(f"SUPPLY FAIL: {failures} over the limits")
         sys.exit(1)
-    print(f"SUPPLY PASS: drop and current density of {', '.join(NETS)} within limits at {SCALE} times the peak power")
+    print(f"SUPPLY PASS: drop and current density of {', '.join(NETS)} within limits at {SCALE} times the run's power")
 
 
 if __name__ == "__main__":
