@@ -47,6 +47,27 @@ foreach name {core bank bist xing ring} {
   puts $report [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f %8d" $name $count $low $mean $high [expr {$high - $low}] $latches]
   lappend extremes "$name earliest $earliest" "$name latest $latest"
 }
+# registers behind the register tree's clock gates
+set gated {}
+foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp*" *] {
+  if {[get_full_name $gate] == "u_core/u_clock_reset/u_bist_gate/u_cell"} {
+    continue
+  }
+  lappend gated {*}[tree_sinks [output_net $gate]]
+}
+if {$gated != {}} {
+  lassign [arrival_figures $gated] count low earliest mean high latest
+  puts $report [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f %8d" gated $count $low $mean $high [expr {$high - $low}] 0]
+  lappend extremes "gated earliest $earliest" "gated latest $latest"
+  set registers $gated
+  foreach pin [tree_sinks [output_net [get_cells core_clock_root*]]] {
+    if {![string match scan_lockup_* [get_full_name $pin]]} {
+      lappend registers $pin
+    }
+  }
+  lassign [arrival_figures $registers] count low earliest mean high latest
+  puts $report [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f %8d" registers $count $low $mean $high [expr {$high - $low}] 0]
+}
 puts $report [join $extremes "\n"]
 puts $report [format "bank lead %.3f ns" [expr {$tree_mean(core) - $tree_mean(bank)}]]
 puts $report [format "crossing tree after core registers %.3f ns" [expr {$tree_mean(xing) - $tree_mean(core)}]]
