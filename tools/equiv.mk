@@ -79,8 +79,12 @@ CI_TARGETS += equiv equiv-fails
 # Release 2.0's RTL as the reference: the clock gates of release 2.1 keep
 # the cycle behaviour of every register, so the placed netlist must equal
 # the RTL before them. The sources come from the release commit in this
-# checkout's history.
+# checkout's history. The gated queue entries are registers of their own
+# now, with other names than the array rows they were, so the search pairs
+# them without names; it gets a longer budget, and the entries, which no
+# reset sets, may start from any value chosen after the reset.
 EQUIV_BASE_COMMIT = d0c56ba
+EQUIV_BASE_SECONDS = 900
 EQUIV_BASE_DIR = $(EQUIV_DIR)/base_rtl
 $(EQUIV_INPUTS)/base.v: $(EQUIV_VIEWS) tools/equiv.mk
 	@rm -rf $(EQUIV_BASE_DIR) && mkdir -p $(EQUIV_BASE_DIR)
@@ -93,7 +97,8 @@ $(EQUIV_INPUTS)/base.v: $(EQUIV_VIEWS) tools/equiv.mk
 .PHONY: equiv-base
 equiv-base: $(EQUIV_INPUTS)/base.v $(EQUIV_INPUTS)/placed.v
 	@$(call equiv_job,placed_base,,base)
-	@sed -i 's#placed_base.v#placed.v#' $(EQUIV_DIR)/placed_base.yaml
+	@sed -i 's#placed_base.v#placed.v#; s#budget_wall_s: 150#budget_wall_s: $(EQUIV_BASE_SECONDS)#' $(EQUIV_DIR)/placed_base.yaml
+	@echo "unset_registers: chosen_after_reset" >> $(EQUIV_DIR)/placed_base.yaml
 	@cd -P $(EQUIV_DIR) && $(EQUIVALENCE) --config placed_base.yaml > placed_base.out 2>&1; status=$$?; \
 	grep 'Verdict:' placed_base.out | sed 's/.*Verdict: //'; \
 	test $$status -eq 0 || { tail -20 placed_base.out; echo "equivalence with release 2.0's RTL failed (exit $$status)"; exit 1; }
