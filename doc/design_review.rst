@@ -284,7 +284,7 @@ The power plan of release 2.1 (:doc:`plan`, Release 2.1) was reviewed against th
      - low
      - The gated RTL equals release 2.0's only with ``scan_en`` low: with it high every gate is open, so a test enable tied to the wrong net is invisible to the proof. The proof also means nothing if the checker takes the gate cell as a box.
      - The proof against release 2.0's RTL (``make equiv-base``) holds ``scan_en`` at 0 and reports the macros and the monitor as its only boxes, so the gate cells are modelled. The test enables are checked by scan shift on the final netlist, which fails when a chain behind a closed gate loses its bits.
-     - ``make equiv-base`` and ``make equiv`` on r42 (equivalent); ``make scan-shift`` in the release run
+     - ``make equiv-base`` and ``make equiv`` on r42 (equivalent); on the release netlist ``make equiv`` is equivalent and ``make equiv-base`` inconclusive, because the entries' registers were renamed after r42 (open, README); ``make scan-shift`` in the release run
    * - L6
      - low
      - The trials are judged at the clock tree stage, without hold repair or routed wires, so the goal is only met once sign-off measures the final layout.
