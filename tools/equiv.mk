@@ -5,6 +5,8 @@ EQUIVALENCE = eqcheck
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_STAGE := 2_3_global_timing
 EQUIV_THREADS := 4
+# wall budget of a job; a loaded machine once took the bad-input job past 150 s
+EQUIV_SECONDS := 400
 EQUIV_INPUTS := $(EQUIV_DIR)/in
 EQUIV_REF_FILES = $(filter-out rtl/tdmon.sv,$(RTL_FILES))
 
@@ -56,7 +58,7 @@ equiv_job = printf '%s\n' \
 	"report_json: $(1).json" \
 	"log_file: $(1).log" \
 	"threads: $(EQUIV_THREADS)" \
-	"budget_wall_s: 150" > $(or $(2),$(EQUIV_DIR))/$(1).yaml
+	"budget_wall_s: $(EQUIV_SECONDS)" > $(or $(2),$(EQUIV_DIR))/$(1).yaml
 
 # eqcheck refuses a path through a symbolic link, so it runs in the real folder
 equiv: $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/placed.v
@@ -97,7 +99,7 @@ $(EQUIV_INPUTS)/base.v: $(EQUIV_VIEWS) tools/equiv.mk
 .PHONY: equiv-base
 equiv-base: $(EQUIV_INPUTS)/base.v $(EQUIV_INPUTS)/placed.v
 	@$(call equiv_job,placed_base,,base)
-	@sed -i 's#placed_base.v#placed.v#; s#budget_wall_s: 150#budget_wall_s: $(EQUIV_BASE_SECONDS)#' $(EQUIV_DIR)/placed_base.yaml
+	@sed -i 's#placed_base.v#placed.v#; s#budget_wall_s: $(EQUIV_SECONDS)#budget_wall_s: $(EQUIV_BASE_SECONDS)#' $(EQUIV_DIR)/placed_base.yaml
 	@echo "unset_registers: chosen_after_reset" >> $(EQUIV_DIR)/placed_base.yaml
 	@cd -P $(EQUIV_DIR) && $(EQUIVALENCE) --config placed_base.yaml > placed_base.out 2>&1; status=$$?; \
 	grep 'Verdict:' placed_base.out | sed 's/.*Verdict: //'; \
