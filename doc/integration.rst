@@ -157,6 +157,52 @@ Supplies
 
 The core runs at 1.2 V from six VDD and six VSS pads, one pair at the middle of each side and a second pair at the west quarter point of the north and south sides, nearest the monitor keep-out. The I/O ring has one IOVDD and IOVSS pair on each side. The monitor's sensor runs from its own pads, ``mon_vdd`` and ``mon_vss``, which are not connected to the core grid. Its substrate and well ties share the core's substrate and are joined to core VDD and VSS.
 
+Power
+-----
+
+The core draws its power almost all from the clock, so it depends on the clock rate far more than on the data. The figures below are at the fast corner (1.32 V, -40 C), where power is highest, on release 2.1's layout (run r46) beside release 2.0's (run r39). The peak is the bench's workload, taken over its whole run as sign-off's power goal takes it; its traffic window is the part of the run with a cluster on every port in every slot, where the banks are read in two of three cycles and the stub outputs switch most. The memory self-test reads all eleven macros in every cycle. The light case has clusters on each top port in 60% of slots and seeds on each bottom port in 50%.
+
+.. list-table:: Core and pad power at the fast corner, mW
+   :header-rows: 1
+
+   * - Mode
+     - 2.0, 130 MHz
+     - 2.1, 130 MHz
+     - 2.0, 115 MHz
+     - 2.1, 115 MHz
+   * - peak workload, whole run (sign-off's figure)
+     - 52.80
+     - 41.56
+     - 47.25
+     - 37.40
+   * - peak workload, traffic window
+     - 79.53
+     - 69.27
+     - not run
+     - not run
+   * - memory self-test, during the test (sign-off's figure at 130 MHz)
+     - 55.66
+     - 44.08
+     - not run
+     - not run
+   * - memory self-test, whole run
+     - 53.80
+     - 42.26
+     - 48.23
+     - 38.07
+   * - light case, whole run
+     - 51.33
+     - 40.37
+     - not run
+     - not run
+   * - scan shift at 25 MHz
+     - 29.74
+     - 30.51
+     - 29.74
+     - 30.51
+
+The figures that are not sign-off's come from ``make power-report`` (``build/power/7_eco/summary.txt``), which gave 52.787 mW for release 2.0's peak against sign-off's 52.80 mW and 41.250 mW for release 2.1's against 41.56 mW. The supply grid is checked at 1.25 times the peak and at 1.25 times the self-test's power during the test. Of the peak, 5.98 mW is drawn by the pad cells, nearly all by the ten 16 mA stub outputs, and the rest by the core grid. Scan shift draws a little more in release 2.1 because every clock gate is open while ``scan_en`` is high and the gates themselves are clocked.
+
 Monitor abstract
 ----------------
 

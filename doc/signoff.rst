@@ -256,7 +256,7 @@ Figures
 Supply at the peak workload
 ---------------------------
 
-The sign-off run takes the power at the fast corner, ``fast_1p32V_m40C``, where the current is highest (:doc:`plan`, Power). ``make supply-maps`` reads the supply run's drop and current results (``build/own/supply_run``, the grade's bench at 7.692 ns) and writes the text below (``doc/supply.rst``) and the two drop maps; ``make signoff`` renews them after the own checks, and the committed files come from the release 2.0 run r39, at the 130 MHz peak. The current of a supply pad is the sum of the currents that leave its feed point, the square of its connection to the core ring that the sign-off configuration names under ``[power]``. The six pads of a rail must carry the grid's load, the run's power less the pad cells' own, within 1%, or the target fails; a configuration with one VDD feed point left out is rejected (``make supply-maps-fails``). The worst items at 1.25 times the peak are those that the ``ir-em`` check judges, which passes only with every item under 70% of its LEF limit and the drop under 2%.
+The sign-off run takes the power at the fast corner, ``fast_1p32V_m40C``, where the current is highest (:doc:`plan`, Power). ``make supply-maps`` reads the supply run's drop and current results (``build/own/supply_run``, the grade's bench at 7.692 ns) and writes the text below (``doc/supply.rst``) and the two drop maps; ``make signoff`` renews them after the own checks, and the committed files come from the release 2.1 run r46, at the 130 MHz peak. The current of a supply pad is the sum of the currents that leave its feed point, the square of its connection to the core ring that the sign-off configuration names under ``[power]``. The six pads of a rail must carry the grid's load, the run's power less the pad cells' own, within 1%, or the target fails; a configuration with one VDD feed point left out is rejected (``make supply-maps-fails``). The worst items at 1.25 times the peak are those that the ``ir-em`` check judges, which passes only with every item under 70% of its LEF limit and the drop under 2%.
 
 .. include:: supply.rst
 

@@ -38,3 +38,10 @@ r36,comparator capture registers in the capture regions and the bank lead at 1.0
 r37,make signoff from a clean checkout (e8af9a5): stopped in the flow; started without --record,,,,,not run,,r35_grade.rst
 r38,make signoff from a clean checkout (dce9c13): stopped in the DRC's extra decks; slew and test-mode hold and removal failed under both limits; setup from the ECO stage's timing,+0.180,0.000,-0.487,0 over real,not finished,574731,r35_grade.rst
 r39,make signoff and make handoff from a clean checkout (95d4bbf): SIGNOFF OPEN under both limits; release 2.0 at 130 MHz; slack of the 130 MHz limits,+0.199,0.000,+0.138,0 over real,0,575159,r35_grade.rst
+r40,make signoff and make handoff from a clean checkout of release 2.0's release commit (d0c56ba): r39's layout; SIGNOFF FAIL under both limits on the lock alone (power goal added later),+0.199,0.000,+0.138,0 over real,0,575159,r40_power.rst
+r41,trial of the seed queue and register file clock gates to the clock tree stage (working tree before f55c939); placement estimate; 45.90 mW,+0.053,0.000,+0.100,,not run,,r40_power.rst
+r42,trial with the best-two write queue gates to the clock tree stage (f55c939); placement estimate; 42.31 mW,+0.042,0.000,+0.100,,not run,,r40_power.rst
+r43,r42's design to the ECO stage with part of sign-off (4814ebd): rtl stopped on a memory cell and clock slew failed; 41.29 mW,+0.277,0.000,+0.120,0 over real,not run,,r40_power.rst
+r44,make signoff from a clean checkout (11fac42): stopped in routing after r43,,,,,not run,,r40_power.rst
+r45,the fixes of r43 to the ECO stage with part of sign-off (b94d7bc): every group run passed; 41.56 mW,+0.096,0.000,+0.117,0 over real,not run,571592,r40_power.rst
+r46,make signoff and make handoff from a clean checkout (b94d7bc): SIGNOFF OPEN under both limits; release 2.1; 41.56 mW; slack of the 130 MHz limits,+0.096,0.000,+0.117,0 over real,0,571592,r40_power.rst
