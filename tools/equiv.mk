@@ -1,5 +1,6 @@
 # reference and check
 REFERENCE = gatesyn ref
+GATE_NETLIST = gatesyn -e
 EQUIVALENCE = eqcheck
 
 EQUIV_DIR := $(BUILD)/equiv
@@ -78,15 +79,11 @@ equiv-fails: $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/placed.v
 
 CI_TARGETS += equiv equiv-fails
 
-# Release 2.0's RTL as the reference: the clock gates of release 2.1 keep
-# the cycle behaviour of every register, so the placed netlist must equal
-# the RTL before them. The sources come from the release commit in this
-# checkout's history. The gated queue entries are registers of their own
-# now, with other names than the array rows they were, so the search pairs
-# them without names; it gets a longer budget, and the entries, which no
-# reset sets, may start from any value chosen after the reset.
+# Release 2.0's RTL as the reference. The clock gates of release 2.1 keep
+# the cycle behaviour of every register, so the current RTL and the placed
+# netlist must equal the RTL before them. The sources come from the release
+# commit in this checkout's history.
 EQUIV_BASE_COMMIT = d0c56ba
-EQUIV_BASE_SECONDS = 900
 EQUIV_BASE_DIR = $(EQUIV_DIR)/base_rtl
 $(EQUIV_INPUTS)/base.v: $(EQUIV_VIEWS) tools/equiv.mk
 	@rm -rf $(EQUIV_BASE_DIR) && mkdir -p $(EQUIV_BASE_DIR)
@@ -96,11 +93,68 @@ $(EQUIV_INPUTS)/base.v: $(EQUIV_VIEWS) tools/equiv.mk
 		$$($(PYTHON) scripts/rtl_files.py | tr ' ' '\n' | grep -v rtl/tdmon.sv) > $(abspath $(EQUIV_DIR))/base.log 2>&1 \
 		|| (grep -v SV-265 $(abspath $(EQUIV_DIR))/base.log | tail -20; exit 1)
 
+# The queue entries of the seed queue and the best-two write queue are
+# registers of their own under generate blocks now, where release 2.0 had
+# rows of arrays. Without their pairs the search finds no relation in the
+# budget, so equiv_names.py pairs them from the two references and gives
+# the candidate the old names. The names only guide the search.
+equiv_names = $(PYTHON) tools/equiv_names.py $(EQUIV_INPUTS)/base.v $(EQUIV_INPUTS)/ref.v $(1) $(2) $(3)
+
+# runs a job in its folder and passes on exit 0 alone
+# $(1): job, $(2): folder, $(3): what failed
+equiv_run = cd -P $(2) && $(EQUIVALENCE) --config $(1).yaml > $(1).out 2>&1; status=$$?; \
+	grep 'Verdict:' $(1).out | sed 's/.*Verdict: //'; \
+	test $$status -eq 0 || { tail -20 $(1).out; echo "$(3) (exit $$status)"; exit 1; }
+
+$(EQUIV_INPUTS)/placed_names.v $(EQUIV_DIR)/placed_names.map &: tools/equiv_names.py $(EQUIV_INPUTS)/base.v $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/placed.v
+	$(call equiv_names,$(EQUIV_INPUTS)/placed.v,$(EQUIV_INPUTS)/placed_names.v,$(EQUIV_DIR)/placed_names.map)
+
 .PHONY: equiv-base
-equiv-base: $(EQUIV_INPUTS)/base.v $(EQUIV_INPUTS)/placed.v
-	@$(call equiv_job,placed_base,,base)
-	@sed -i 's#placed_base.v#placed.v#; s#budget_wall_s: $(EQUIV_SECONDS)#budget_wall_s: $(EQUIV_BASE_SECONDS)#' $(EQUIV_DIR)/placed_base.yaml
-	@echo "unset_registers: chosen_after_reset" >> $(EQUIV_DIR)/placed_base.yaml
-	@cd -P $(EQUIV_DIR) && $(EQUIVALENCE) --config placed_base.yaml > placed_base.out 2>&1; status=$$?; \
-	grep 'Verdict:' placed_base.out | sed 's/.*Verdict: //'; \
-	test $$status -eq 0 || { tail -20 placed_base.out; echo "equivalence with release 2.0's RTL failed (exit $$status)"; exit 1; }
+equiv-base: $(EQUIV_INPUTS)/base.v $(EQUIV_INPUTS)/placed_names.v
+	@$(call equiv_job,placed_names,,base)
+	@$(call equiv_run,placed_names,$(EQUIV_DIR),equivalence of the placed netlist with release 2.0's RTL failed)
+
+# The current RTL as the candidate, in Yosys's gate cells, since the
+# checker takes word cells in the golden alone. Registers keep their names.
+EQUIV_RTL_DIR := $(BUILD)/equiv_rtl
+EQUIV_RTL_INPUTS := $(EQUIV_RTL_DIR)/in
+equiv_gates = $(GATE_NETLIST) "$(foreach lib,$(EQUIV_KIT_LIBS) $(EQUIV_VIEWS),read_liberty $(lib);) \
+	set_register_policy keep; set_keep_registers; set_design_rules -same_polarity; \
+	read_rtl -top maesteg -blackbox tdmon $(2); synthesize -dump blast=$(1) -stop_after blast" > $(1:.v=.log) 2>&1 \
+	|| (grep -v SV-265 $(1:.v=.log) | tail -20; exit 1)
+
+$(EQUIV_RTL_INPUTS)/current.gates.v: $(EQUIV_REF_FILES) $(EQUIV_VIEWS) tools/equiv.mk
+	@mkdir -p $(@D)
+	$(call equiv_gates,$@,$(EQUIV_REF_FILES))
+
+# the job's golden and libraries lie in its own inputs folder
+EQUIV_RTL_COPIES = $(addprefix $(EQUIV_RTL_INPUTS)/,base.v base.v.boxes $(notdir $(EQUIV_VIEWS)))
+$(EQUIV_RTL_COPIES) &: $(EQUIV_INPUTS)/base.v $(EQUIV_VIEWS)
+	@mkdir -p $(EQUIV_RTL_INPUTS)
+	cp $(EQUIV_INPUTS)/base.v $(EQUIV_INPUTS)/base.v.boxes $(EQUIV_VIEWS) $(EQUIV_RTL_INPUTS)/
+
+$(EQUIV_RTL_INPUTS)/current.v $(EQUIV_RTL_DIR)/names.map &: tools/equiv_names.py $(EQUIV_RTL_INPUTS)/current.gates.v $(EQUIV_INPUTS)/base.v $(EQUIV_INPUTS)/ref.v
+	$(call equiv_names,$(EQUIV_RTL_INPUTS)/current.gates.v,$(EQUIV_RTL_INPUTS)/current.v,$(EQUIV_RTL_DIR)/names.map)
+
+.PHONY: equiv-rtl-base equiv-rtl-base-fails
+equiv-rtl-base: $(EQUIV_RTL_COPIES) $(EQUIV_RTL_INPUTS)/current.v
+	@$(call equiv_job,current,$(EQUIV_RTL_DIR),base)
+	@echo "fine_cells: both" >> $(EQUIV_RTL_DIR)/current.yaml
+	@$(call equiv_run,current,$(EQUIV_RTL_DIR),equivalence of the current RTL with release 2.0's RTL failed)
+
+# The check must reject a copy of the current RTL whose capture gate in the
+# seed queue opens in phase 1 instead of phase 0.
+EQUIV_RTL_CHANGED = $(EQUIV_RTL_DIR)/changed
+equiv-rtl-base-fails: $(EQUIV_RTL_COPIES) $(EQUIV_INPUTS)/base.v $(EQUIV_INPUTS)/ref.v
+	@rm -rf $(EQUIV_RTL_CHANGED) && mkdir -p $(EQUIV_RTL_CHANGED)
+	cp --parents $(EQUIV_REF_FILES) $(EQUIV_RTL_CHANGED)/
+	sed -i "/u_capture_gate/,/);/s/(core_phase == 3'd0)/(core_phase == 3'd1)/" $(EQUIV_RTL_CHANGED)/rtl/seed_queue.sv
+	@if cmp -s rtl/seed_queue.sv $(EQUIV_RTL_CHANGED)/rtl/seed_queue.sv; then echo "the capture gate's line was not found"; exit 1; fi
+	$(call equiv_gates,$(EQUIV_RTL_INPUTS)/changed.gates.v,$(addprefix $(EQUIV_RTL_CHANGED)/,$(EQUIV_REF_FILES)))
+	$(call equiv_names,$(EQUIV_RTL_INPUTS)/changed.gates.v,$(EQUIV_RTL_INPUTS)/changed.v,$(EQUIV_RTL_DIR)/changed.map)
+	@$(call equiv_job,changed,$(EQUIV_RTL_DIR),base)
+	@echo "fine_cells: both" >> $(EQUIV_RTL_DIR)/changed.yaml
+	@cd -P $(EQUIV_RTL_DIR) && $(EQUIVALENCE) --config changed.yaml > changed.out 2>&1; status=$$?; \
+	grep 'Verdict:' changed.out | sed 's/.*Verdict: //'; \
+	if [ $$status -eq 1 ]; then echo "equivalence check rejected the changed RTL, as it must"; \
+	else tail -20 changed.out; echo "equivalence check did not reject the changed RTL (exit $$status)"; exit 1; fi
