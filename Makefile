@@ -184,6 +184,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINAL_DIR)/maesteg.gds $(GRADE_DESIGN)
 	$(MAKE) -j 5 THREADS=2 $(ECO_TIMING) $(CLOCK_TREES)
 	$(MAKE) supply-run
+	$(MAKE) supply-run-115
 	$(MAKE) supply-run-bist
 	@status=0; \
 	$(MAKE) -k -j 3 signoff-full signoff-115 antenna-strict || status=1; \

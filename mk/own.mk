@@ -1,7 +1,7 @@
 include tools/own.mk
 
 OWN_DIR := $(BUILD)/own
-OWN_CHECKS = scan-shift four-state bist-netlist ir-em ir-em-bist figures check-spares
+OWN_CHECKS = scan-shift four-state bist-netlist ir-em ir-em-115 ir-em-bist figures check-spares
 
 # inputs, each replaceable on the command line
 # The supply and figure checks read a copy of a sign-off run of the final
@@ -20,7 +20,7 @@ SRAM_MODELS = $(foreach model,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x
 	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist,$(LIB_DIR)/sg13g2_sram/verilog/$(model).v)
 KIT_MODELS = $(LIB_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(LIB_DIR)/sg13g2_io/verilog/sg13g2_io.v $(SRAM_MODELS) views/tdmon_model.sv
 
-.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) supply-run supply-run-bist
+.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) supply-run supply-run-115 supply-run-bist
 
 # the run that the supply and figure checks read
 supply-run: $(GRADE_DESIGN)
@@ -29,6 +29,16 @@ supply-run: $(GRADE_DESIGN)
 	cp $(SUPPLY_RUN_DIR)/report.json $(SUPPLY_COPY)/
 	cp $(SUPPLY_RUN_DIR)/ir/VDD.current.csv $(SUPPLY_RUN_DIR)/ir/VDD.voltage.csv \
 		$(SUPPLY_RUN_DIR)/ir/VSS.current.csv $(SUPPLY_RUN_DIR)/ir/VSS.voltage.csv $(SUPPLY_COPY)/ir/
+
+# the same for the 115 MHz part, whose traffic draws less but lasts longer
+SUPPLY_115_RUN_DIR = $(BUILD)/signoff/supply_115
+SUPPLY_115_COPY = $(OWN_DIR)/supply_run_115
+supply-run-115:
+	signoff run signoff/maesteg.toml --only bench,placement,power,ir -j 8 --out $(SUPPLY_115_RUN_DIR)
+	rm -rf $(SUPPLY_115_COPY) && mkdir -p $(SUPPLY_115_COPY)/ir
+	cp $(SUPPLY_115_RUN_DIR)/report.json $(SUPPLY_115_COPY)/
+	cp $(SUPPLY_115_RUN_DIR)/ir/VDD.current.csv $(SUPPLY_115_RUN_DIR)/ir/VDD.voltage.csv \
+		$(SUPPLY_115_RUN_DIR)/ir/VSS.current.csv $(SUPPLY_115_RUN_DIR)/ir/VSS.voltage.csv $(SUPPLY_115_COPY)/ir/
 
 # the same with the memory self-test as the workload, which reads all eleven
 # macros every cycle; its drop and current density are checked as the peak's
@@ -144,6 +154,9 @@ supply_check = $(PYTHON) scripts/check_supply.py --run $(1) --lef $(TECH_LEF) $(
 
 ir-em:
 	@$(call supply_check,$(IR_RUN))
+
+ir-em-115:
+	@$(call supply_check,$(SUPPLY_115_COPY))
 
 ir-em-bist:
 	@$(call supply_check,$(SUPPLY_BIST_COPY))

@@ -5,26 +5,30 @@ include tools/power.mk
 #   make power-report                       the ECO stage, every run below
 #   make power-report POWER_STAGE=3_cts     a trial at the clock tree stage
 #   make power-report POWER_FLOW_DIR=DIR    another build's layout
-# Runs: name, bench run, mode of the constraints, cases, core period. The
-# peak is the bench's workload; the memory self-test runs all eleven macros;
-# the light case is the bench's random case (clusters on each top port in
-# 60% of slots and seeds on each bottom port in 50%, against 100% in the
-# workload); scan shift runs the chains at 25 MHz. The 115 MHz part's peak
-# and self-test run at 8.695 ns. A sixth field counts only the span in which
-# that variable is high: the bench's measurement window of the workload's
-# traffic, and the self-test from start to end, where the whole run holds
-# the ring's set-up and read-out too.
+# Runs: name, bench run, mode of the constraints, cases, core period, and a
+# variable that bounds the span counted. The peak is the bench's workload
+# over its measurement window, from the opening to the closing MARK record,
+# which is the traffic that sign-off's power and drop take too; the whole
+# workload run, with its reset, configuration and drain, is reported beside
+# it. The memory self-test runs all eleven macros, whole and from start to
+# end of the test; the light case is the bench's random case (clusters on
+# each top port in 60% of slots and seeds on each bottom port in 50%,
+# against 100% in the workload); scan shift runs the chains at 25 MHz. The
+# 115 MHz part's runs take 8.695 ns.
 POWER_STAGE ?= 7_eco
 POWER_FLOW_DIR ?= $(FLOW_DIR)
 POWER_DIR ?= $(BUILD)/power/$(POWER_STAGE)
-POWER_RUNS = peak:workload:func:$(GRADE_CASES):$(GRADE_PERIOD_NS) bist:bist:bist:$(GRADE_CASES):$(GRADE_PERIOD_NS) \
+POWER_RUNS = peak:workload:func:$(GRADE_CASES):$(GRADE_PERIOD_NS):maesteg_tb.window_open \
+	workload:workload:func:$(GRADE_CASES):$(GRADE_PERIOD_NS) \
+	bist:bist:bist:$(GRADE_CASES):$(GRADE_PERIOD_NS) \
+	bist_window:bist:bist:$(GRADE_CASES):$(GRADE_PERIOD_NS):maesteg_tb.dut.\u_core/u_mbist/busy \
 	light:random:func:$(GRADE_CASES):$(GRADE_PERIOD_NS) \
-	peak_115:workload:115_func:tests/cases:8.695 bist_115:bist:115_bist:tests/cases:8.695 \
-	peak_window:workload:func:$(GRADE_CASES):$(GRADE_PERIOD_NS):maesteg_tb.window_open \
-	bist_window:bist:bist:$(GRADE_CASES):$(GRADE_PERIOD_NS):maesteg_tb.dut.\u_core/u_mbist/busy
+	peak_115:workload:115_func:tests/cases:8.695:maesteg_tb.window_open \
+	workload_115:workload:115_func:tests/cases:8.695 \
+	bist_115:bist:115_bist:tests/cases:8.695
 POWER_NETLIST = $(POWER_DIR)/netlist.v
 POWER_COUNTER = $(BUILD)/power/vcd_activity
-POWER_SUMMARY_ROWS = peak peak_window bist bist_window light shift peak_115 bist_115
+POWER_SUMMARY_ROWS = peak workload bist bist_window light shift peak_115 workload_115 bist_115
 
 .PHONY: power-report power-report-fails
 

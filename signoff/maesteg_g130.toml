@@ -1,21 +1,8 @@
-include = ["signoff/maesteg_g130.limits.toml", "signoff/maesteg_common.toml"]
-design = "build/grade/design.json"
+include = ["signoff/maesteg_g130.limits.toml", "signoff/maesteg_common.toml", "signoff/maesteg_g130_modes.toml"]
 
-[files]
-synth = "build/synth/maesteg.v"
-odb = "build/final/maesteg.odb"
-gds = "build/final/maesteg.gds"
-
-# modes, the first is the main one
-[[mode]]
-name = "func"
-sdc = ["constraints/maesteg_func.sdc"]
-[[mode]]
-name = "bist"
-sdc = ["constraints/maesteg_bist.sdc"]
-[[mode]]
-name = "shift"
-sdc = ["constraints/maesteg_shift.sdc"]
-[[mode]]
-name = "capture"
-sdc = ["constraints/maesteg_capture.sdc"]
+# Power and drop are taken over the workload's traffic: from the opening to
+# the closing MARK record of the bench's workload run at 7.692 ns, where the
+# bench's window_open variable rises and falls (make power-report, run peak).
+[power]
+from_ns = 54652.814
+to_ns = 73482.830

@@ -2,7 +2,7 @@
 # for the supply check at 1.25 times its power. Only the bench, placement,
 # power and ir groups are run (make supply-run-bist); the grade's own
 # configuration is the sign-off.
-include = "signoff/maesteg_g130.toml"
+include = ["signoff/maesteg_g130.limits.toml", "signoff/maesteg_common.toml", "signoff/maesteg_g130_modes.toml"]
 name = "maesteg_g130_bist"
 
 # The window is the self-test itself, from the rise of BUSY to its fall in
