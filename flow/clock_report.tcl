@@ -6,8 +6,35 @@ source $flow_dir/clock_trees.tcl
 set corner_name $::env(CORNER)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "7_eco"}]
 set sdc_file $root_dir/constraints/maesteg_func.sdc
-load_signoff_corner $stage $corner_name $build_dir/eco_wires/$corner_name.spef
-set report [open $build_dir/clock_trees_$corner_name.txt w]
+# stages before the ECO are timed on placement estimates, as a trial is judged
+if {$stage == "7_eco"} {
+  load_signoff_corner $stage $corner_name $build_dir/eco_wires/$corner_name.spef
+  set report_file $build_dir/clock_trees_$corner_name.txt
+} else {
+  lassign [dict get $corner_suffix $corner_name] cells pads srams monitor
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $io_lef
+  read_lef $bondpad_lef
+  foreach macro $sram_masters {
+    read_lef $pdk_dir/sg13g2_sram/lef/$macro.lef
+  }
+  read_lef $root_dir/views/tdmon.lef
+  read_liberty $cell_lib_dir/sg13g2_stdcell_$cells.lib
+  read_liberty $pdk_dir/sg13g2_io/lib/sg13g2_io_$pads.lib
+  foreach macro $sram_masters {
+    read_liberty $pdk_dir/sg13g2_sram/lib/${macro}_$srams.lib
+  }
+  read_liberty $root_dir/views/tdmon_$monitor.lib
+  read_db $build_dir/$stage.odb
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  set report_file $build_dir/clock_trees_${corner_name}_$stage.txt
+}
+set report [open $report_file w]
 
 proc arrival_figures {pins} {
   set arrivals [lsort -real -index 0 [lmap pin $pins {list [get_property $pin arrival_max_rise] [get_full_name $pin]}]]
@@ -49,15 +76,22 @@ foreach name {core bank bist xing ring} {
 }
 # registers behind the register tree's clock gates
 set gated {}
+set gated_latches 0
 foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp*" *] {
   if {[get_full_name $gate] == "u_core/u_clock_reset/u_bist_gate/u_cell"} {
     continue
   }
-  lappend gated {*}[tree_sinks [output_net $gate]]
+  foreach pin [tree_sinks [output_net $gate]] {
+    if {[string match scan_lockup_* [get_full_name $pin]]} {
+      incr gated_latches
+    } else {
+      lappend gated $pin
+    }
+  }
 }
 if {$gated != {}} {
   lassign [arrival_figures $gated] count low earliest mean high latest
-  puts $report [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f %8d" gated $count $low $mean $high [expr {$high - $low}] 0]
+  puts $report [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f %8d" gated $count $low $mean $high [expr {$high - $low}] $gated_latches]
   lappend extremes "gated earliest $earliest" "gated latest $latest"
   set registers $gated
   foreach pin [tree_sinks [output_net [get_cells core_clock_root*]]] {
@@ -67,10 +101,33 @@ if {$gated != {}} {
   }
   lassign [arrival_figures $registers] count low earliest mean high latest
   puts $report [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f %8d" registers $count $low $mean $high [expr {$high - $low}] 0]
+
+  # the same without the read captures whose clocks the ECO delays on purpose
+  set balanced {}
+  set delayed 0
+  foreach pin $registers {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+    if {[string match read_capture_delay* [get_full_name $driver]]} {
+      incr delayed
+    } else {
+      lappend balanced $pin
+    }
+  }
+  lassign [arrival_figures $balanced] count low earliest mean high latest
+  puts $report [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f %8d" undelayed $count $low $mean $high [expr {$high - $low}] 0]
+  puts $report "read captures delayed on purpose $delayed"
+  lappend extremes "undelayed earliest $earliest" "undelayed latest $latest"
 }
 puts $report [join $extremes "\n"]
 puts $report [format "bank lead %.3f ns" [expr {$tree_mean(core) - $tree_mean(bank)}]]
 puts $report [format "crossing tree after core registers %.3f ns" [expr {$tree_mean(xing) - $tree_mean(core)}]]
+set hold_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+puts $report "hold buffers $hold_buffers"
 
 # registers at both ends of the paths between the core and crossing clocks
 proc clock_pin {pin} {
@@ -101,5 +158,5 @@ foreach {from to} {core_clk xing_clk xing_clk core_clk} {
   }
 }
 close $report
-puts [read [set file [open $build_dir/clock_trees_$corner_name.txt]]]
+puts [read [set file [open $report_file]]]
 close $file
