@@ -1027,6 +1027,46 @@ def case_overload(groups):
     return case
 
 
+# one seed and both top clusters in a crossing, a search of one cycle that gives two stubs
+def pair(segment, rng, slot, xparity):
+    strip = rng.choice((254, 255, 256, 257))
+    segment.top(slot, rng.randrange(max(strip - 12, 244), 256), rng.randrange(1, 4), xparity)
+    segment.top(slot, rng.randrange(256, min(strip + 12, 268) + 1), rng.randrange(1, 4), xparity)
+    segment.seed(slot, 0, strip, rng.randrange(1, 4), xparity)
+
+
+def case_burst(groups):
+    case = Case("burst", 113)
+    rng = case.random
+    segment = case.reset()
+    segment.rreset(0, 4)
+    last, near = setup_common(case, segment, windows=((-12, 8 * groups - 7), (-128, 255)), pt_limit=0xFFFF)
+    first = after_ring(segment, last)
+
+    # The row B searches of a lead slot and a slow slot hold back the one-cycle searches of the next four
+    # slots until the first of them is about to expire, so that those four start in consecutive cycles
+    # just after the slow slot closes with three stubs.
+    for index in range(8):
+        slot = first + 24 * index
+        segment.top(slot, rng.randrange(244, 256), 1, index % 2)
+        segment.seed(slot, 1, rng.choice(near[1][:2]), 1, index % 2)
+
+        slot += 1
+        odd = rng.randrange(2)
+        segment.top(slot, rng.randrange(244, 256), rng.randrange(1, 4), odd)
+        segment.top(slot, rng.randrange(256, 268), rng.randrange(1, 4), 1 - odd)
+        for row in range(2):
+            segment.seed(slot, row, rng.choice(near[row][:2]), rng.randrange(1, 4), odd)
+            segment.seed(slot, row, rng.choice(near[row][2:]), rng.randrange(1, 4), 1 - odd)
+
+        for slot in range(slot + 1, slot + 7):
+            pair(segment, rng, slot, rng.randrange(2))
+
+    segment.ensure(first + 24 * 8 + 10)
+    segment.read_counters(first + 24 * 8 + 10, (0x25, 0x26, 0x27, 0x28, 0x29, 0x2A))
+    return case
+
+
 def case_wrap(groups):
     case = Case("wrap", 110)
     rng = case.random
@@ -1249,7 +1289,7 @@ def case_mask(groups):
 
 
 CASES = [case_workload, case_latency, case_reset_chip, case_reset_domains, case_errors, case_config,
-         case_bist, case_edges, case_overload, case_wrap, case_random, case_mask]
+         case_bist, case_edges, case_overload, case_wrap, case_random, case_mask, case_burst]
 
 
 def generate(out):
