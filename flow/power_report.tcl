@@ -19,8 +19,18 @@ read_lef $root_dir/views/tdmon.lef
 lassign [dict get $corner_suffix fast] cells pads srams monitor
 read_liberty $signoff_cell_lib_dir/sg13g2_stdcell_$cells.lib
 read_liberty $pdk_dir/sg13g2_io/lib/sg13g2_io_$pads.lib
+# The memories are read from copies whose read data arcs are combinational.
+# OpenSTA drops the simulated activity of a data output that keeps its edge
+# arc, and that of every load on its net.
 foreach macro $sram_masters {
-  read_liberty $pdk_dir/sg13g2_sram/lib/${macro}_$srams.lib
+  set library [open $pdk_dir/sg13g2_sram/lib/${macro}_$srams.lib]
+  set text [regsub -all {timing_type\s*:\s*rising_edge} [read $library] {timing_type : combinational}]
+  close $library
+  set copy [file tempfile copy_name .lib]
+  puts $copy $text
+  close $copy
+  read_liberty $copy_name
+  file delete $copy_name
 }
 read_liberty $root_dir/views/tdmon_$monitor.lib
 read_def $build_dir/$stage.def
@@ -34,58 +44,6 @@ if {$stage == "7_eco"} {
   if {![string match {2_*} $stage]} { set_propagated_clock [all_clocks] }
   estimate_parasitics -placement
   set wires "placement estimate"
-}
-
-# activity
-# Every net takes its toggle rate and time at one from the table, on all its
-# pins, and a table that lacks more than one net in a thousand is refused.
-set table [open $activity_file]
-gets $table
-set rates [dict create]
-set window_ns 0.0
-while {[gets $table line] >= 0} {
-  set fields [split $line \t]
-  if {[lindex $fields 0] eq "window"} {
-    set window_ns [expr {([lindex $fields 2] - [lindex $fields 1]) / 1000.0}]
-    continue
-  }
-  lassign $fields name toggles high unknown
-  dict set rates [string map {\\ {}} $name] [list $toggles $high $unknown]
-}
-close $table
-if {$window_ns <= 0.0} {
-  puts "Error: no window in $activity_file"
-  exit 1
-}
-set known_ns [expr {$window_ns * 1000.0}]
-
-set nets_total 0
-set nets_missing {}
-foreach net [get_nets *] {
-  set name [string map {\\ {}} [get_full_name $net]]
-  set pins [get_pins -quiet -of_objects $net]
-  set ports [get_ports -quiet $name]
-  if {[llength $pins] == 0 && [llength $ports] == 0} continue
-  incr nets_total
-  if {![dict exists $rates $name]} {
-    lappend nets_missing $name
-    continue
-  }
-  lassign [dict get $rates $name] toggles high unknown
-  set span [expr {$window_ns * 1000.0 - $unknown}]
-  set duty [expr {$span > 0 ? double($high) / $span : 0.5}]
-  set density [expr {$toggles / $window_ns}]
-  if {[llength $pins]} {
-    set_power_activity -pins $pins -density $density -duty $duty
-  }
-  if {[llength $ports] && [get_property [lindex $ports 0] direction] eq "input"} {
-    set_power_activity -input_ports $ports -density $density -duty $duty
-  }
-}
-
-if {[llength $nets_missing] * 1000 > $nets_total} {
-  puts "Error: [llength $nets_missing] of $nets_total nets have no activity, such as [lrange $nets_missing 0 4]"
-  exit 1
 }
 
 # groups
@@ -290,6 +248,65 @@ foreach pad [get_cells -quiet -filter "ref_name =~ sg13g2_IOPadOut*" *] {
   lappend pins {*}[get_pins -quiet -of_objects $pad -filter "direction == input"]
 }
 claim_fanin "output ports" $pins
+
+# The clocks are removed once the trees are grouped, so that every pin takes
+# its activity from the table. Kept, they would reach the memories' read data
+# through the combinational arcs.
+delete_clock [all_clocks]
+
+# activity
+# Every net takes its toggle rate and time at one from the table, on all its
+# pins, and a table that lacks more than one net in a thousand is refused.
+# Time at x or z counts as time at zero, as in a two-state simulation.
+# OpenSTA weighs a register's clock pin power by the chance that its data
+# input equals its output, taking the two as independent, so a duty of 0.5 on
+# a register that holds an unknown level would halve that power.
+set table [open $activity_file]
+gets $table
+set rates [dict create]
+set window_ns 0.0
+while {[gets $table line] >= 0} {
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "window"} {
+    set window_ns [expr {([lindex $fields 2] - [lindex $fields 1]) / 1000.0}]
+    continue
+  }
+  lassign $fields name toggles high unknown
+  dict set rates [string map {\\ {}} $name] [list $toggles $high $unknown]
+}
+close $table
+if {$window_ns <= 0.0} {
+  puts "Error: no window in $activity_file"
+  exit 1
+}
+
+set nets_total 0
+set nets_missing {}
+foreach net [get_nets *] {
+  set name [string map {\\ {}} [get_full_name $net]]
+  set pins [get_pins -quiet -of_objects $net]
+  set ports [get_ports -quiet $name]
+  if {[llength $pins] == 0 && [llength $ports] == 0} continue
+  incr nets_total
+  if {![dict exists $rates $name]} {
+    lappend nets_missing $name
+    continue
+  }
+  lassign [dict get $rates $name] toggles high
+  set duty [expr {double($high) / ($window_ns * 1000.0)}]
+  set density [expr {$toggles / $window_ns}]
+  if {[llength $pins]} {
+    set_power_activity -pins $pins -density $density -duty $duty
+  }
+  if {[llength $ports] && [get_property [lindex $ports 0] direction] eq "input"} {
+    set_power_activity -input_ports $ports -density $density -duty $duty
+  }
+}
+
+if {[llength $nets_missing] * 1000 > $nets_total} {
+  puts "Error: [llength $nets_missing] of $nets_total nets have no activity, such as [lrange $nets_missing 0 4]"
+  exit 1
+}
 
 set total {0 0 0 0}
 foreach inst [get_cells *] {
