@@ -30,7 +30,7 @@ POWER_NETLIST = $(POWER_DIR)/netlist.v
 POWER_COUNTER = $(BUILD)/power/vcd_activity
 POWER_SUMMARY_ROWS = peak workload bist bist_window light shift peak_115 workload_115 bist_115
 
-.PHONY: power-report power-report-fails
+.PHONY: power-report power-report-fails power-window power-window-fails
 
 $(POWER_COUNTER): scripts/vcd_activity.cpp
 	@mkdir -p $(@D)
@@ -77,11 +77,23 @@ $(POWER_DIR)/shift.txt: $(POWER_DIR)/shift.tsv $(POWER_FLOW_DIR)/$(POWER_STAGE).
 		&& ! grep -q '^Error' $(POWER_DIR)/shift.report.log && test -s $@ \
 		|| { tail -n 20 $(POWER_DIR)/shift.report.log; rm -f $@; exit 1; }
 
-power-report: $(foreach row,$(POWER_SUMMARY_ROWS),$(POWER_DIR)/$(row).txt) scripts/power_summary.py
+# Sign-off's power windows are fixed times, so they are held to the window
+# that the bench opens and closes in the same runs.
+power-window: $(POWER_DIR)/peak.tsv $(POWER_DIR)/peak_115.tsv scripts/check_power_window.py
+	$(PYTHON) scripts/check_power_window.py --activity $(POWER_DIR)/peak.tsv --config signoff/maesteg_g130.toml
+	$(PYTHON) scripts/check_power_window.py --activity $(POWER_DIR)/peak_115.tsv --config signoff/maesteg.toml
+
+# the check must refuse the 115 MHz window against the 130 MHz run
+power-window-fails: $(POWER_DIR)/peak.tsv scripts/check_power_window.py
+	@if $(PYTHON) scripts/check_power_window.py --activity $(POWER_DIR)/peak.tsv --config signoff/maesteg.toml; then \
+		echo "power window check accepted another period's window"; exit 1; \
+	else echo "power window check refused another period's window, as it must"; fi
+
+power-report: $(foreach row,$(POWER_SUMMARY_ROWS),$(POWER_DIR)/$(row).txt) scripts/power_summary.py power-window
 	$(PYTHON) scripts/power_summary.py --out $(POWER_DIR)/summary.txt $(foreach row,$(POWER_SUMMARY_ROWS),$(row)=$(POWER_DIR)/$(row).txt)
 
 # the report must refuse an activity table that lacks nets
-power-report-fails: $(POWER_DIR)/peak.tsv
+power-report-fails: $(POWER_DIR)/peak.tsv power-window-fails
 	@head -n 1000 $(POWER_DIR)/peak.tsv > $(POWER_DIR)/cut.tsv && tail -n 1 $(POWER_DIR)/peak.tsv >> $(POWER_DIR)/cut.tsv; \
 	if FLOW_BUILD=$(POWER_FLOW_DIR) STAGE=$(POWER_STAGE) MODE=func ACTIVITY=$(POWER_DIR)/cut.tsv REPORT=$(POWER_DIR)/cut.txt \
 		$(POWER_ENGINE) flow/power_report.tcl > $(POWER_DIR)/cut.report.log 2>&1 && ! grep -q '^Error' $(POWER_DIR)/cut.report.log; then \
