@@ -49,6 +49,8 @@ proc arrival_figures {pins} {
 puts $report "corner $corner_name"
 puts $report [format "%-10s %6s %8s %8s %8s %8s %8s" tree sinks min_ns mean_ns max_ns skew_ns latches]
 set extremes {}
+# a macro clock pin on a register tree is reported apart
+set macro_pins {}
 foreach name {core bank bist xing ring} {
   set root [get_cells ${name}_clock_root*]
   if {[llength $root] != 1} {
@@ -61,6 +63,8 @@ foreach name {core bank bist xing ring} {
   foreach pin [tree_sinks [output_net $root]] {
     if {[string match scan_lockup_* [get_full_name $pin]]} {
       incr latches
+    } elseif {$name != "bank" && [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend macro_pins $pin
     } else {
       lappend sinks $pin
     }
@@ -95,7 +99,7 @@ if {$gated != {}} {
   lappend extremes "gated earliest $earliest" "gated latest $latest"
   set registers $gated
   foreach pin [tree_sinks [output_net [get_cells core_clock_root*]]] {
-    if {![string match scan_lockup_* [get_full_name $pin]]} {
+    if {![string match scan_lockup_* [get_full_name $pin]] && $pin ni $macro_pins} {
       lappend registers $pin
     }
   }
@@ -118,8 +122,16 @@ if {$gated != {}} {
   puts $report "read captures delayed on purpose $delayed"
   lappend extremes "undelayed earliest $earliest" "undelayed latest $latest"
 }
+foreach pin $macro_pins {
+  puts $report [format "macro clock pin on a register tree %s %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
 puts $report [join $extremes "\n"]
 puts $report [format "bank lead %.3f ns" [expr {$tree_mean(core) - $tree_mean(bank)}]]
+# each macro clock pin of the bank branch against the register tree's mean
+foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} \
+    [tree_sinks [output_net [get_cells bank_clock_root*]]]] {
+  puts $report [format "lead %-40s %.3f ns" [get_full_name $pin] [expr {$tree_mean(core) - [get_property $pin arrival_max_rise]}]]
+}
 puts $report [format "crossing tree after core registers %.3f ns" [expr {$tree_mean(xing) - $tree_mean(core)}]]
 set hold_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -18,7 +18,9 @@ proc pin_location {pin} {
 set pad [get_cells -of_objects [get_nets -of_objects [get_ports clk_core]]]
 set core_pad_net [output_net $pad]
 # The BIST clock gate and the test clock muxes take the tap branch; the
-# clock gates of registers are sinks of the register tree.
+# clock gates of registers are sinks of the register tree. The FIFO's write
+# port joins the register tree too: its inputs come from registers, and the
+# bank lead is needed only on reads into registers.
 set clock_control_cells {
   u_core/u_clock_reset/u_bist_gate/u_cell
   u_core/u_clock_reset/u_xing_mux/u_cell
@@ -31,7 +33,9 @@ set register_gates {}
 foreach pin [get_pins -of_objects $core_pad_net -filter "direction==input"] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
-  if {[string match RM_IHPSG13_* $master]} {
+  if {[get_full_name $pin] == "u_core/u_stub_ram/u_macro/A_CLK"} {
+    lappend register_pins $pin
+  } elseif {[string match RM_IHPSG13_* $master]} {
     lappend macro_pins $pin
   } elseif {[get_full_name $cell] in $clock_control_cells} {
     lappend tap_pins $pin
@@ -111,12 +115,18 @@ set tree_nets {}
 foreach {name net} $root_nets {
   lappend tree_nets [get_full_name $net]
 }
-# the net behind each register clock gate gets a tree of its own, which the
-# builder balances against the rest of the register tree
+# The trees behind the register clock gates are built first. The register
+# tree then sees the delay behind each gate and taps the gate that much
+# earlier; built in one call, it took the gates for ordinary sinks.
+set gated_nets {}
 foreach gate $register_gates {
-  lappend tree_nets [get_full_name [output_net $gate]]
+  lappend gated_nets [get_full_name [output_net $gate]]
 }
 puts "register clock gates: [llength $register_gates]"
+clock_tree_synthesis -clk_nets $gated_nets \
+  -buf_list $clock_buffer_cells -root_buf $clock_root_cell \
+  -sink_clustering_size $clock_cluster_size \
+  -max_skew $clock_max_skew -apply_ndr none -no_tree_balance
 clock_tree_synthesis -clk_nets $tree_nets \
   -buf_list $clock_buffer_cells -root_buf $clock_root_cell \
   -sink_clustering_size $clock_cluster_size \
@@ -176,6 +186,18 @@ foreach {name net} $root_nets {
   match_root $name $net $sinks($name) $goal
 }
 
+# gated registers against the rest of the register tree
+estimate_parasitics -placement
+set gated_sinks {}
+foreach gate $register_gates {
+  lappend gated_sinks {*}[tree_sinks [output_net $gate]]
+}
+set gated_offset [expr {[mean_arrival $gated_sinks] - [mean_arrival $sinks(register)]}]
+puts [format "clock pins behind the register clock gates: %d, %.3f ns after the register tree" [llength $gated_sinks] $gated_offset]
+if {abs($gated_offset) > $clock_gate_balance} {
+  check_fail [format "gated registers %.3f ns off the register tree" $gated_offset]
+}
+
 # spare flops, free until the tree reached their clock pins, are kept from here on
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
@@ -202,6 +224,7 @@ puts "tree setup_wns [format %.3f [worst_slack -max]] hold_wns [format %.3f [wor
 if {[info exists ::env(REPAIR_HOOK)]} {
   source $::env(REPAIR_HOOK)
 }
+hold_margin_at_macros
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

@@ -332,9 +332,10 @@ puts "clock leaves moved: $moved_leaves"
 if {[info exists ::env(REPAIR_HOOK)]} {
   source $::env(REPAIR_HOOK)
 }
+hold_margin_at_macros
 repair_design
 repair_timing -setup -setup_margin 0.0 -hold_margin $hold_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 
 # read data captured late

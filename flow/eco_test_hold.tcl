@@ -92,6 +92,7 @@ global_route -start_incremental
 if {[info exists ::env(REPAIR_HOOK)]} {
   source $::env(REPAIR_HOOK)
 }
+hold_margin_at_macros
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 foreach net $held_nets {
   unset_dont_touch $net

@@ -104,3 +104,11 @@ proc load_stage {name {corners single}} {
   read_sdc $sdc_file
   source $platform_dir/setRC.tcl
 }
+
+# hold at the macros' inputs, kept by the repairs that follow
+proc hold_margin_at_macros {} {
+  global macro_hold_margin hold_margin hold_uncertainty
+  set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+  set clock_pins [get_pins -of_objects $macros -filter "direction==input && is_clock"]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin - $hold_margin}] $clock_pins
+}

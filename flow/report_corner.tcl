@@ -21,6 +21,25 @@ if {$mode == "capture"} {
     puts $summary [format "scan_en_%s %.4f %s" $kind [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   }
 }
+# The SRAM inputs must keep the hold margin that their Liberty lacks, which
+# the repairs held as hold uncertainty at the macros' clock pins.
+if {$corner_name == "fast"} {
+  set worst_pin ""
+  set worst_slack 1e30
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction==input && !is_clock"] {
+    set slack [get_property $pin slack_min]
+    if {$slack != "" && $slack < $worst_slack} {
+      set worst_slack $slack
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts $summary [format "macro_input_hold %.4f %s" $worst_slack $worst_pin]
+  if {$worst_slack < $macro_hold_margin} {
+    close $summary
+    puts [format "Error: hold at %s is %.3f ns, under the SRAM margin of %.3f ns" $worst_pin $worst_slack $macro_hold_margin]
+    exit 1
+  }
+}
 close $summary
 puts [read [set file [open $build_dir/eco_timing_${mode}_$corner_name.txt]]]
 close $file

@@ -8,6 +8,7 @@ set clock_delay_cell sg13g2_buf_4
 set clock_cell_inset 20.0
 set lockup_clock_cell sg13g2_buf_4
 set clock_delay_step 0.1
+set clock_gate_balance 0.1
 # The banks lead the registers, because their read data arrives 6.6 ns after
 # their clock at the slow corner and crosses a channel to its capture register.
 set bank_clock_lead 1.3
@@ -28,9 +29,17 @@ set macro_pin_reach 100.0
 set macro_output_cap 0.064
 
 # repair after the tree
-# IHP's SRAM inputs need about 0.1 ns of hold beyond their Liberty figure.
+# IHP's SRAM inputs need about 0.1 ns of hold beyond their Liberty figure,
+# which the repairs see as hold uncertainty at the macros' clock pins, on top
+# of the specification's 50 ps. Other ends keep 30 ps in hand, against the
+# 5 ps by which the flow's extraction and sign-off's have differed.
 set setup_margin 0.05
-set hold_margin 0.1
+set hold_margin 0.03
+set macro_hold_margin 0.1
+set hold_uncertainty 0.05
+# Hold repair on routed wires keeps this much setup slack, so that its delay
+# cells go on the short branches of a net rather than before the branch.
+set hold_setup_margin 0.25
 
 # routing
 set route_layers Metal2-Metal5

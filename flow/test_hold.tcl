@@ -16,6 +16,7 @@ puts [format "mode %s before: setup_wns %.3f hold_wns %.3f" $mode [worst_slack -
 if {[info exists ::env(REPAIR_HOOK)]} {
   source $::env(REPAIR_HOOK)
 }
+hold_margin_at_macros
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_connect
