@@ -302,3 +302,82 @@ The power plan of release 2.1 (:doc:`plan`, Release 2.1) was reviewed against th
      - ``make power-report`` on r39 and the trials
 
 Points that the review found unclear were settled as follows. The scan stitch treats a gated tree as part of the register tree, and shift hold between gated and ungated registers is timed in shift mode on sign-off's wires like any other. The bank lead and each bank's read are reported again for the release layout. ``scan_en`` is a port of ``maesteg_core`` already, and the bench already compiles the kit's gate model for the BIST gate. The hand-off's chain record is rebuilt with the layout, and test patterns must be generated from it anew. The spare pool is a fresh one on the new base layers. ``ID`` still does not tell release 2.1 from release 2.0 (G5). The self-test's supply check uses the same bars as the peak's: 2% drop and 70% of the current density bar at 1.25 times its power.
+
+Release 2.2 was planned from six faults found in release 2.1's records, listed first below. Its plan (:doc:`plan`, Release 2.2) was then reviewed against the specification and the limits of both grades alone, with release 2.1's clock and power reports and the draft clock tree script: what the power window covers, the gated trees and their enables, the FIFO's write clock, the hold margins, the self-test's supply check and what a hand-off needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - ``power_mw``, the ``ir`` check and the supply checks at 1.25 times the power averaged the whole workload run, of which the traffic is less than a fifth. Release 2.1's traffic draws 69.27 mW and release 2.0's 79.53 mW, against the 41.56 and 52.80 mW given as the peak, so every drop and current density given at 1.25 times the peak was taken at a diluted power.
+     - Both configurations take the power over the workload's window at their period, the goal is re-based to 71.5 mW over it, and the 115 MHz part gets its own supply check. Earlier releases' supply figures carry a note.
+     - ``make supply-run``, ``supply-run-115``, ``ir-em``, ``ir-em-115`` and ``power-window`` in the release run
+   * - F2
+     - medium
+     - The gated registers arrived 0.71 ns after the ungated ones at slow, which cost 768 hold buffers more than release 2.0. The clock tree script and the plan said that the builder balanced them.
+     - The gated trees are built before the register tree, which then taps each gate early by the delay behind it, and the clock tree stage fails if the gated registers' mean is more than 0.1 ns off the register tree's.
+     - the clock tree stage's check and ``make clock-trees`` in the release run
+   * - F3
+     - medium
+     - The worst 130 MHz path, ``xing_run`` into the FIFO's ``A_MEN`` (+0.100 ns), was given up to layout variation. It carried the bank lead on the FIFO's write clock and 1.33 ns of hold delay cells on a stretch shared with a short hold path.
+     - ``A_CLK`` joins the register tree, and hold repair on routed wires keeps 0.25 ns of setup slack, so its delay cells go on the short branches.
+     - ``make path-classes`` (``fifo_inputs``) in the release run
+   * - F4
+     - low
+     - The bench never queues more than three stubs in the best-two write queue of 16 entries, and a surviving mutant differs only with 14 queued.
+     - The ``burst`` case drives the queue to 7 entries at both periods, and a proof on ``best_two`` shows that 7 is its bound. The design is unchanged.
+     - ``make sim`` on ``burst`` at both periods, ``make queue-bound``
+   * - F5
+     - low
+     - The proof of the release netlist against release 2.0's RTL ended inconclusive, because the queue entries were renamed.
+     - The checker gets the entries' old names, generated from the two references.
+     - ``make equiv-rtl-base``, ``equiv-base`` and ``equiv-rtl-base-fails``
+   * - F6
+     - low
+     - The power report gave 0.31 mW less than sign-off on release 2.1. A register holding an unknown level got half its clock pin power, and the memories' edge arcs dropped the activity of their read data.
+     - Unknown time counts as low, and the memories are read with combinational read arcs.
+     - ``make power-report`` against sign-off in the release run
+   * - M1
+     - high
+     - The draft gives the builder the gates as plain sinks and no step compares the gated registers with the others, so release 2.1's 0.71 ns could come back unseen. The delay behind a gate ranges from 0.52 to 0.89 ns, so even matched means leave 0.37 ns of spread unless each gate is tapped at its own time.
+     - The builder counts the delay behind a gate once that gate's tree stands, and taps each gate at its own time (the trials ended with the two means within 0.01 ns). The clock tree stage now fails on more than 0.1 ns between the means.
+     - the clock tree stage's check; ``make clock-trees``
+   * - M2
+     - medium
+     - Tapping the gates earlier takes about 0.7 ns from every gate enable's setup, and balancing the gated registers takes 0.6 ns from paths into them, such as the crossing path into the register file's counters (+0.163 ns in release 2.1, which would fall to about -0.43 ns on the same wires).
+     - Both are timed by sign-off and repaired like any other path, and the enables are a class of their own in the path report.
+     - sign-off's ``slack`` and ``make path-classes`` (``clock_gate_enables``) in the release run
+   * - M3
+     - medium
+     - Between clocks the crossing-to-core hold uncertainty replaces the pin uncertainty at the macros, so the FIFO's write enable and write strobe from the crossing domain are repaired to 0.55 ns and not to 0.65 ns.
+     - The ECO's timing at the fast corner fails when any macro input keeps less than 0.1 ns of hold on the final wires.
+     - ``macro_input_hold`` in ``make eco-timing``
+   * - M4
+     - medium
+     - Nothing checks the final hold margins, and an end whose only place for delay has less than 0.25 ns of setup slack would be left failing.
+     - Sign-off times hold in every mode at both corners, so an end left failing fails the release, and the macro inputs are checked as in M3.
+     - sign-off's ``slack`` in the release run; ``make eco-timing``
+   * - M5
+     - medium
+     - The window is two fixed times from one simulation. If the bench's traffic moved by one ring frame (3.2 us), ``power_mw`` would read about 63 mW and pass wrongly.
+     - ``make power-window`` holds each configuration's window to the window that the power report's peak runs find, and fails on a difference.
+     - ``make power-window`` and ``power-window-fails``
+   * - M6
+     - medium
+     - The self-test run shows the banks' port B enabled in 1.6% of cycles, so its supply check may not see the test's own accesses.
+     - No fault in the check: the self-test drives the macros' BIST ports, whose clock pins and enables the memories' Liberty prices apart from the functional ports, and sign-off's self-test power includes them. The power report's port table shows the functional ports only, which is listed in the README.
+     - ``make ir-em-bist`` in the release run
+   * - M7
+     - low
+     - The bank lead of 1.3 ns was not worked out again once the FIFO's write clock left the bank branch; a slightly larger lead would lift the bank reads.
+     - The lead stays. The bank reads keep about +0.2 ns, and a larger lead comes off every path into the banks and the factor tables.
+     - ``make path-classes`` (``bank_read``, ``bank_inputs``) in the release run
+
+Points that the review found unclear were settled as follows. The FIFO reads an entry only when it was written at or before edge *C*\ :sub:`m` - 2 (:doc:`interface`, stub output rule 7), so a write and a read of the same address are a cycle or more apart, 6.15 ns at slow with the write clock now later than the read clock. The memories' Liberty gives no timing between their two clocks, and gate-level simulation runs without delays, so that separation is not checked. Lock-up latches are counted apart from the registers in the clock report. Hold is repaired in the functional mode at the clock tree, global route and ECO stages and in shift and capture at the clock tree and ECO stages; the self-test mode has the functional clocks and is timed by sign-off. The pads' own supply and simultaneous switching of the stub outputs are not part of the supply check, and ``ID`` still does not tell the releases apart (G5).

@@ -772,9 +772,207 @@ Both trials ran from synthesis to the clock tree and its repair at four threads,
 
 The seed queue's registers fell from 5.58 to 1.05 mW and the register file's from 2.17 to 0.44 mW, close to the estimates. The register file counters that count at the peak still clock in those cycles, and the estimate had taken them as stopped (:doc:`design_review`, L2). Scaled by release 2.0's ratio of final to clock tree stage, r41 would end near 44.6 mW, 2.9 mW under the goal. The best-two write queue takes another 2.7 mW of registers and 0.7 mW of clock network, and r42 ends near 41.1 mW, so it went into the release for margin. The crossbar and lane cuts, which change register values, were not needed. The first trial had left the new gates on the tap branch with no tree behind them (3.9 ns slew at the registers, -2.1 ns setup after the tree), which the change to ``flow/cts.tcl`` below fixed before r41's figures were taken.
 
-The clock tree takes each register clock gate as a sink of the register tree and builds a tree of its own behind it (``flow/cts.tcl``), which the tree builder balances against the rest of the register tree; the BIST gate and the test clock muxes stay on the tap branch.
+The clock tree takes each register clock gate as a sink of the register tree and builds a tree of its own behind it (``flow/cts.tcl``); the BIST gate and the test clock muxes stay on the tap branch. In release 2.1 the register tree and the trees behind the gates were built in one call, so the register tree was sized before the gated trees existed and took each gate's clock pin as an ordinary sink. Nothing matched the gated registers to the others, and they arrived 0.71 ns late at the slow corner (Release 2.2 below).
 
 Test, supply and the 115 MHz part
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The gates are transparent while ``scan_en`` is high, so scan shift and the chains are unchanged; in capture they gate as in function. The memory self-test at 130 MHz draws more than the peak, so the supply check now runs on it too at 1.25 times its power, from a sign-off power and drop run with the self-test as the workload (``signoff/maesteg_g130_bist.toml``, ``make supply-run-bist``, ``make ir-em-bist``). The 115 MHz part's power is reported by its own sign-off run, with no goal.
+
+Release 2.2: traffic power and balanced gated trees
+---------------------------------------------------
+
+Release 2.2 keeps release 2.1's die, pad ring, pinout, supply grid, keep-out, monitor abstract, function, RTL and clock gates, with the same testbench, and lays the core out again. It changes what the peak workload's power means and how the trees behind the register clock gates are built, and the layout is again signed off under the grade's limits and the 115 MHz limits.
+
+Power over the traffic
+^^^^^^^^^^^^^^^^^^^^^^
+
+The specification's peak workload is the workload run's traffic: every port sending in every slot, windows full and every window read in full. Until release 2.1, sign-off averaged ``power_mw`` over the whole run, with its reset, configuration and drain, and the supply checks took 1.25 times that average. Both sign-off configurations now give the power a window, from the opening to the closing ``MARK`` record of the workload run, found as the rise and fall of the bench's ``window_open`` in a simulation of the run at each period (``make power-report``, runs ``peak`` and ``peak_115``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period
+     - Window
+     - Whole run
+   * - 7.692 ns
+     - 54,652.814 to 73,482.830 ns (18.8 us)
+     - 100.7 us
+   * - 8.695 ns
+     - 54,266.148 to 75,551.508 ns (21.3 us)
+     - 102.6 us
+
+Over the window the grade's goal is ``power_mw`` at most 71.5 mW, a tenth below the 79.53 mW that release 2.0's layout (run r39) draws there. ``power_mw``, the ``ir`` check and the supply checks at 1.25 times the power (``make ir-em`` at 130 MHz and ``make ir-em-115`` at 115 MHz) take the traffic now, and the memory self-test's check (``make ir-em-bist``) keeps the span of the test as its window. Because the windows are fixed times, ``make power-window`` holds each to the window that the bench opens and closes in the power report's runs. The power report's ``peak`` and ``peak_115`` are the window, and ``workload`` and ``workload_115`` the whole run.
+
+Gated register clocks
+^^^^^^^^^^^^^^^^^^^^^
+
+In release 2.1 the 1,521 registers behind the 45 register clock gates arrived 0.71 ns after the 2,266 ungated ones at the slow corner. Taken apart on the release layout with sign-off's extraction, averaged over the gated registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Mean at slow
+   * - ungated registers of the register tree
+     - 2.979 ns
+   * - clock pins of the 45 gates, as leaf sinks of the same tree
+     - 3.035 ns
+   * - the gate's own delay, clock to gated clock
+     - 0.248 ns
+   * - the tree behind the gate
+     - 0.404 ns
+   * - gated registers
+     - 3.687 ns
+
+The trees behind the best-two queue's 16 gates have two levels (0.313 ns), with each gate 15 um from the middle of its 30 registers. The seed queue's 18 gates sit about 105 um from their registers' middle, and their trees have two to four levels (0.46 to 0.50 ns). The register file's 11 gates have two or three levels (0.317 ns). The tree builder was given the register tree and the 45 gated trees in one call, so the register tree was sized before the trees behind the gates existed, and it took each gate's clock pin for an ordinary sink. The matching that follows measures only the registers that the register tree reaches through buffers. ``-no_tree_balance`` only stops a tree from waiting for another to spare hold cells, so it played no part.
+
+The late gated registers cost hold repair: 995 hold buffers at the clock tree stage and 2,335 at the end, against 731 and 1,567 in release 2.0. Most stood on paths from the crossing domain and from ungated registers into the seed queue's entries and the top writer.
+
+.. list-table:: Candidate fixes, estimated before the trials
+   :header-rows: 1
+   :widths: 26 22 32 20
+
+   * - Fix
+     - Estimate
+     - Cost
+     - Order
+   * - Build the gated trees first, then the register tree, which then sees the delay behind each gate and taps the gate that much earlier
+     - gated and ungated means within 0.05 ns (-0.7 ns); about 350 fewer hold buffers at the clock tree stage
+     - the register tree's shape changes; clock power within 0.5 mW; no change for test
+     - first
+   * - Put the gates on a branch of their own from the pad and match that branch on the registers behind the gates with delay cells at its root, as the BIST, crossing and ring trees are matched
+     - within one delay step (0.1 ns) of the register tree; hold buffers as above
+     - a fourth root buffer at the pad and about 20 branch buffers (0.2 to 0.5 mW); one more tree for the lock-up latches
+     - first, beside the other
+   * - Place each seed-queue gate at its registers' middle before the tree
+     - 0.05 to 0.1 ns on those 18 gates
+     - longer enables, which keep more than 1.3 ns at slow
+     - only if the gated registers stay late
+   * - Leave out ``-no_tree_balance``
+     - none on the gates
+     - lets the bank branch wait for the registers to spare hold cells, which removes the bank lead
+     - not tried
+
+Targets, from the project's clock and path reports: skew over all register clock pins near release 2.0's 0.144 ns at slow, at most 1,567 hold buffers, and 130 MHz setup at slow at least release 2.0's +0.199 ns.
+
+FIFO write enable
+^^^^^^^^^^^^^^^^^
+
+The worst 130 MHz path of release 2.1 (+0.100 ns at slow) and of release 2.0 (+0.199 ns) runs from ``u_slot_timer/xing_run`` on the crossing tree into the FIFO's ``A_MEN``. At slow in release 2.1 it carries 0.731 ns of crossing-to-core uncertainty, 4.4 ns of write-enable logic (the fullness compare of the write and read pointers), 1.33 ns in two hold delay cells on the stretch from ``xing_run`` that it shares with a hold path into the FIFO's read pointer, and the bank lead: the FIFO's clocks are on the bank branch, so ``A_CLK`` arrives 1.54 ns before the register tree. The read pointer takes ``xing_run`` from the crossing clock, and such a hold path must be 0.55 ns longer than the skew at the fast corner; release 2.0 had one delay cell there (0.62 ns).
+
+The FIFO's write port needs no lead. Its enable, address and data come from registers, and the only read on port A is the memory self-test's compare, which kept 2.38 ns at slow in release 2.0. ``A_CLK`` therefore joins the register tree, and ``B_CLK``, whose reads go into ``stub_tx``, keeps the bank lead. The estimate is +1.3 ns on the write enable and every other path into port A, and -1.3 ns on the self-test's read of port A. The banks' leads stay as they are.
+
+Hold repair
+^^^^^^^^^^^
+
+A path from the crossing domain into a core register must be 0.55 ns longer than the skew at the fast corner (the 0.5 ns alignment and the 50 ps hold uncertainty), and a delay cell that gives it that takes about 2.4 times as long at slow. The routed stages repaired hold without keeping any setup slack, so the repair put its delay cells where they served most ends at once: on the stretch of a net before it branches into short paths that need them and long paths that do not. Two such stretches set the worst setup paths of the first trials: ``xing_run`` into the FIFO's read pointer (short) and into the write enable and write pointer (long), and ``u_slot_timer/slot`` into the top writer's empty address, with up to 3 ns of delay cells at slow.
+
+Every repair also kept 0.1 ns of hold slack in hand at every end, a margin that is needed at the SRAM inputs alone, whose Liberty hold is short by about that much. The ECO stage of release 2.1 found the worst end at +0.050 ns, under that margin but meeting hold, and added 677 delay cells to bring every end to +0.1 ns. The fixes are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 26 20
+
+   * - Fix
+     - Estimate
+     - Cost
+     - Order
+   * - The 0.1 ns margin goes to the SRAM inputs alone, as hold uncertainty at the macros' clock pins during the repairs; other ends keep 30 ps over sign-off's own 50 ps, against the 5 ps by which the flow's extraction and sign-off's differ
+     - a few hundred fewer hold buffers, most of them at the ECO stage
+     - hold slack at sign-off near 0.03 ns instead of 0.1 ns on register ends
+     - second, after the tree
+   * - Hold repair on global routes and at the ECO stage keeps 0.25 ns of setup slack, so that delay cells go on the short branches
+     - the crossing paths' setup back above 0.2 ns
+     - more delay cells where a net has many short branches
+     - third
+
+Write queue depth
+^^^^^^^^^^^^^^^^^
+
+The best-two write queue has 16 entries and never holds more than seven stubs. A crossing closes once and releases at most two stubs of its own, and the close of an odd crossing also releases the held second stub of the even crossing, so one close writes at most three entries. A slot carries two top clusters, so a search of one cycle yields two stubs only when both clusters and the seed belong to the same crossing, and in that cycle the queue gains one entry against the one word written to the FIFO. Seeds of slot *k* start from *C*\ :sub:`k` + 5 to *C*\ :sub:`k` + 24, so at most four such searches can follow one another, after a close of three stubs: 3 + 4 x 2 - 4 = 7. The ``burst`` case drives the queue to exactly seven at both periods, and ``make queue-bound`` proves seven as the bound on ``best_two`` with its inputs held to what the slot timer, seed queue and search issue guarantee, and refutes six. The entries are used in rotation, so each is written in turn, but nine of the sixteen never hold a waiting stub while the other seven do. They are margin against a longer start window or shorter searches; eight entries would hold the worst case. The design is not changed.
+
+Equivalence and the power report
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The queue entries became registers of their own in release 2.1, so the proof against release 2.0's RTL found no pairing for them. The checker now gets their release 2.0 names, generated from the two references, and proves both the RTL and the placed netlist equal to release 2.0's RTL (``make equiv-rtl-base``, ``make equiv-base``). The power report gave 0.31 mW less than sign-off on release 2.1: a register holding an unknown level got half its clock pin power, and the memories' edge arcs dropped the activity of their read data. The report now counts unknown time as low, as sign-off's two-state runs do, and reads the memories with combinational read arcs.
+
+Trials
+^^^^^^
+
+Each trial started from release 2.1's placement and ran the clock tree stage and, except where noted, routing and the ECO stage, at four threads. The figures are at the slow corner: the clock report (``make clock-trees``) and the path classes on the ECO stage's wires with sign-off's extraction, and the hold buffers that the repairs placed in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 10 10 9 10 10 15
+
+   * - Run
+     - Change
+     - Gated after ungated
+     - Skew, all registers
+     - Hold buffers
+     - FIFO write enable
+     - Worst setup
+     - Worst class
+   * - r39
+     - release 2.0
+     - none gated
+     - 0.144 ns
+     - 1,567
+     - +0.199 ns
+     - +0.199 ns
+     - FIFO write enable
+   * - r46
+     - release 2.1
+     - +0.708 ns
+     - 1.023 ns
+     - 2,335
+     - +0.100 ns
+     - +0.096 ns
+     - FIFO write enable
+   * - r49
+     - gated trees built first
+     - +0.025 ns
+     - 0.352 ns
+     - 1,935
+     - +0.410 ns
+     - +0.180 ns
+     - bank read
+   * - r50
+     - gates on a branch of their own
+     - -0.088 ns
+     - 0.352 ns
+     - 2,236
+     - +0.154 ns
+     - -0.879 ns
+     - paths into the banks
+   * - r51
+     - r49 and the FIFO's ``A_CLK`` on the register tree
+     - +0.001 ns
+     - 0.303 ns
+     - 1,975
+     - +0.839 ns
+     - +0.084 ns
+     - crossing paths through hold delay cells
+   * - r52
+     - r51 and the hold margin at the SRAM inputs alone
+     - 0.000 ns
+     - 0.307 ns
+     - 1,210
+     - +1.113 ns
+     - +0.146 ns
+     - bank read
+   * - r53
+     - r52 and hold repair keeping 0.25 ns of setup slack
+     - 0.000 ns
+     - 0.335 ns
+     - 1,231
+     - +1.208 ns
+     - +0.204 ns
+     - bank read
+
+Building the gated trees first balanced the gated registers on the first try (r49): the builder taps each gate early by the delay behind it, 0.52 to 0.89 ns. The branch of their own (r50) balanced them at the clock tree stage too, with 0.159 ns of skew there, but its register tree took 100 leaf buffers more, the peak at that stage rose by 2.0 mW against r49 (72.19 against 70.15 mW on the placement estimate), and routing undid its low skew. It was dropped, and the seed-queue gates were not moved, since their registers arrive with the others. The FIFO's write clock on the register tree (r51) lifted the write enable by 0.43 ns, and the paths that it had hidden then showed the real limit: crossing paths with up to 3 ns of hold delay cells at slow, placed where the hold repair could serve many ends at once. The hold margin at the SRAM inputs alone (r52) cut the hold buffers from 1,975 to 1,210, because the ECO stage no longer padded every end to +0.1 ns, and the setup slack kept by hold repair (r53) moved the delay cells off the long paths.
+
+Skew over all register clock pins stays near 0.3 ns against release 2.0's 0.144 ns in every trial, with the gated and ungated means equal. The spread comes from the register tree itself: its latest pins are the crossbar's capture registers beside the banks, fed over long leaf wires at the macros' edge, 0.2 to 0.3 ns after the mean, and release 2.1's ungated tree had the same tail (0.257 ns). Three different fixes (the build order, the gates' own branch, and the builder's own repair of a standing tree, which raised the spread on r49's tree from 0.432 to 0.527 ns at the clock tree stage, because it evens out the clock as a whole, bank lead included) did not bring it nearer. The skew target is recorded as missed, with gated and ungated registers balanced, and the hold buffers and setup targets met.
+
+The release flow is r53's, with two checks that the review asked for: the clock tree stage fails when the gated registers' mean is more than 0.1 ns off the register tree's, and the ECO's timing fails when an SRAM input keeps less than 0.1 ns of hold at the fast corner on the final wires. Run r54 repeated r53's flow at eight threads, as the release runs it.
