@@ -15,9 +15,11 @@ def fail(message):
 
 
 def eco_paths(path):
-    paths = {"setup": [], "hold": [], "scan_en_setup": [], "scan_en_hold": []}
+    # macro_input_hold is the flow's own worst hold slack at the SRAM inputs,
+    # held to a margin of its own; sign-off reports no such figure
+    paths = {"setup": [], "hold": [], "scan_en_setup": [], "scan_en_hold": [], "macro_input_hold": []}
     for line in path.read_text().splitlines()[1:]:
-        match = re.fullmatch(r"((?:scan_en_)?(?:setup|hold)) (-?[0-9.]+) (\S+)", line)
+        match = re.fullmatch(r"((?:scan_en_)?(?:setup|hold)|macro_input_hold) (-?[0-9.]+) (\S+)", line)
         if match is None:
             fail(f"{path}: unread line {line!r}")
         paths[match.group(1)].append((float(match.group(2)), match.group(3)))
@@ -78,6 +80,8 @@ def main():
             for check in ("setup", "hold"):
                 for slack, endpoint in eco[f"scan_en_{check}"]:
                     print(f"{mode:8} {corner:6} {check:6} {slack:8.4f} {'':10} {'':8}  from scan_en to {endpoint}")
+            for slack, pin in eco["macro_input_hold"]:
+                print(f"{mode:8} {corner:6} {'hold':6} {slack:8.4f} {'':10} {'':8}  worst SRAM input {pin} (the flow's alone)")
     print(f"largest difference {largest:.4f} ns")
 
 
