@@ -160,48 +160,67 @@ The core runs at 1.2 V from six VDD and six VSS pads, one pair at the middle of 
 Power
 -----
 
-The core draws its power almost all from the clock, so it depends on the clock rate far more than on the data. The figures below are at the fast corner (1.32 V, -40 C), where power is highest, on release 2.1's layout (run r46) beside release 2.0's (run r39). The peak is the bench's workload, taken over its whole run as sign-off's power goal takes it; its traffic window is the part of the run with a cluster on every port in every slot, where the banks are read in two of three cycles and the stub outputs switch most. The memory self-test reads all eleven macros in every cycle. The light case has clusters on each top port in 60% of slots and seeds on each bottom port in 50%.
+The core draws its power almost all from the clock, so it depends on the clock rate far more than on the data. The figures below are at the fast corner (1.32 V, -40 C), where power is highest, on release 2.2's layout (run r56), for the 130 MHz grade and the 115 MHz part. The peak is the bench's workload over its traffic window, from the opening to the closing ``MARK`` record: a cluster on every port in every slot, the banks read in two of three cycles and the stub outputs switching most. That is the figure that sign-off's power goal and the supply checks take. The whole workload run adds the reset, the configuration over the ring and the drain. The memory self-test reads and writes all eleven macros through their BIST ports in every cycle of the test. The light case has clusters on each top port in 60% of slots and seeds on each bottom port in 50%.
 
 .. list-table:: Core and pad power at the fast corner, mW
    :header-rows: 1
 
    * - Mode
-     - 2.0, 130 MHz
-     - 2.1, 130 MHz
-     - 2.0, 115 MHz
-     - 2.1, 115 MHz
-   * - peak workload, whole run (sign-off's figure)
-     - 52.80
-     - 41.56
-     - 47.25
-     - 37.40
-   * - peak workload, traffic window
-     - 79.53
-     - 69.27
-     - not run
-     - not run
-   * - memory self-test, during the test (sign-off's figure at 130 MHz)
-     - 55.66
-     - 44.08
-     - not run
-     - not run
-   * - memory self-test, whole run
-     - 53.80
-     - 42.26
-     - 48.23
-     - 38.07
+     - 130 MHz
+     - 115 MHz
+   * - peak workload, traffic window (sign-off's figure)
+     - 70.06
+     - 61.92
+   * - peak workload, whole run (``make power-report``)
+     - 41.86
+     - 37.67
+   * - memory self-test, during the test
+     - 44.48 (sign-off's figure)
+     - 38.38 (whole run, ``make power-report``)
    * - light case, whole run
-     - 51.33
-     - 40.37
-     - not run
+     - 40.82
      - not run
    * - scan shift at 25 MHz
-     - 29.74
-     - 30.51
-     - 29.74
-     - 30.51
+     - 24.89
+     - 24.89
 
-The figures that are not sign-off's come from ``make power-report`` (``build/power/7_eco/summary.txt``), which gave 52.787 mW for release 2.0's peak against sign-off's 52.80 mW and 41.250 mW for release 2.1's against 41.56 mW. The supply grid is checked at 1.25 times the peak and at 1.25 times the self-test's power during the test. Of the peak, 5.98 mW is drawn by the pad cells, nearly all by the ten 16 mA stub outputs, and the rest by the core grid. Scan shift draws a little more in release 2.1 because every clock gate is open while ``scan_en`` is high and the gates themselves are clocked.
+.. list-table:: Static drop and current density at 1.25 times the power, worst item of each kind as a share of 70% of the LEF limit
+   :header-rows: 1
+
+   * - Item
+     - traffic at 130 MHz
+     - traffic at 115 MHz
+     - self-test at 130 MHz
+   * - drop, worst of VDD and VSS (limit 2%)
+     - 0.76% (VDD; VSS 0.52%)
+     - 0.67% (VDD; VSS 0.46%)
+     - 0.66% (VDD; VSS 0.41%)
+   * - Metal1 rail
+     - 50.1%
+     - 44.3%
+     - 51.3%
+   * - via
+     - 14.4%
+     - 12.7%
+     - 10.9%
+   * - strap
+     - 17.9%
+     - 15.8%
+     - 13.3%
+   * - core ring
+     - 17.3%
+     - 15.3%
+     - 13.2%
+   * - pad ring
+     - 2.4%
+     - 2.1%
+     - 1.8%
+   * - pad connection
+     - 8.1%
+     - 7.2%
+     - 6.2%
+
+The figures that are not sign-off's come from ``make power-report`` (``build/power/7_eco/summary.txt``), which agrees with sign-off within 0.02 mW on every run that both make. It counts time at an unknown level as time at zero, as sign-off's two-state runs do, so scan shift, whose chains hold unknown values until the first pattern has passed, reads lower than in the records of release 2.1. Of the peak, 16.46 mW is drawn by the pad cells, nearly all by the ten 16 mA stub outputs, and the rest by the core grid; the pads' own supply and the simultaneous switching of the stub outputs are not part of the supply check. The worst rail is the Metal1 rail beside the east clock pad under the register tree's root buffers and delay cells, the worst strap and pad connection feed the north VSS pad at the quarter point, and the via and ring items sit at the south VDD pad; none comes near its bar. Releases 2.1 and 2.0 drew 69.66 and 79.92 mW over the window at 130 MHz (runs r47 and r48), and their figures in the release records were taken over the whole run.
 
 Monitor abstract
 ----------------

@@ -1,7 +1,7 @@
 Sign-off
 ========
 
-The design is signed off by the command ``signoff``. From release 2.0 one layout is judged twice: under the 130 MHz grade's limits (``signoff/maesteg_g130.toml`` with ``signoff/maesteg_g130.limits.toml``) and under the specification's 115 MHz limits (``signoff/maesteg.toml`` with ``signoff/maesteg.limits.toml``). Both configurations share the tables in ``signoff/maesteg_common.toml`` (power, corners, macros, capture clock, crossings, planted faults) and differ in their limits, their mode constraints and their design file. The grade's design file, ``build/grade/design.json``, is written by ``scripts/grade_design.py`` from ``design.json`` with the clocks at 7.692 and 23.076 ns and every bench run on the cases of ``tests/cases_130``. Items that are not met yet stand in ``signoff/pending`` with their figures. ``make signoff`` rebuilds the design from a clean checkout to the filled GDS and then runs, in this order: the ECO's timing of every mode at the slow and fast corners and the clock tree report (:doc:`plan`, Clock trees), a sign-off run of the grade of only the bench, placement, power and drop (``build/signoff/supply``), whose results the supply and figure checks read, the same with the memory self-test as the workload (``build/signoff/supply_bist``), the two whole sign-off runs (``build/signoff/full`` for the grade, ``build/signoff/full_115``) with the kit's stricter antenna deck beside them (Strict antenna deck below), the project's own checks below on the final netlist, the drop maps and supply pad currents (Supply at the peak workload below), the comparison of the ECO's timing with the whole run's, and the power report by group and unit (:doc:`plan`, Release 2.1) with its bad-input run, ``power-report-fails``, which must refuse an activity table that lacks most nets. ``make handoff`` follows it (:doc:`integration`, Hand-off views).
+The design is signed off by the command ``signoff``. From release 2.0 one layout is judged twice: under the 130 MHz grade's limits (``signoff/maesteg_g130.toml`` with ``signoff/maesteg_g130.limits.toml``) and under the specification's 115 MHz limits (``signoff/maesteg.toml`` with ``signoff/maesteg.limits.toml``). Both configurations share the tables in ``signoff/maesteg_common.toml`` (power, corners, macros, capture clock, crossings, planted faults) and differ in their limits, their mode constraints and their design file. The grade's design file, ``build/grade/design.json``, is written by ``scripts/grade_design.py`` from ``design.json`` with the clocks at 7.692 and 23.076 ns and every bench run on the cases of ``tests/cases_130``. Items that are not met yet stand in ``signoff/pending`` with their figures. ``make signoff`` rebuilds the design from a clean checkout to the filled GDS and then runs, in this order: the ECO's timing of every mode at the slow and fast corners and the clock tree report (:doc:`plan`, Clock trees), a sign-off run of the grade of only the bench, placement, power and drop (``build/signoff/supply``), whose results the supply and figure checks read, the same under the 115 MHz limits (``build/signoff/supply_115``) and with the memory self-test at 130 MHz as the workload (``build/signoff/supply_bist``), the two whole sign-off runs (``build/signoff/full`` for the grade, ``build/signoff/full_115``) with the kit's stricter antenna deck beside them (Strict antenna deck below), the project's own checks below on the final netlist, the drop maps and supply pad currents (Supply at the peak workload below), the comparison of the ECO's timing with the whole run's, and the power report by group and unit (:doc:`plan`, Release 2.1) with its bad-input run, ``power-report-fails``, which must refuse an activity table that lacks most nets and a power window of the other period (``power-window-fails``). From release 2.2 both configurations take power and drop over the workload's traffic window (:doc:`plan`, Release 2.2), and ``make power-window`` holds those fixed times to the window that the bench opens and closes. ``make handoff`` follows it (:doc:`integration`, Hand-off views).
 
 Release 1.2 was the port-mask ECO on release 1.1's routed database, signed off with a configuration of its own at its release commit, 9ecf1ae (:doc:`plan`, Release 1.2). Its checks of the change (a ``[frozen]`` table, the ECO's equivalence with its RTL, the base layers and the base record) belong to that build and are not part of release 2.0, which is a new layout.
 
@@ -12,7 +12,7 @@ The chip is laid out flat as one level, so the command's timing of that level is
 Project checks
 --------------
 
-Eight checks of the project cover what the sign-off command does not measure. Each is a make target that prints one verdict line and exits non-zero on a miss, and also when it cannot run (a missing or unreadable file, a time-out or a crash). Each of them but ``ir-em-bist`` has a target ``CHECK-fails`` that writes a known bad input under ``build/own/`` or ``build/cases/`` and passes only when the check rejects it, and the bad inputs of six of them are planted by the sign-off run itself (Planted faults below). ``ir-em-bist`` runs ``ir-em``'s script on another run and has no bad input of its own. ``OWN_CHECKS`` in ``mk/own.mk`` lists the checks, the last of them a bad-input run of its own.
+Nine checks of the project cover what the sign-off command does not measure. Each is a make target that prints one verdict line and exits non-zero on a miss, and also when it cannot run (a missing or unreadable file, a time-out or a crash). Each of them but ``ir-em-115`` and ``ir-em-bist`` has a target ``CHECK-fails`` that writes a known bad input under ``build/own/`` or ``build/cases/`` and passes only when the check rejects it, and the bad inputs of six of them are planted by the sign-off run itself (Planted faults below). ``ir-em-115`` and ``ir-em-bist`` run ``ir-em``'s script on other runs and have no bad input of their own. ``OWN_CHECKS`` in ``mk/own.mk`` lists the checks, the last of them a bad-input run of its own.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,10 @@ Eight checks of the project cover what the sign-off command does not measure. Ea
      - the testbench's ``bist`` case passes on the netlist: March C- on both ports of all eleven macros, started and read over the ring, every macro reported passing
    * - ``ir-em``
      - ``IR_RUN`` (default: ``build/own/supply_run``, the copy of the supply run's report and results), its DEF and the technology LEF
-     - static drop and current density hold at 1.25 times the peak power
+     - static drop and current density hold at 1.25 times the peak power, over the traffic window at 130 MHz
+   * - ``ir-em-115``
+     - ``build/own/supply_run_115``, the copy of the same run under the 115 MHz limits (``make supply-run-115``)
+     - the same as ``ir-em``, at 1.25 times the 115 MHz peak over its traffic window; it shares ``ir-em``'s script and bad input
    * - ``ir-em-bist``
      - ``build/own/supply_run_bist``, the copy of a sign-off run of the bench, placement, power and drop with the memory self-test as the workload over the span of the test (``signoff/maesteg_g130_bist.toml``)
      - the same as ``ir-em``, at 1.25 times the self-test's power; it shares ``ir-em``'s script and bad input
@@ -256,7 +259,7 @@ Figures
 Supply at the peak workload
 ---------------------------
 
-The sign-off run takes the power at the fast corner, ``fast_1p32V_m40C``, where the current is highest (:doc:`plan`, Power). ``make supply-maps`` reads the supply run's drop and current results (``build/own/supply_run``, the grade's bench at 7.692 ns) and writes the text below (``doc/supply.rst``) and the two drop maps; ``make signoff`` renews them after the own checks, and the committed files come from the release 2.1 run r46, at the 130 MHz peak. The current of a supply pad is the sum of the currents that leave its feed point, the square of its connection to the core ring that the sign-off configuration names under ``[power]``. The six pads of a rail must carry the grid's load, the run's power less the pad cells' own, within 1%, or the target fails; a configuration with one VDD feed point left out is rejected (``make supply-maps-fails``). The worst items at 1.25 times the peak are those that the ``ir-em`` check judges, which passes only with every item under 70% of its LEF limit and the drop under 2%.
+The sign-off run takes the power at the fast corner, ``fast_1p32V_m40C``, where the current is highest (:doc:`plan`, Power). ``make supply-maps`` reads the supply run's drop and current results (``build/own/supply_run``, the grade's bench at 7.692 ns) and writes the text below (``doc/supply.rst``) and the two drop maps; ``make signoff`` renews them after the own checks, and the committed files come from the release 2.2 run r56, at the 130 MHz peak over the traffic window. Until release 2.1 the peak was the whole workload run, a fifth of which is traffic, so the earlier releases' drop and current densities were taken at that lower power. The current of a supply pad is the sum of the currents that leave its feed point, the square of its connection to the core ring that the sign-off configuration names under ``[power]``. The six pads of a rail must carry the grid's load, the run's power less the pad cells' own, within 1%, or the target fails; a configuration with one VDD feed point left out is rejected (``make supply-maps-fails``). The worst items at 1.25 times the peak are those that the ``ir-em`` check judges, which passes only with every item under 70% of its LEF limit and the drop under 2%.
 
 .. include:: supply.rst
 

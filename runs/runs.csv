@@ -45,3 +45,13 @@ r43,r42's design to the ECO stage with part of sign-off (4814ebd): rtl stopped o
 r44,make signoff from a clean checkout (11fac42): stopped in routing after r43,,,,,not run,,r40_power.rst
 r45,the fixes of r43 to the ECO stage with part of sign-off (b94d7bc): every group run passed; 41.56 mW,+0.096,0.000,+0.117,0 over real,not run,571592,r40_power.rst
 r46,make signoff and make handoff from a clean checkout (b94d7bc): SIGNOFF OPEN under both limits; release 2.1; 41.56 mW; slack of the 130 MHz limits,+0.096,0.000,+0.117,0 over real,0,571592,r40_power.rst
+r47,sign-off's bench placement power and ir groups over the traffic windows on release 2.1's layout (ba8ce72 configurations): 69.66 mW at 130 MHz and 61.57 mW at 115 MHz,,,,,not run,571592,r47_traffic.rst
+r48,the same on release 2.0's layout in a clone of d0c56ba with the windows added: 79.92 mW at 130 MHz and 70.64 mW at 115 MHz,,,,,not run,575159,r47_traffic.rst
+r49,trial from release 2.1's placement to the ECO stage: gated trees built first; 1935 hold buffers; ECO timing at slow and fast,+0.180,0.000,+0.123,,not run,,r47_traffic.rst
+r50,trial: the gates on a branch of their own from the pad; 2236 hold buffers,-0.879,,+0.125,,not run,,r47_traffic.rst
+r51,trial: r49 with the FIFO's write clock on the register tree; 1975 hold buffers,+0.084,0.000,+0.123,,not run,,r47_traffic.rst
+r52,trial: r51 with the hold margin at the SRAM inputs alone; 1210 hold buffers,+0.146,0.000,+0.075,,not run,,r47_traffic.rst
+r53,trial: r52 with hold repair keeping 0.25 ns of setup slack; 1231 hold buffers,+0.204,0.000,+0.075,,not run,,r47_traffic.rst
+r54,trial: the release flow (09fad1b) at eight threads; the same layout as r53,+0.204,0.000,+0.075,,not run,,r47_traffic.rst
+r55,make signoff from a clean checkout (09fad1b): SIGNOFF OPEN under both limits; record kept; the rest of the build lost when the machine stopped; 70.06 mW,+0.211,0.000,+0.075,0 over real,0,566775,r47_traffic.rst
+r56,make signoff and make handoff from a clean checkout (09fad1b): SIGNOFF OPEN under both limits; release 2.2; 70.06 mW; timing correlation failed on an unread line and passed at 72d5523 on the same build,+0.211,0.000,+0.075,0 over real,0,566775,r47_traffic.rst
