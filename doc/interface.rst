@@ -371,6 +371,11 @@ Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes, and the
      - RW
      - 0x0000
      - [5:0] one bit a port, set to mask it, in the order of ``FE_PARITY_PORTS``; [15:6] read 0
+   * - 0x06
+     - ``REVISION``
+     - R
+     - 0x2E00
+     - [8:0] ``METAL``, one bit a layer, drawn in the layout; [15:9] ``BASE``, set in the RTL (Revision)
    * - 0x10
      - ``ROWA_WINDOW``
      - RW
@@ -478,6 +483,41 @@ Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes, and the
      - frames received with bad parity
 
 Counters are 16 bits wide and stop at 0xFFFF. They are reset by ``rst_n`` and cleared by ``COUNTER_CLEAR``, and keep their values through the reset of one domain. ``FE_PARITY_PORTS`` is cleared with them. Writes to read-only registers are acknowledged and ignored. ``RING_PARITY_ERRORS`` lives in the ring domain and is reset by ``ring_rst_n`` and cleared by ``COUNTER_CLEAR``.
+
+Revision
+^^^^^^^^
+
+``REVISION`` tells which layout a die carries. ``BASE`` names the all-layer release as ten times its major number plus its minor number, and is set in the RTL. ``METAL`` has one bit for each layer that carries signals, and each bit is decided by one shape of its own layer. Release 2.3 reads ``BASE`` = 23 and ``METAL`` = 0, so the register reads 0x2E00. Releases 1.0 to 2.2 have no such register, and address 0x06 reads 0x0000 on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit of ``METAL``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Layer
+     - Metal1
+     - Via1
+     - Metal2
+     - Via2
+     - Metal3
+     - Via3
+     - Metal4
+     - Via4
+     - Metal5
+
+The metal revision is the number of set bits in ``METAL``. Every all-layer release sets ``BASE`` to its own number and draws all nine bits clear. Every metal-only change sets one clear bit, that of the lowest layer that the change touches anyway, so that no other layer is changed for it. A change whose layers all have their bits set already also moves the one shape of the lowest clear bit, which adds that layer's mask to the change. Nine metal-only changes fit on one base. The grid's own layers above Metal5 (TopVia1, TopMetal1, TopVia2 and TopMetal2) carry no signals and have no bit, so a change of those alone also moves the shape of a clear bit.
+
+``ID`` stays 0x5AF1 on every release, because it names the kind of chip on the ring and software that finds the chips of a chain by it must keep working. ``REVISION`` is constant, is not reset and reads the same in every mode and through every reset.
+
+Software reads ``ID`` and ``REVISION`` of every chip of the chain after power-up and looks the value up in its list of released layouts, which gives the release, the metal-only changes in it and the grades that the layout was signed off for. A part that reads 0x0000 carries release 2.2 or an earlier one. Its layout cannot be told apart, so software must not run it at the 130 MHz grade unless its test record says so. The same die serves both grades and the chip holds no fuse, so ``REVISION`` tells the layout and not the grade. The grade is told by the part's marking and its final test record (:doc:`integration`, Speed grades), and a part marked for 115 MHz is run at 115 MHz whatever its layout.
 
 Configuration writes during traffic
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -976,3 +976,53 @@ Building the gated trees first balanced the gated registers on the first try (r4
 Skew over all register clock pins stays near 0.3 ns against release 2.0's 0.144 ns in every trial, with the gated and ungated means equal. The spread comes from the register tree itself: its latest pins are the crossbar's capture registers beside the banks, fed over long leaf wires at the macros' edge, 0.2 to 0.3 ns after the mean, and release 2.1's ungated tree had the same tail (0.257 ns). Three different fixes (the build order, the gates' own branch, and the builder's own repair of a standing tree, which raised the spread on r49's tree from 0.432 to 0.527 ns at the clock tree stage, because it evens out the clock as a whole, bank lead included) did not bring it nearer. The skew target is recorded as missed, with gated and ungated registers balanced, and the hold buffers and setup targets met.
 
 The release flow is r53's, with two checks that the review asked for: the clock tree stage fails when the gated registers' mean is more than 0.1 ns off the register tree's, and the ECO's timing fails when an SRAM input keeps less than 0.1 ns of hold at the fast corner on the final wires. Run r54 repeated r53's flow at eight threads, as the release runs it.
+
+Release 2.3: revision register
+------------------------------
+
+Every die from release 1.0 to release 2.2 reads ``ID`` = 0x5AF1, so neither software nor the test program can tell which layout a part carries, nor refuse a part whose layout was never signed off at 130 MHz (review G5). Release 2.3 adds the read-only ``REVISION`` at ring address 0x06 (:doc:`interface`, Revision). Its base part, ``BASE`` = 23, is a constant of the register file. Its metal part, ``METAL``, comes from nine revision bits drawn in the layout. The die, pad ring, pinout, supply grid, keep-out, monitor abstract and the rest of the function are release 2.2's. The base layers change, so the layout is built again in full with release 2.2's flow and signed off under both limits.
+
+Revision cells
+^^^^^^^^^^^^^^
+
+``revision_cells`` holds one bit for each layer that carries signals: Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5, in that order from bit 0. A bit is three kit cells side by side in one row: a low tie (``sg13g2_tielo``), a high tie (``sg13g2_tiehi``) and a buffer (``sg13g2_buf_1``), whose output goes to the register file's read multiplexer. Both ties stand in every release, so a change of the bit needs no cell change. The join from the buffer's input to one of the tie outputs is drawn by the flow and not by the router, so that one shape of the bit's own layer decides it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Bit's layer
+     - Drawn for every bit of the kind
+     - Deciding shape
+   * - Metal2 to Metal5
+     - a via stack from each of the three pins up to a pad on the bit's layer, with the buffer's pad between the two ties' pads
+     - a strap on the bit's layer from the buffer's pad to the low tie's pad (0) or to the high tie's pad (1)
+   * - Via1 to Via4
+     - stacks from both ties up to pads on the metal below the via layer, and from the buffer up to a bar on the metal above, which passes over both pads
+     - one cut of the via layer between the bar and the low tie's pad (0) or the high tie's pad (1)
+   * - Metal1
+     - each pin is taken up to Metal2 and down again to a Metal1 pad in a gap of the row, where only the rails run
+     - a Metal1 strap in the gap from the buffer's pad to one tie's pad
+
+The wrapper's ``DRAWN`` parameter gives the tie that each buffer takes, and the flow draws each join from the netlist's connection, so the RTL, the netlist and the layout say the same. Every bit of release 2.3 is drawn 0.
+
+The grid's own layers above Metal5 (TopVia1, TopMetal1, TopVia2 and TopMetal2) get no bit. The specification keeps signals on Metal1 to Metal5, and sign-off's routing check holds them there, so a join on those layers would be a signal above the top routing layer. A change of those layers alone therefore also moves the shape of a clear bit, as the interface's rule says. Cont and the layers below it change only in an all-layer release, which sets ``BASE`` anew.
+
+Placement and keep-off
+^^^^^^^^^^^^^^^^^^^^^^
+
+The 27 cells form one group, placed and fixed after timing-driven global placement, at the free place nearest the register file's response registers (``u_reg_file/response_data``), found by query. The place keeps clear of the keep-out, the SRAM strips with their halo and pin strips, the spare clusters and the via stacks under the TopMetal1 straps, so that no grid shape lies among the joins. A placement blockage covers the group, so that legal placement, clock tree and repair buffers never fill its gaps, and the cells and their nets are ``dont_touch``, so that no repair moves, resizes or buffers them.
+
+The joins are drawn before global routing and held as fixed shapes, which the router routes around and never rips up. After detailed routing they become ordinary routed wires of their nets, so that extraction, the antenna check and LVS read them like any other wire. Density fill keeps out of a box around the group on every metal layer, so that a later move of one shape never moves fill on another layer. The filler cells that go into the row gaps carry nothing on Metal1 but the rails.
+
+LVS and equivalence
+^^^^^^^^^^^^^^^^^^^
+
+The ties and buffers are ordinary kit cells, so LVS compares them with the netlist like any other: each low tie's net joins its buffer's input, and each high tie's net holds the tie's pin alone. A join drawn to the other tie than the netlist says is an LVS fault, which makes LVS the check that the layout carries the value that the netlist reads. In the RTL and in the netlists the bits are constants from the ties, so ``make equiv`` proves the placed netlist equal to the RTL with ``REVISION`` among the read data. ``make equiv-rtl-base`` proves release 2.3's RTL against release 2.2's (09fad1b) with every output equal but the ring's read data of address 0x06.
+
+Metal-only change
+^^^^^^^^^^^^^^^^^
+
+A later metal-only change steps ``METAL`` with a scripted stage on the routed database, which takes the layers to step. For each it moves the bit's buffer input from the low tie's net to the high tie's, and moves the deciding shape to the high tie's pad, and touches nothing else. The RTL change is the ``DRAWN`` bit, as a patch in ``eco/`` that make applies to a copy, with the bench's expected ``REVISION`` beside it.
+
+Release 2.3 does not use it, but a trial on release 2.3's routed database steps Metal3 and Via2 (bits 4 and 3, so ``REVISION`` reads 0x2E18). The trial shows that an XOR of its GDS against the release's differs in those two layers alone, that sign-off's DRC, LVS and antenna checks pass on it under a trial configuration with its own output folder, and that gate-level simulation of its netlist reads the stepped value over the ring while the rest of the bench passes.
