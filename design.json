@@ -18,6 +18,7 @@
     "rtl/reg_file.sv",
     "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_cells.sv",
     "rtl/ring_if.sv",
     "rtl/search_issue.sv",
     "rtl/secded_decode.sv",

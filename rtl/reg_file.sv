@@ -51,6 +51,7 @@ module reg_file (
   localparam logic [7:0] BistFailAddress = 8'h03;
   localparam logic [7:0] BistPassAddress = 8'h04;
   localparam logic [7:0] FeMaskAddress = 8'h05;
+  localparam logic [7:0] RevisionAddress = 8'h06;
   localparam logic [7:0] RowaWindowAddress = 8'h10;
   localparam logic [7:0] RowaGeometryAddress = 8'h11;
   localparam logic [7:0] RowbWindowAddress = 8'h12;
@@ -62,6 +63,7 @@ module reg_file (
   localparam logic [7:0] EccMaskHighAddress = 8'h1B;
   localparam logic [7:0] FeParityPortsAddress = 8'h22;
   localparam logic [15:0] ChipId = 16'h5AF1;
+  localparam logic [6:0] BaseRevision = 7'd23;
   localparam int Counters = 10;
 
   logic        request_sync;
@@ -75,6 +77,7 @@ module reg_file (
   logic        slot_start;
   logic [15:0] read_mux;
   logic [10:0] bist_pass;
+  logic [8:0]  metal_revision;
 
   logic [15:0] rowa_window;
   logic [15:0] rowa_geometry;
@@ -311,6 +314,10 @@ module reg_file (
   end
 
   // read data
+  revision_cells u_revision (
+    .metal (metal_revision)
+  );
+
   assign bist_pass = bist_done ? ~bist_fail : 11'd0;
 
   always_comb begin
@@ -321,6 +328,7 @@ module reg_file (
       BistFailAddress: read_mux = {5'd0, bist_fail};
       BistPassAddress: read_mux = {5'd0, bist_pass};
       FeMaskAddress: read_mux = {10'd0, fe_mask};
+      RevisionAddress: read_mux = {BaseRevision, metal_revision};
       RowaWindowAddress: read_mux = rowa_window;
       RowaGeometryAddress: read_mux = rowa_geometry;
       RowbWindowAddress: read_mux = rowb_window;
