@@ -79,15 +79,18 @@ equiv-fails: $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/placed.v
 
 CI_TARGETS += equiv equiv-fails
 
-# Release 2.0's RTL as the reference. The clock gates of release 2.1 keep
-# the cycle behaviour of every register, so the current RTL and the placed
-# netlist must equal the RTL before them. The sources come from the release
-# commit in this checkout's history.
-EQUIV_BASE_COMMIT = d0c56ba
+# Release 2.2's RTL as the reference, taken from its release commit in this
+# checkout's history. Release 2.3 adds REVISION at ring address 0x06, so
+# the reference's copy is given that register's value there, and every
+# other read and every output must then be equal.
+EQUIV_BASE_COMMIT = 09fad1b
 EQUIV_BASE_DIR = $(EQUIV_DIR)/base_rtl
+EQUIV_BASE_REVISION = 16'h2E00
 $(EQUIV_INPUTS)/base.v: $(EQUIV_VIEWS) tools/equiv.mk
 	@rm -rf $(EQUIV_BASE_DIR) && mkdir -p $(EQUIV_BASE_DIR)
-	git archive $(EQUIV_BASE_COMMIT) rtl scripts/rtl_files.py | tar -x -C $(EQUIV_BASE_DIR)
+	git archive $(EQUIV_BASE_COMMIT) rtl scripts/rtl_files.py design.json | tar -x -C $(EQUIV_BASE_DIR)
+	sed -i "s/^\( *\)FeMaskAddress: read_mux = .*/&\n\18'h06: read_mux = $(EQUIV_BASE_REVISION);/" $(EQUIV_BASE_DIR)/rtl/reg_file.sv
+	@grep -q "8'h06: read_mux = $(EQUIV_BASE_REVISION);" $(EQUIV_BASE_DIR)/rtl/reg_file.sv || { echo "the reference's read multiplexer was not found"; exit 1; }
 	cd $(EQUIV_BASE_DIR) && $(REFERENCE) --top maesteg $(foreach lib,$(EQUIV_KIT_LIBS) $(EQUIV_VIEWS),--lib $(abspath $(lib))) \
 		-o $(abspath $@) --findings $(abspath $(EQUIV_INPUTS))/base.findings \
 		$$($(PYTHON) scripts/rtl_files.py | tr ' ' '\n' | grep -v rtl/tdmon.sv) > $(abspath $(EQUIV_DIR))/base.log 2>&1 \
@@ -112,7 +115,7 @@ $(EQUIV_INPUTS)/placed_names.v $(EQUIV_DIR)/placed_names.map &: tools/equiv_name
 .PHONY: equiv-base
 equiv-base: $(EQUIV_INPUTS)/base.v $(EQUIV_INPUTS)/placed_names.v
 	@$(call equiv_job,placed_names,,base)
-	@$(call equiv_run,placed_names,$(EQUIV_DIR),equivalence of the placed netlist with release 2.0's RTL failed)
+	@$(call equiv_run,placed_names,$(EQUIV_DIR),equivalence of the placed netlist with release 2.2's RTL failed)
 
 # The current RTL as the candidate, in Yosys's gate cells, since the
 # checker takes word cells in the golden alone. Registers keep their names.
@@ -140,16 +143,16 @@ $(EQUIV_RTL_INPUTS)/current.v $(EQUIV_RTL_DIR)/names.map &: tools/equiv_names.py
 equiv-rtl-base: $(EQUIV_RTL_COPIES) $(EQUIV_RTL_INPUTS)/current.v
 	@$(call equiv_job,current,$(EQUIV_RTL_DIR),base)
 	@echo "fine_cells: both" >> $(EQUIV_RTL_DIR)/current.yaml
-	@$(call equiv_run,current,$(EQUIV_RTL_DIR),equivalence of the current RTL with release 2.0's RTL failed)
+	@$(call equiv_run,current,$(EQUIV_RTL_DIR),equivalence of the current RTL with release 2.2's RTL failed)
 
-# The check must reject a copy of the current RTL whose capture gate in the
-# seed queue opens in phase 1 instead of phase 0.
+# The check must reject a copy of the current RTL whose Metal3 revision bit
+# is drawn 1, so that REVISION reads 0x2E10.
 EQUIV_RTL_CHANGED = $(EQUIV_RTL_DIR)/changed
 equiv-rtl-base-fails: $(EQUIV_RTL_COPIES) $(EQUIV_INPUTS)/base.v $(EQUIV_INPUTS)/ref.v
 	@rm -rf $(EQUIV_RTL_CHANGED) && mkdir -p $(EQUIV_RTL_CHANGED)
 	cp --parents $(EQUIV_REF_FILES) $(EQUIV_RTL_CHANGED)/
-	sed -i "/u_capture_gate/,/);/s/(core_phase == 3'd0)/(core_phase == 3'd1)/" $(EQUIV_RTL_CHANGED)/rtl/seed_queue.sv
-	@if cmp -s rtl/seed_queue.sv $(EQUIV_RTL_CHANGED)/rtl/seed_queue.sv; then echo "the capture gate's line was not found"; exit 1; fi
+	sed -i "s/parameter logic \[8:0\] DRAWN = 9'd0/parameter logic [8:0] DRAWN = 9'd16/" $(EQUIV_RTL_CHANGED)/rtl/revision_cells.sv
+	@if cmp -s rtl/revision_cells.sv $(EQUIV_RTL_CHANGED)/rtl/revision_cells.sv; then echo "the revision bits' line was not found"; exit 1; fi
 	$(call equiv_gates,$(EQUIV_RTL_INPUTS)/changed.gates.v,$(addprefix $(EQUIV_RTL_CHANGED)/,$(EQUIV_REF_FILES)))
 	$(call equiv_names,$(EQUIV_RTL_INPUTS)/changed.gates.v,$(EQUIV_RTL_INPUTS)/changed.v,$(EQUIV_RTL_DIR)/changed.map)
 	@$(call equiv_job,changed,$(EQUIV_RTL_DIR),base)

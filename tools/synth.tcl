@@ -50,6 +50,9 @@ foreach file $rtl_files {
   }
 }
 
+# the revision cells stay as drawn, so that their ties and buffers reach the layout
+set_dont_touch [get_cells -hierarchical g_revision*]
+
 read_sdc $sdc_file
 
 synthesize -effort medium -stages $out_dir/stages
