@@ -381,3 +381,62 @@ Release 2.2 was planned from six faults found in release 2.1's records, listed f
      - ``make path-classes`` (``bank_read``, ``bank_inputs``) in the release run
 
 Points that the review found unclear were settled as follows. The FIFO reads an entry only when it was written at or before edge *C*\ :sub:`m` - 2 (:doc:`interface`, stub output rule 7), so a write and a read of the same address are a cycle or more apart, 6.15 ns at slow with the write clock now later than the read clock. The memories' Liberty gives no timing between their two clocks, and gate-level simulation runs without delays, so that separation is not checked. Lock-up latches are counted apart from the registers in the clock report. Hold is repaired in the functional mode at the clock tree, global route and ECO stages and in shift and capture at the clock tree and ECO stages; the self-test mode has the functional clocks and is timed by sign-off. The pads' own supply and simultaneous switching of the stub outputs are not part of the supply check, and ``ID`` still does not tell the releases apart (G5).
+
+The plan of release 2.3 (:doc:`plan`, Release 2.3) was reviewed against the specification and the limits of both grades alone, with the new RTL and the flow scripts at hand to test a claim. The cases were worked by reading and arithmetic: sequences of metal-only changes, each layer kind of revision bit, what routing, repair, filler and fill can do to the joins, the checks of sign-off that constant bits meet, the reads of the new address around resets and the self-test, and the grade. The last row closes G5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - N1
+     - medium
+     - The trial set the Metal3 and Via2 bits in one change, against a rule of one bit a change, and read 0x2E18, the value that two later changes would also give. The stage took the layers to step, so a double step was possible.
+     - The stage is given the layers that a change touches, picks the one bit by the rule and refuses two. The trial is two changes in a row, Metal3 and then Via2, each checked against the layout before it.
+     - the trial's XOR of each step, its refused double step, DRC, LVS, antenna and gate-level simulation
+   * - N2
+     - medium
+     - After a Metal2-only change (0x4604 in the new coding), a change of Metal2 and Metal3 found its lowest layer's bit set and not all its bits set, so the rule set no bit and the value repeated.
+     - The rule takes the lowest touched layer whose bit is clear, and else adds the lowest clear bit. The specification gives a table of such a sequence.
+     - the stage's own choice, checked in the trial; the specification's table
+   * - N3
+     - medium
+     - ``revision_cells`` has no procedure, so sign-off holds it to toggle coverage, and its 27 named bits are tie outputs that never toggle.
+     - A coverage exclusion for the module, with the bench's reads of 0x06 as the check of the values.
+     - sign-off's ``coverage`` under both limits (CI)
+   * - N4
+     - medium
+     - Joins turned into ordinary wires after the first detailed route would meet the detailed router again in the ECO stage and the test-mode hold repair, which may reroute them; a rerouted Metal1 join could come back only on Metal2 or above.
+     - The joins stay fixed through every routing step and become ordinary wires after the last. The last stage holds each revision net to its drawn wires and fails otherwise.
+     - the final stage's revision check in the release run
+   * - N5
+     - low
+     - A read of 0x06 while ``rst_n`` is low is not executed and returns the data it was sent with, 0x0000 for a plain read, which the specification took as release 2.2 or earlier.
+     - A value counts only from a frame that returns with ``ack`` set, and the specification says the register holds through the core, crossing and ring resets and the self-test.
+     - the bench's reads of 0x06 in the configuration, self-test and reset cases
+   * - N6
+     - low
+     - The proof against release 2.2's RTL could not leave out "the read data of 0x06", since that data reaches the pins only serially on ``ring_out``. LVS compares the layout with the database and so does not by itself tie the drawn value to the RTL.
+     - The reference's 0x06 is made to read 0x4600, and every output must then be equal. The ``rtl`` and ``equiv`` checks and gate-level simulation tie the database's netlist to the RTL, and LVS ties the layout to the database.
+     - ``make equiv-rtl-base`` (EQUIVALENT) and ``equiv-rtl-base-fails`` (Metal3 bit drawn 1, NOT-EQUIVALENT)
+   * - N7
+     - low
+     - ``BASE`` as ten times the major number plus the minor number gives 30 for both release 2.10 and release 3.0.
+     - ``BASE`` holds the major number in three bits and the minor in four, so release 2.3 reads 0x23 there and the register 0x4600.
+     - the bench's reads of 0x06 at both periods
+   * - N8
+     - low
+     - The plan's Metal1 bit did not put the buffer's pad between the two ties' pads, so a strap to the far tie would pass the near one.
+     - The buffer's pad lies between the ties' pads for every kind of bit.
+     - the final stage's revision check
+   * - G5
+     - low
+     - As found for release 2.0: every die reads the same ``ID``, so software cannot refuse a part whose layout was never signed off at 130 MHz.
+     - Closed in release 2.3 by ``REVISION`` (:doc:`interface`, Revision). Releases before 2.3 read 0x0000 there and stay indistinguishable from each other, and the grade is still told by the marking and the test record.
+     - the bench's reads of 0x06 on the RTL and both netlists at both periods
+
+Points that the review found unclear were settled as follows. Synthesis keeps all 27 cells, the high ties included, which the synthesized netlist shows (20 ties, nine low and nine high among them). The group adds the leakage of 27 cells and a placement blockage, and release 2.2's margins of 1.44 mW on the power goal and +0.211 ns of setup at 130 MHz are checked again on the new layout. The grid's Metal5 straps lie over the memories alone, so the group keeps clear of Metal5 supply shapes by keeping clear of the memories and of the via stacks under the TopMetal1 straps. The kit's filler cells carry only the rails on Metal1. ``ID`` stays, and the grade stays with the marking and the test record.

@@ -374,7 +374,7 @@ Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes, and the
    * - 0x06
      - ``REVISION``
      - R
-     - 0x2E00
+     - 0x4600
      - [8:0] ``METAL``, one bit a layer, drawn in the layout; [15:9] ``BASE``, set in the RTL (Revision)
    * - 0x10
      - ``ROWA_WINDOW``
@@ -487,7 +487,7 @@ Counters are 16 bits wide and stop at 0xFFFF. They are reset by ``rst_n`` and cl
 Revision
 ^^^^^^^^
 
-``REVISION`` tells which layout a die carries. ``BASE`` names the all-layer release as ten times its major number plus its minor number, and is set in the RTL. ``METAL`` has one bit for each layer that carries signals, and each bit is decided by one shape of its own layer. Release 2.3 reads ``BASE`` = 23 and ``METAL`` = 0, so the register reads 0x2E00. Releases 1.0 to 2.2 have no such register, and address 0x06 reads 0x0000 on them.
+``REVISION`` tells which layout a die carries. ``BASE`` names the all-layer release, with the major number in bits 15:13 and the minor number in bits 12:9, and is set in the RTL. ``METAL`` has one bit for each layer that carries signals, and each bit is decided by one shape of its own layer. Release 2.3 reads ``BASE`` = 0x23 and ``METAL`` = 0, so the register reads 0x4600. Releases 1.0 to 2.2 have no such register, and address 0x06 reads 0x0000 on them.
 
 .. list-table::
    :header-rows: 1
@@ -513,11 +513,35 @@ Revision
      - Via4
      - Metal5
 
-The metal revision is the number of set bits in ``METAL``. Every all-layer release sets ``BASE`` to its own number and draws all nine bits clear. Every metal-only change sets one clear bit, that of the lowest layer that the change touches anyway, so that no other layer is changed for it. A change whose layers all have their bits set already also moves the one shape of the lowest clear bit, which adds that layer's mask to the change. Nine metal-only changes fit on one base. The grid's own layers above Metal5 (TopVia1, TopMetal1, TopVia2 and TopMetal2) carry no signals and have no bit, so a change of those alone also moves the shape of a clear bit.
+The metal revision is the number of set bits in ``METAL``. Every all-layer release sets ``BASE`` to its own number and draws all nine bits clear. Every metal-only change sets exactly one clear bit: that of the lowest layer among those that the change touches anyway whose bit is still clear, so that no other layer is changed for it. When every layer that the change touches has its bit set already, the change also moves the one shape of the lowest clear bit, which adds that layer's mask to the change. Each change therefore raises the metal revision by one and reads a value that no earlier layout of the same base has read. Nine metal-only changes fit on one base. The grid's own layers above Metal5 (TopVia1, TopMetal1, TopVia2 and TopMetal2) carry no signals and have no bit, so a change of those alone also moves the shape of the lowest clear bit.
 
-``ID`` stays 0x5AF1 on every release, because it names the kind of chip on the ring and software that finds the chips of a chain by it must keep working. ``REVISION`` is constant, is not reset and reads the same in every mode and through every reset.
+.. list-table::
+   :header-rows: 1
 
-Software reads ``ID`` and ``REVISION`` of every chip of the chain after power-up and looks the value up in its list of released layouts, which gives the release, the metal-only changes in it and the grades that the layout was signed off for. A part that reads 0x0000 carries release 2.2 or an earlier one. Its layout cannot be told apart, so software must not run it at the 130 MHz grade unless its test record says so. The same die serves both grades and the chip holds no fuse, so ``REVISION`` tells the layout and not the grade. The grade is told by the part's marking and its final test record (:doc:`integration`, Speed grades), and a part marked for 115 MHz is run at 115 MHz whatever its layout.
+   * - Layout
+     - Layers changed
+     - Bit set
+     - ``REVISION``
+   * - release 2.3
+     - all
+     - none
+     - 0x4600
+   * - a first metal-only change
+     - Metal2
+     - 2 (Metal2)
+     - 0x4604
+   * - a second one
+     - Metal2 and Metal3
+     - 4 (Metal3)
+     - 0x4614
+   * - a third one
+     - Metal2
+     - 0 (Metal1, added)
+     - 0x4615
+
+``ID`` stays 0x5AF1 on every release, because it names the kind of chip on the ring and software that finds the chips of a chain by it must keep working. ``REVISION`` is constant. It is not reset and reads the same in every mode, through the core, crossing and ring resets and during the memory self-test. Like every read, it is executed only out of ``rst_n``, and a value counts only from a frame that returns with ``ack`` set. A frame without ``ack`` carries the data that it was sent with, and software reads again.
+
+Software reads ``ID`` and ``REVISION`` of every chip of the chain after power-up and looks the value up in its list of released layouts, which gives the release, the metal-only changes in it and the grades that the layout was signed off for. A part that reads 0x0000 with ``ack`` set carries release 2.2 or an earlier one. Its layout cannot be told apart, so software must not run it at the 130 MHz grade unless its test record says so. The same die serves both grades and the chip holds no fuse, so ``REVISION`` tells the layout and not the grade. The grade is told by the part's marking and its final test record (:doc:`integration`, Speed grades), and a part marked for 115 MHz is run at 115 MHz whatever its layout.
 
 Configuration writes during traffic
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

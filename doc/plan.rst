@@ -980,7 +980,7 @@ The release flow is r53's, with two checks that the review asked for: the clock 
 Release 2.3: revision register
 ------------------------------
 
-Every die from release 1.0 to release 2.2 reads ``ID`` = 0x5AF1, so neither software nor the test program can tell which layout a part carries, nor refuse a part whose layout was never signed off at 130 MHz (review G5). Release 2.3 adds the read-only ``REVISION`` at ring address 0x06 (:doc:`interface`, Revision). Its base part, ``BASE`` = 23, is a constant of the register file. Its metal part, ``METAL``, comes from nine revision bits drawn in the layout. The die, pad ring, pinout, supply grid, keep-out, monitor abstract and the rest of the function are release 2.2's. The base layers change, so the layout is built again in full with release 2.2's flow and signed off under both limits.
+Every die from release 1.0 to release 2.2 reads ``ID`` = 0x5AF1, so neither software nor the test program can tell which layout a part carries, nor refuse a part whose layout was never signed off at 130 MHz (review G5). Release 2.3 adds the read-only ``REVISION`` at ring address 0x06 (:doc:`interface`, Revision). Its base part, ``BASE`` = 0x23 (major 2, minor 3), is a constant of the register file. Its metal part, ``METAL``, comes from nine revision bits drawn in the layout. The die, pad ring, pinout, supply grid, keep-out, monitor abstract and the rest of the function are release 2.2's. The base layers change, so the layout is built again in full with release 2.2's flow and signed off under both limits.
 
 Revision cells
 ^^^^^^^^^^^^^^
@@ -1001,7 +1001,7 @@ Revision cells
      - stacks from both ties up to pads on the metal below the via layer, and from the buffer up to a bar on the metal above, which passes over both pads
      - one cut of the via layer between the bar and the low tie's pad (0) or the high tie's pad (1)
    * - Metal1
-     - each pin is taken up to Metal2 and down again to a Metal1 pad in a gap of the row, where only the rails run
+     - each pin is taken up to Metal2 and down again to a Metal1 pad in a gap of the row, where only the rails run, with the buffer's pad between the two ties' pads
      - a Metal1 strap in the gap from the buffer's pad to one tie's pad
 
 The wrapper's ``DRAWN`` parameter gives the tie that each buffer takes, and the flow draws each join from the netlist's connection, so the RTL, the netlist and the layout say the same. Every bit of release 2.3 is drawn 0.
@@ -1013,16 +1013,16 @@ Placement and keep-off
 
 The 27 cells form one group, placed and fixed after timing-driven global placement, at the free place nearest the register file's response registers (``u_reg_file/response_data``), found by query. The place keeps clear of the keep-out, the SRAM strips with their halo and pin strips, the spare clusters and the via stacks under the TopMetal1 straps, so that no grid shape lies among the joins. A placement blockage covers the group, so that legal placement, clock tree and repair buffers never fill its gaps, and the cells and their nets are ``dont_touch``, so that no repair moves, resizes or buffers them.
 
-The joins are drawn before global routing and held as fixed shapes, which the router routes around and never rips up. After detailed routing they become ordinary routed wires of their nets, so that extraction, the antenna check and LVS read them like any other wire. Density fill keeps out of a box around the group on every metal layer, so that a later move of one shape never moves fill on another layer. The filler cells that go into the row gaps carry nothing on Metal1 but the rails.
+The joins are drawn before global routing and held as fixed shapes, which the router routes around and never rips up, through every routing step: detailed routing, the ECO stage's repairs and the test-mode hold repair, each of which runs the detailed router again. Only after the last of them do the joins become ordinary routed wires of their nets, so that extraction, the antenna check and LVS read them like any other wire. The last stage then holds every revision net's wires to the drawn set and each deciding shape to its bit's layer, and fails otherwise. Density fill keeps out of a box around the group on every metal layer, so that a later move of one shape never moves fill on another layer. The filler cells that go into the row gaps carry nothing on Metal1 but the rails.
 
 LVS and equivalence
 ^^^^^^^^^^^^^^^^^^^
 
-The ties and buffers are ordinary kit cells, so LVS compares them with the netlist like any other: each low tie's net joins its buffer's input, and each high tie's net holds the tie's pin alone. A join drawn to the other tie than the netlist says is an LVS fault, which makes LVS the check that the layout carries the value that the netlist reads. In the RTL and in the netlists the bits are constants from the ties, so ``make equiv`` proves the placed netlist equal to the RTL with ``REVISION`` among the read data. ``make equiv-rtl-base`` proves release 2.3's RTL against release 2.2's (09fad1b) with every output equal but the ring's read data of address 0x06.
+The ties and buffers are ordinary kit cells, so LVS compares them like any other: each low tie's net joins its buffer's input, and each high tie's net holds the tie's pin alone. A join drawn to the other tie than the database says is an LVS fault. The database's netlist is held to the RTL by sign-off's ``rtl`` and ``equiv`` checks and by gate-level simulation of the final netlist, which reads ``REVISION`` over the ring, so the chain from the RTL's ``DRAWN`` to the drawn shape is closed by those checks and LVS together. In the RTL and in the netlists the bits are constants from the ties, so ``make equiv`` proves the placed netlist equal to the RTL with ``REVISION`` among the read data. The read data reaches the pins only serially on ``ring_out``, so release 2.3's RTL is proved against release 2.2's (09fad1b) with the reference's address 0x06 made to read 0x4600, and every output must then be equal (``make equiv-rtl-base``). The same proof rejects a copy with the Metal3 bit drawn 1 (``make equiv-rtl-base-fails``).
 
 Metal-only change
 ^^^^^^^^^^^^^^^^^
 
-A later metal-only change steps ``METAL`` with a scripted stage on the routed database, which takes the layers to step. For each it moves the bit's buffer input from the low tie's net to the high tie's, and moves the deciding shape to the high tie's pad, and touches nothing else. The RTL change is the ``DRAWN`` bit, as a patch in ``eco/`` that make applies to a copy, with the bench's expected ``REVISION`` beside it.
+A later metal-only change steps ``METAL`` with a scripted stage on the routed database, which is given the layers that the change touches. It picks the one bit by the interface's rule, moves that bit's buffer input from the low tie's net to the high tie's and its deciding shape to the high tie's pad, and touches nothing else. It refuses to set more than one bit in one run. The RTL change is that ``DRAWN`` bit, as a patch in ``eco/`` that make applies to a copy, with the bench's expected ``REVISION`` beside it.
 
-Release 2.3 does not use it, but a trial on release 2.3's routed database steps Metal3 and Via2 (bits 4 and 3, so ``REVISION`` reads 0x2E18). The trial shows that an XOR of its GDS against the release's differs in those two layers alone, that sign-off's DRC, LVS and antenna checks pass on it under a trial configuration with its own output folder, and that gate-level simulation of its netlist reads the stepped value over the ring while the rest of the bench passes.
+Release 2.3 does not use it. A trial on release 2.3's routed database runs it twice, as two metal-only changes in a row: the first touches Metal3 and sets bit 4 (0x4610), the second touches Via2 and sets bit 3 (0x4618). The trial shows that an XOR of each step's GDS against the one before differs in that step's layer alone and the final one against the release's in Metal3 and Via2 alone, that a third run asked for two bits at once is refused, that sign-off's DRC, LVS and antenna checks pass on the final trial layout under a trial configuration with its own output folder, and that gate-level simulation of its netlist reads the stepped value over the ring while the rest of the bench passes.
