@@ -85,7 +85,7 @@ CI_TARGETS += equiv equiv-fails
 # other read and every output must then be equal.
 EQUIV_BASE_COMMIT = 09fad1b
 EQUIV_BASE_DIR = $(EQUIV_DIR)/base_rtl
-EQUIV_BASE_REVISION = 16'h2E00
+EQUIV_BASE_REVISION = 16'h4600
 $(EQUIV_INPUTS)/base.v: $(EQUIV_VIEWS) tools/equiv.mk
 	@rm -rf $(EQUIV_BASE_DIR) && mkdir -p $(EQUIV_BASE_DIR)
 	git archive $(EQUIV_BASE_COMMIT) rtl scripts/rtl_files.py design.json | tar -x -C $(EQUIV_BASE_DIR)
@@ -146,7 +146,7 @@ equiv-rtl-base: $(EQUIV_RTL_COPIES) $(EQUIV_RTL_INPUTS)/current.v
 	@$(call equiv_run,current,$(EQUIV_RTL_DIR),equivalence of the current RTL with release 2.2's RTL failed)
 
 # The check must reject a copy of the current RTL whose Metal3 revision bit
-# is drawn 1, so that REVISION reads 0x2E10.
+# is drawn 1, so that REVISION reads 0x4610.
 EQUIV_RTL_CHANGED = $(EQUIV_RTL_DIR)/changed
 equiv-rtl-base-fails: $(EQUIV_RTL_COPIES) $(EQUIV_INPUTS)/base.v $(EQUIV_INPUTS)/ref.v
 	@rm -rf $(EQUIV_RTL_CHANGED) && mkdir -p $(EQUIV_RTL_CHANGED)
