@@ -374,7 +374,7 @@ Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes, and the
    * - 0x06
      - ``REVISION``
      - R
-     - 0x4600
+     - 0x4600 (constant)
      - [8:0] ``METAL``, one bit a layer, drawn in the layout; [15:9] ``BASE``, set in the RTL (Revision)
    * - 0x10
      - ``ROWA_WINDOW``

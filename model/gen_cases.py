@@ -20,6 +20,7 @@ BASE_ECHO_SLOTS = 130
 PERIOD_NS, SPACING, ECHO_SLOTS = BASE_PERIOD_NS, BASE_SPACING, BASE_ECHO_SLOTS
 REGISTER_NAMES = {
     0x00: "ID", 0x01: "CONTROL", 0x02: "STATUS", 0x03: "BIST_FAIL", 0x04: "BIST_PASS", 0x05: "FE_MASK",
+    0x06: "REVISION",
     0x10: "ROWA_WINDOW", 0x11: "ROWA_GEOMETRY", 0x12: "ROWB_WINDOW", 0x13: "ROWB_GEOMETRY",
     0x14: "PT_LIMIT", 0x18: "TABLE_ADDR", 0x19: "TABLE_DATA", 0x1A: "ECC_MASK_LOW",
     0x1B: "ECC_MASK_HIGH", 0x20: "FE_CLUSTERS", 0x21: "FE_PARITY_ERRORS", 0x22: "FE_PARITY_PORTS",
@@ -511,14 +512,18 @@ def trickle(segment, rng, first, last, near):
 
 # XING_RESET from slot for length slots, with traffic from first up to it. The last slots before it give
 # four stubs each, so the FIFO holds the same backlog whichever slot the reset acts at.
-def hold_crossing(segment, rng, first, slot, length, tops, near):
+def hold_crossing(segment, rng, first, slot, length, tops, near, revision=False):
     name = segment.case.name
     release = slot + length
     segment.write(slot, 0x01, 0x0002).through = True
     segment.read(slot + SPACING, 0x02)
     segment.write(slot + 2 * SPACING, 0x01, 0x000A)
     segment.read(slot + 3 * SPACING, 0x29)
-    if release - SPACING >= slot + 4 * SPACING:
+    later = slot + 4 * SPACING
+    if revision:
+        segment.read(later, 0x06)
+        later += SPACING
+    if release - SPACING >= later:
         segment.read(release - SPACING, 0x29)
     segment.write(release, 0x01, 0x0000)
     segment.read(release + SPACING, 0x29)
@@ -605,10 +610,10 @@ def ring_reset_before(segment, slot):
 
 
 def setup_common(case, segment, indices=(127, 128), windows=((-12, 25), (-12, 25)), geometries=None,
-                 pt_limit=30000):
+                 pt_limit=30000, start=None):
     rng = case.random
     tables = [(row, indices[0], [rng.randrange(500, 3000) for _ in indices]) for row in range(2)]
-    slot = full_setup(segment, SPACING, list(windows), geometries, pt_limit, tables)
+    slot = full_setup(segment, start or SPACING, list(windows), geometries, pt_limit, tables)
     return slot - SPACING, {0: strips(indices), 1: strips(indices)}
 
 
@@ -625,9 +630,10 @@ def case_reset_domains(groups):
     # core domain alone, with traffic up to the reset and the counters cleared before acceptance,
     # since the slot at which the reset acts is not exact
     slot = first + 90
-    release = slot + 2 * SPACING
+    release = slot + 3 * SPACING
     segment.write(slot, 0x01, 0x0001).through = True
     segment.read(slot + SPACING, 0x02)
+    segment.read(slot + 2 * SPACING, 0x06)
     # at 7.692 ns a clear sent a frame after the release can reach the core after the acceptance delay,
     # so there the counters are cleared while the core is still held
     if control_slots(segment, release + SPACING)[1] >= control_slots(segment, release)[0] + ACCEPT_DELAY:
@@ -677,16 +683,18 @@ def case_reset_domains(groups):
     segment.read(cut.slot + SPACING, 0x1B)
     read = segment.read(cut.slot + 2 * SPACING, 0x00)
     cut = segment.cut_echo(read, 1)
-    fill(segment, rng, released[1] + 120, cut.slot + SPACING, tops, near, 0.9, 0.7)
+    segment.read(cut.slot + SPACING, 0x00)
+    segment.read(cut.slot + 2 * SPACING, 0x06)
+    fill(segment, rng, released[1] + 120, cut.slot + 3 * SPACING, tops, near, 0.9, 0.7)
 
     # crossing domain again, with stubs waiting in the FIFO and the counters cleared while it is held
-    slot = cut.slot + SPACING
+    slot = cut.slot + 3 * SPACING
     hold, resume = hold_crossing(segment, rng, slot, slot, 4 * SPACING, tops, near)
     held.append(hold)
 
     # the ages of the backlog lie just past 512 slots at the release, within the limit modulo 512
     slot = resume + 30
-    hold, resume = hold_crossing(segment, rng, resume, slot, 515, tops, near)
+    hold, resume = hold_crossing(segment, rng, resume, slot, 515, tops, near, revision=True)
     held.append(hold)
     segment.quiet_ring()
 
@@ -766,7 +774,11 @@ def case_config(groups):
     rng = case.random
     segment = case.reset()
     segment.rreset(0, 4)
-    last, near = setup_common(case, segment, geometries=[(0, 8, 1), (0, 8, 1)])
+
+    # ID and REVISION, as software reads them after power-up
+    segment.read(SPACING, 0x00)
+    segment.read(2 * SPACING, 0x06)
+    last, near = setup_common(case, segment, geometries=[(0, 8, 1), (0, 8, 1)], start=3 * SPACING)
     tops = list(range(224, 290))
     first = after_ring(segment, last)
     slot = first + 20
@@ -814,11 +826,19 @@ def case_config(groups):
     segment.ensure(restart + 90)
     slot = segment.read_counters(max(restart + 90, clear + SPACING), (0x20, 0x25, 0x27, 0x28, 0x29, 0x2B))
 
+    # the first unmapped address past REVISION, and a write to REVISION
+    segment.read(slot, 0x07)
+    segment.write(slot + SPACING, 0x06, 0xD1FF)
+    segment.read(slot + 2 * SPACING, 0x06)
+    slot += 3 * SPACING
+
     # test mode in a quiet stretch keeps the configuration, which only rst_n resets
     slot += ECHO_SLOTS
     segment.test_mode(slot, 8)
     segment.read(slot + 40, 0x14)
     segment.read(slot + 40 + SPACING, 0x13)
+    segment.read(slot + 40 + 2 * SPACING, 0x00)
+    segment.read(slot + 40 + 3 * SPACING, 0x06)
     return case
 
 
@@ -890,6 +910,7 @@ def case_bist(groups):
     segment.read(slot + 2 * SPACING, 0x19)
     segment.read(slot + 3 * SPACING, 0x04)
     segment.read(slot + 4 * SPACING, 0x03)
+    segment.read(slot + 5 * SPACING, 0x06)
     segment.read(busy, 0x02)
     segment.read(done, 0x02)
     segment.read(done + SPACING, 0x04)
@@ -899,7 +920,7 @@ def case_bist(groups):
     accepted = bist_release(segment, held)[1] + ACCEPT_DELAY
     bait(segment, accepted)
     slot = max(accepted + 2, done + 3 * SPACING)
-    for address in (0x02, 0x04, 0x03, 0x19):
+    for address in (0x02, 0x04, 0x03, 0x19, 0x06):
         segment.read(slot, address)
         slot += SPACING
 
@@ -938,6 +959,7 @@ def case_bist(groups):
     segment = case.reset(6)
     segment.read(1, 0x02)
     segment.read(1 + SPACING, 0x04)
+    segment.read(1 + 2 * SPACING, 0x06)
     return case
 
 

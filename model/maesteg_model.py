@@ -16,6 +16,11 @@ LAST_START = 24
 IDLE_STUB = 0x00008
 BIST_CYCLES = 10249
 CHIP_ID = 0x5AF1
+# release 2.3 with no metal-only change
+REVISION_MAJOR = 2
+REVISION_MINOR = 3
+REVISION_METAL = 0
+REVISION = REVISION_MAJOR << 13 | REVISION_MINOR << 9 | REVISION_METAL
 MACROS = 11
 
 
@@ -406,6 +411,8 @@ class Segment:
         address = op.address
         if address == 0x00:
             return CHIP_ID
+        if address == 0x06:
+            return REVISION
         if address in CONFIG_REGISTERS:
             return self.ring_registers[address]
         if address == FE_MASK:
