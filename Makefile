@@ -22,7 +22,7 @@ SLOW_LIBS := $(LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	views/tdmon_slow_1p08V_125C.lib
 STAGE_SCRIPTS := flow/cts.tcl flow/test_hold.tcl flow/route.tcl flow/detail_route.tcl flow/finish.tcl flow/eco.tcl flow/extract.tcl \
 	flow/eco_wires.tcl flow/eco_test_hold.tcl \
-	flow/power_sources.tcl flow/die_side.tcl flow/export_odb.tcl flow/keepout_box.tcl
+	flow/power_sources.tcl flow/die_side.tcl flow/export_odb.tcl flow/keepout_box.tcl flow/revision_step.tcl
 # scripts that only read a stage's results are no inputs of the floorplan
 REPORT_SCRIPTS := flow/report_corner.tcl flow/path_classes.tcl flow/clock_report.tcl flow/clock_trees.tcl flow/write_netlist.tcl
 FLOW_SCRIPTS := $(filter-out flow/picture.tcl flow/report_mode.tcl flow/global.tcl flow/detail.tcl flow/stage_settings.tcl flow/handoff_%.tcl $(REPORT_SCRIPTS) \
@@ -117,7 +117,7 @@ $(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/6_final.def flow/eco.tcl flow/eco_test_hold.t
 	$(FLOW_ENV) $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/eco.log | head -40; exit 1)
 	$(FLOW_ENV) MODE=shift FROM=7_1_eco TO=7_2_shift_hold $(LAYOUT) flow/eco_test_hold.tcl \
 		> $(FLOW_DIR)/eco_shift_hold.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/eco_shift_hold.log | head -40; exit 1)
-	$(FLOW_ENV) MODE=capture FROM=7_2_shift_hold TO=7_eco $(LAYOUT) flow/eco_test_hold.tcl \
+	$(FLOW_ENV) MODE=capture FROM=7_2_shift_hold TO=7_eco REVISION_FILL=$(FLOW_DIR)/revision_fill.txt $(LAYOUT) flow/eco_test_hold.tcl \
 		> $(FLOW_DIR)/eco_capture_hold.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/eco_capture_hold.log | head -40; exit 1)
 
 # each mode at each corner on the ECO's wires, one corner a session as
@@ -156,6 +156,7 @@ $(FLOW_DIR)/7_eco.gds: $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/sealring.gds flow/strea
 		> $(FLOW_DIR)/stream.log 2>&1 || (tail -20 $(FLOW_DIR)/stream.log; exit 1)
 $(FLOW_DIR)/maesteg.gds: $(FLOW_DIR)/7_eco.gds flow/fill.py flow/settings.tcl
 	$(KLAYOUT_BATCH) -r flow/fill.py -rd source=$(abspath $<) -rd target=$(abspath $@) -rd keepout=$(KEEPOUT_BOX) \
+		-rd revision=$(abspath $(FLOW_DIR)/revision_fill.txt) \
 		> $(FLOW_DIR)/fill.log 2>&1 || (tail -20 $(FLOW_DIR)/fill.log; exit 1)
 
 # final views, apart from the stage files, for sign-off and hand-off

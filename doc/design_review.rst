@@ -406,8 +406,8 @@ The plan of release 2.3 (:doc:`plan`, Release 2.3) was reviewed against the spec
    * - N3
      - medium
      - ``revision_cells`` has no procedure, so sign-off holds it to toggle coverage, and its 27 named bits are tie outputs that never toggle.
-     - A coverage exclusion for the module, with the bench's reads of 0x06 as the check of the values.
-     - sign-off's ``coverage`` under both limits (CI)
+     - None was needed. Sign-off's coverage counts no point in the module (its one branch is decided by the parameter, and its nets are tie outputs), and an exclusion for it failed as matching nothing. The bench's reads of 0x06 check the values.
+     - sign-off's ``coverage`` under both limits (CI), with no exclusion
    * - N4
      - medium
      - Joins turned into ordinary wires after the first detailed route would meet the detailed router again in the ECO stage and the test-mode hold repair, which may reroute them; a rerouted Metal1 join could come back only on Metal2 or above.

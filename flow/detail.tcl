@@ -4,6 +4,11 @@ source $flow_dir/checks.tcl
 load_stage 2_3_global_timing
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# revision cells and their joins, before any cell is legalized or routed
+source $flow_dir/revision.tcl
+place_revision_group
+draw_revision_routed
+
 # macro outputs with far loads
 # The read data loads gather where the channels meet the spine, up to 400 um
 # from a bank's pin, and the routed wire then breaks the pin's 64 fF limit.

@@ -159,6 +159,15 @@ if {[catch {check_placement -verbose -report_file_name $build_dir/eco_${mode}_pl
   check_fail "illegal placement: $message"
 }
 check_supplies $build_dir
+
+# where density fill keeps off the revision joins
+if {[info exists ::env(REVISION_FILL)]} {
+  source $flow_dir/revision.tcl
+  set record [open $::env(REVISION_FILL) w]
+  puts $record [join [revision_fill_boxes] "\n"]
+  close $record
+  puts "revision bits, Metal1 first: [revision_values]"
+}
 detailed_route -check_only -output_drc $build_dir/eco_${mode}_drc.rpt -verbose 1
 set violations [regexp -all -line {^violation type} [read [set file [open $build_dir/eco_${mode}_drc.rpt]]]]
 close $file

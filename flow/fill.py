@@ -109,6 +109,16 @@ macro_boxes = boxes_of(macros)
 x0, y0, x1, y1 = (float(value) for value in keepout.split(","))
 keepout = pya.Region(pya.Box(um(x0), um(y0), um(x1), um(y1))).sized(um(1.0))
 macro_boxes += keepout
+# The revision cells' joins get no fill, so that a later move of one join
+# never moves fill on its layer (flow/revision.tcl).
+revision_boxes = pya.Region()
+with open(revision) as record:
+    for line in record:
+        if line.strip():
+            x0, y0, x1, y1 = (float(value) for value in line.split())
+            revision_boxes.insert(pya.Box(um(x0), um(y0), um(x1), um(y1)))
+if revision_boxes.is_empty():
+    raise SystemExit(f"no revision cells in {revision}")
 
 # metals
 for name, number in METALS.items():
@@ -119,7 +129,7 @@ for name, number in METALS.items():
     else:
         blocked = macro_boxes
     area = inside + ring_gaps if name in ring_gap_metals else inside
-    area = area - keepout - drawn.sized(um(metal_space)) - blocked.sized(um(metal_space))
+    area = area - keepout - revision_boxes.sized(um(1.0)) - drawn.sized(um(metal_space)) - blocked.sized(um(metal_space))
     for size, pitch in metal_squares:
         square = fill_cell(f"fill_{name}_{size:.0f}um", [(number, (0.0, 0.0, size, size))])
         # the squares of one pass keep pitch - size apart, and the next pass

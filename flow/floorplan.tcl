@@ -5,6 +5,8 @@ read_verilog $netlist
 link_design maesteg
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
+source $flow_dir/revision.tcl
+keep_revision_cells
 
 # outline
 set core_far [expr {$core_offset + $core_side}]

@@ -102,11 +102,6 @@ from = ["ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers, and ring_rst_n is then a tester input timed on the scan clock"
 
-# revision bits
-[[coverage.exclude]]
-module = "revision_cells"
-reason = "its bits are ties and buffers whose values are drawn in the layout and never toggle; the bench reads them over the ring at address 0x06 and compares the value"
-
 # scan lockup latches
 [[allow]]
 what = "latch"
