@@ -57,7 +57,10 @@ def main():
         if missing:
             print(f"XOR FAIL: no difference in {' '.join(sorted(missing))}")
         return 1
-    print(f"XOR PASS: {' '.join(sorted(differing)) or 'nothing'} alone differs")
+    if differing:
+        print(f"XOR PASS: {' '.join(sorted(differing))} alone differs")
+    else:
+        print("XOR PASS: the layouts are equal")
     return 0
 
 
