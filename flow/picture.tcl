@@ -22,10 +22,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# The picture shows the die with a small margin. The spare clusters are too
-# small to be seen at this scale, so their outlines, grown by 15 um, are
-# written in pixels for flow/picture_marks.py to draw over the image, each
-# with the number of its cells that a change uses (USED lists them).
+# The picture shows the die with a small margin. The spare clusters and the
+# revision cells are too small to be seen at this scale, so their outlines,
+# grown by 15 um (25 um for the revision cells), are written in pixels for
+# flow/picture_marks.py to draw over the image, each with the number of its
+# cells that a change uses (USED lists them).
 set used {}
 if {[info exists ::env(USED)] && $::env(USED) != ""} {
   set file [open $::env(USED)]
@@ -44,7 +45,9 @@ set scale [expr {double($width) / $side}]
 set boxes [dict create]
 set counts [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^(spare_c\d+)_} [$inst getName] -> cluster]} {
+  if {[regexp {/u_revision/} [string map {\\ ""} [$inst getName]]]} {
+    set cluster revision
+  } elseif {![regexp {^(spare_c\d+)_} [$inst getName] -> cluster]} {
     continue
   }
   set box [$inst getBBox]
@@ -61,10 +64,10 @@ foreach inst [$block getInsts] {
     dict incr counts $cluster
   }
 }
-set grow [expr {15 * $dbu}]
 set marks [open $::env(MARKS) w]
 dict for {cluster outline} $boxes {
   lassign $outline a b c d
+  set grow [expr {($cluster == "revision" ? 25 : 15) * $dbu}]
   puts $marks [format "%s %d %d %d %d %d" $cluster [dict get $counts $cluster] \
     [expr {round(($a - $grow - $x0) * $scale)}] [expr {round($width - ($d + $grow - $y0) * $scale)}] \
     [expr {round(($c + $grow - $x0) * $scale)}] [expr {round($width - ($b - $grow - $y0) * $scale)}]]
