@@ -24,7 +24,8 @@ STAGE_SCRIPTS := flow/cts.tcl flow/test_hold.tcl flow/route.tcl flow/detail_rout
 	flow/eco_wires.tcl flow/eco_test_hold.tcl \
 	flow/power_sources.tcl flow/die_side.tcl flow/export_odb.tcl flow/keepout_box.tcl flow/revision_step.tcl
 # scripts that only read a stage's results are no inputs of the floorplan
-REPORT_SCRIPTS := flow/report_corner.tcl flow/path_classes.tcl flow/clock_report.tcl flow/clock_trees.tcl flow/write_netlist.tcl
+REPORT_SCRIPTS := flow/report_corner.tcl flow/path_classes.tcl flow/clock_report.tcl flow/clock_trees.tcl flow/write_netlist.tcl \
+	flow/capture_sides.tcl
 FLOW_SCRIPTS := $(filter-out flow/picture.tcl flow/report_mode.tcl flow/global.tcl flow/detail.tcl flow/stage_settings.tcl flow/handoff_%.tcl $(REPORT_SCRIPTS) \
 	$(STAGE_SCRIPTS),$(wildcard flow/*.tcl)) flow/pad_order.tcl
 FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/maesteg.v FLOW_SDC=$(FLOW_SDC) EXTRACTION="$(EXTRACTION)"
@@ -167,6 +168,14 @@ $(FINAL_DIR)/maesteg.gds: $(FLOW_DIR)/maesteg.gds
 	cp $(FLOW_DIR)/7_eco.def $(FINAL_DIR)/maesteg.def
 	cp $(FLOW_DIR)/7_eco.v $(FINAL_DIR)/maesteg.v
 	cp $(FLOW_DIR)/maesteg.gds $@
+
+# the crossbar's capture registers at slow: their clock against the register
+# tree, and the slack of the bank reads into them and of the crossbar out
+.PHONY: capture-sides
+capture-sides: $(FLOW_DIR)/capture_sides_slow.txt
+$(FLOW_DIR)/capture_sides_%.txt: $(FLOW_DIR)/7_eco.def flow/capture_sides.tcl flow/clock_trees.tcl
+	$(FLOW_ENV) CORNER=$* $(LAYOUT) flow/capture_sides.tcl > $(FLOW_DIR)/capture_sides_$*.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/capture_sides_$*.log; exit 1)
 
 # the whole chip from a clean checkout, then sign-off under the 130 MHz
 # grade's limits and under the specification's 115 MHz limits, and the
