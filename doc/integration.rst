@@ -476,9 +476,32 @@ From release 1.1 the standard-cell area carries 24 clusters of 26 unused cells f
 
 A change made in metal alone must leave the base layers as they are. Release 1.2's port mask was such a change on release 1.1, and its build at 9ecf1ae compares the base layers of the two layouts (``make base-layers``).
 
+Revision
+--------
+
+From release 2.3 ``REVISION`` (0x06) tells which layout a die carries (:doc:`interface`, Revision). It reads 0x4600 on release 2.3: ``BASE`` = 0x23 in bits 15:9 (major 2, minor 3) and ``METAL`` = 0 in bits 8:0. Earlier releases read 0x0000 there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Meaning
+   * - 0x0000 with ``ack`` set
+     - release 2.2 or an earlier one; not told apart, and not to be run at 130 MHz unless the test record says so
+   * - ``BASE`` = 0x23, ``METAL`` = 0
+     - release 2.3 as built
+   * - ``BASE`` = 0x23, ``METAL`` with *n* bits set
+     - release 2.3 after *n* metal-only changes; the bit set by each tells the lowest layer that it changed
+   * - another ``BASE``
+     - a later all-layer release, ``METAL`` counting its own metal-only changes from 0
+
+Software keeps the list of released layouts, with the grades that each was signed off for, and looks the value up after power-up. The grade itself is not in the chip, which has no fuse: it is told by the part's marking and its test record, and the register tells the layout alone.
+
+``METAL`` has one bit for each of Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5, from bit 0. Each bit is a low tie, a high tie and a buffer in one row of a group of nine rows beside the register file (``u_core/u_reg_file/u_revision``, marked in the layout picture), with a join from the buffer's input to one tie that one shape of the bit's own layer decides. A metal-only change steps the register with ``flow/revision_step.tcl`` on its routed database, given the layers that the change touches (``TOUCHED``): the stage sets the bit of the lowest touched layer whose bit is clear, else the lowest clear bit, moves that join to the high tie and changes nothing else, and fails if more or other bits change or if any cell moves. The RTL side is the wrapper's ``DRAWN`` bit, with the model's ``REVISION_METAL``, as a patch in ``eco/`` (``eco/revision_trial.patch`` shows the form). ``make check-revision`` holds a layout's joins to those drawn at placement, and ``scripts/gds_xor.py`` holds the streamed layout's difference to the changed layers. Density fill keeps out of the group, so the fill of the changed layer stays as it was. The grid's layers above Metal5 have no bit, and a change of those alone also sets the lowest clear bit.
+
 Speed grades
 ------------
 
-From release 2.0 one die serves the 115 MHz part and the 130 MHz grade (:doc:`interface`, Speed grades). The layout is signed off under the limits of both, and the hand-off's constraints and timing models are the 130 MHz grade's. The two parts differ only in the clocks that the module board gives them, and ``ID`` reads 0x5AF1 on both, as on release 1.2, so the grade is told by the part's marking.
+From release 2.0 one die serves the 115 MHz part and the 130 MHz grade (:doc:`interface`, Speed grades). The layout is signed off under the limits of both, and the hand-off's constraints and timing models are the 130 MHz grade's. The two parts differ only in the clocks that the module board gives them, and ``ID`` reads 0x5AF1 on both, as on release 1.2, so the grade is told by the part's marking and its test record. From release 2.3 ``REVISION`` tells the layout (Revision), which lets software refuse a part whose layout was not signed off at 130 MHz, but not the grade.
 
 Scan captures at the 25 MHz scan clock and the memory self-test exercises the macros and their comparators alone, so neither shows a logic path that is too slow for 7.692 ns. No transition-fault patterns are provided. A die is therefore screened for the 130 MHz grade by running the workload case of the testbench at ``clk_core`` = 130 MHz with the core supply at 1.08 V, comparing every stub word, before it is marked for that grade.

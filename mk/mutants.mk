@@ -3,7 +3,7 @@
 # state the relation between the three clocks and ended inconclusive on
 # mutant 02, see tools/README.rst.
 MUTANT_DIR := $(BUILD)/proofs
-MUTANTS := 02 07 09 24 29 32
+MUTANTS := 02 07 09 24 29 32 revision_low bist_gate
 MUTANT_TIMEOUT ?= 600
 
 # the read enable of u_factor_b differs in mutant 24, so its macro is read with its contents

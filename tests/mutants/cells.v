@@ -41,5 +41,17 @@ module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
   assign GCLK = CLK & enable;
 endmodule
 
+module sg13g2_tielo (output L_LO);
+  assign L_LO = 1'b0;
+endmodule
+
+module sg13g2_tiehi (output L_HI);
+  assign L_HI = 1'b1;
+endmodule
+
+module sg13g2_buf_1 (input A, output X);
+  assign X = A;
+endmodule
+
 module tdmon (inout mon_vdd, inout mon_out, inout mon_vss);
 endmodule
