@@ -14,7 +14,10 @@ set clock_gate_balance 0.1
 set bank_clock_lead 1.3
 
 # ECO: read data capture registers keep this much setup on the ECO's own extraction
-set read_capture_margin 0.2
+# The rerouting and hold repair after the delay took up to 12 ps from these
+# ends on release 2.3's layout, so the margin stands 50 ps above the 0.2 ns
+# that the grade's setup target asks.
+set read_capture_margin 0.25
 # ECO: a clock leaf whose registers see more slew at slow moves to their middle
 set clock_leaf_slew 0.160
 
