@@ -411,8 +411,8 @@ The plan of release 2.3 (:doc:`plan`, Release 2.3) was reviewed against the spec
    * - N4
      - medium
      - Joins turned into ordinary wires after the first detailed route would meet the detailed router again in the ECO stage and the test-mode hold repair, which may reroute them; a rerouted Metal1 join could come back only on Metal2 or above.
-     - The joins stay fixed through every routing step and become ordinary wires after the last. The last stage holds each revision net to its drawn wires and fails otherwise.
-     - the final stage's revision check in the release run
+     - The joins are drawn before routing as ordinary wires of ``dont_touch`` nets, which the routers neither guide nor route again. Special wires were tried first, and legal placement's check refused the Via1 bit's Metal2 comb over the tie pins. ``make check-revision`` holds the final DEF's joins to those drawn at placement.
+     - ``make check-revision`` and ``check-revision-fails`` in runs r58 and r60
    * - N5
      - low
      - A read of 0x06 while ``rst_n`` is low is not executed and returns the data it was sent with, 0x0000 for a plain read, which the specification took as release 2.2 or earlier.
@@ -432,7 +432,7 @@ The plan of release 2.3 (:doc:`plan`, Release 2.3) was reviewed against the spec
      - low
      - The plan's Metal1 bit did not put the buffer's pad between the two ties' pads, so a strap to the far tie would pass the near one.
      - The buffer's pad lies between the ties' pads for every kind of bit.
-     - the final stage's revision check
+     - the trial's XOR of each step (one layer, two shapes) in runs r58 and r60
    * - G5
      - low
      - As found for release 2.0: every die reads the same ``ID``, so software cannot refuse a part whose layout was never signed off at 130 MHz.

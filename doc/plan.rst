@@ -1013,7 +1013,7 @@ Placement and keep-off
 
 The 27 cells form one group, placed and fixed after timing-driven global placement, at the free place nearest the register file's response registers (``u_reg_file/response_data``), found by query. The place keeps clear of the keep-out, the SRAM strips with their halo and pin strips, the spare clusters and the via stacks under the TopMetal1 straps, so that no grid shape lies among the joins. The cells of a bit fill their row but for one site between the ties, which is narrower than any logic cell, so legal placement can put no clock tree or repair buffer into the group, and filler placement puts a plain fill cell there. The cells and the ties' nets are ``dont_touch`` from the netlist on, so that no repair or timing-driven step moves, resizes, removes or buffers them.
 
-The joins are drawn before global routing and held as fixed shapes, which the router routes around and never rips up, through every routing step: detailed routing, the ECO stage's repairs and the test-mode hold repair, each of which runs the detailed router again. Only after the last of them do the joins become ordinary routed wires of their nets, so that extraction, the antenna check and LVS read them like any other wire. The last stage then holds every revision net's wires to the drawn set and each deciding shape to its bit's layer, and fails otherwise. Density fill keeps out of a box around the group on every metal layer, so that a later move of one shape never moves fill on another layer. The filler cells that go into the row gaps carry nothing on Metal1 but the rails.
+The joins are drawn after the group is placed and before global routing, as ordinary routed wires of nets that are ``dont_touch``. The global router makes no guide for them, and no detailed route, of the routing stage, the ECO stage or the test-mode hold repair, routes them again, while extraction, the antenna check and LVS read them like any other wire. Special wires were tried first, and legal placement's check then refused the Via1 bit, whose Metal2 comb covers both tie pins. ``make check-revision`` holds the joins of the final DEF to those drawn at placement and fails on any difference, and the layer XOR of a metal-only change shows each deciding shape in its own layer. Density fill keeps out of a box around the group on every metal layer, so that a later move of one shape never moves fill on another layer. The filler cells that go into the row gaps carry nothing on Metal1 but the rails.
 
 LVS and equivalence
 ^^^^^^^^^^^^^^^^^^^

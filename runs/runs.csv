@@ -55,3 +55,7 @@ r53,trial: r52 with hold repair keeping 0.25 ns of setup slack; 1231 hold buffer
 r54,trial: the release flow (09fad1b) at eight threads; the same layout as r53,+0.204,0.000,+0.075,,not run,,r47_traffic.rst
 r55,make signoff from a clean checkout (09fad1b): SIGNOFF OPEN under both limits; record kept; the rest of the build lost when the machine stopped; 70.06 mW,+0.211,0.000,+0.075,0 over real,0,566775,r47_traffic.rst
 r56,make signoff and make handoff from a clean checkout (09fad1b): SIGNOFF OPEN under both limits; release 2.2; 70.06 mW; timing correlation failed on an unread line and passed at 72d5523 on the same build,+0.211,0.000,+0.075,0 over real,0,566775,r47_traffic.rst
+r57,make signoff and make handoff from a clean checkout (38f5dd1): SIGNOFF OPEN under both limits; release 2.2 rebuilt; record byte-equal to r56's; make signoff exited 0 with the timing correlation passing (6.6 ps); the 115 MHz draw left the BIST gate mutant undecided under load (23 of 30),+0.211,0.000,+0.075,0 over real,0,566775,r57_revision.rst
+r58,trial: release 2.3's RTL and revision cells through the flow and the trial's two revision steps at four threads; joins unchanged from placement to the ECO stage; XOR Metal3 and Via2 alone,+0.159,0.000,+0.057,,0,,r57_revision.rst
+r59,make signoff from a clean checkout (dea0453): release 2.3 at eight threads; stopped after the ECO stage on a bank read into the BIST comparator under the setup target,+0.188,0.000,+0.089,,0,,r57_revision.rst
+r60,make signoff and make handoff from a clean checkout (e675510): SIGNOFF OPEN under both limits; release 2.3; 69.59 mW; joins unchanged; trial of two revision steps on its routed database,+0.217,0.000,+0.085,0 over real,0,570828,r57_revision.rst
