@@ -78,9 +78,9 @@ revision-trial-signoff: $(TRIAL_FINAL)/maesteg.gds $(GRADE_DESIGN)
 TRIAL_CASES := $(TRIAL_DIR)/cases_130
 TRIAL_SOURCES := $(TRIAL_DIR)/sources
 TRIAL_SIM := $(TRIAL_DIR)/sim
-$(TRIAL_CASES)/config.hex: eco/revision_trial.patch model/maesteg_model.py model/gen_cases.py rtl/revision_cells.sv
+$(TRIAL_CASES)/config.hex: eco/revision_trial.patch model/maesteg_model.py model/gen_cases.py rtl/maesteg_pkg.sv rtl/revision_cells.sv
 	@rm -rf $(TRIAL_SOURCES) && mkdir -p $(TRIAL_SOURCES)
-	cp --parents model/maesteg_model.py model/gen_cases.py rtl/revision_cells.sv $(TRIAL_SOURCES)/
+	cp --parents model/maesteg_model.py model/gen_cases.py rtl/maesteg_pkg.sv rtl/revision_cells.sv $(TRIAL_SOURCES)/
 	patch -d $(TRIAL_SOURCES) -p1 < eco/revision_trial.patch
 	$(PYTHON) $(TRIAL_SOURCES)/model/gen_cases.py --out $(TRIAL_CASES) --period-ns $(GRADE_PERIOD_NS)
 TRIAL_CASE_NAMES := $(basename $(notdir $(wildcard $(GRADE_CASES)/*.hex)))
