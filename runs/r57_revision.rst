@@ -121,3 +121,5 @@ Metal3, then Via2, and both together against the release, and nothing else.
 Own checks of r60: the scan shift through the ten chains (4,547 flops), four-state, the memory self-test on the final netlist at 130 MHz, drop and current density at 1.25 times the 130 MHz traffic (0.714% drop, Metal1 rail at 42.4% of the bar), the 115 MHz traffic (0.632%, 37.4%) and the self-test (0.566%, 47.0%), the figures, the spare cells (farthest functional cell 570.1 um), ``make check-revision`` and its bad input, the strict antenna deck (0 markers) and the timing correlation (largest difference 2.0 ps) passed.
 
 The trial's bench ran after commit a497bce, which gives the trial's copy of the model the RTL package that it reads for the search width; the first try stopped on the missing file. All 13 cases passed on ``8_revision_2.v`` at 7.692 ns with ``REVISION`` expected at 0x4618, and the release netlist failed the trial's ``config`` case on its two reads of 0x06, seeing 0x4600. Under ``signoff/maesteg_trial.toml`` the trial layout passed LVS (28 items) and the antenna check.
+
+The power windows and the power report passed as well (peak 69.579 mW, workload 41.416, self-test window 43.941, light 40.390, scan shift 24.902, peak at 115 MHz 61.496 mW), and no step of r60's ``make signoff`` failed. ``make handoff`` ran beside the power report, after the final views were written, and passed. The trial layout passed sign-off's DRC (3 items, in 4,185 s) under ``signoff/maesteg_trial.toml``.
