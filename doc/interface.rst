@@ -284,7 +284,7 @@ Seeds are searched in order of slot, then crossing parity, then port (``rowa0``,
 2. A seed of slot *k* can start its search from core edge *C*\ :sub:`k` + 5, after the slot's bank writes. The issue step starts one search at the head of the queue in each free cycle. A search occupies as many consecutive cycles as it has issue cycles.
 3. A seed of slot *k* that has not started by cycle *C*\ :sub:`k` + 24 is dropped and counted in ``SEEDS_DROPPED`` in the first cycle in which it is at the head of the queue after that, also while an earlier search still occupies the issue step. Drops take no cycle, and several can happen in one cycle. The deadline leaves the search one cycle of margin before its stubs would meet the age limit. (Cycle *t* is the core cycle that starts at core edge *t*.)
 4. Each search started is counted in ``SEEDS_SEARCHED``.
-5. A factor table access from the ring takes the table's port for one cycle. A search that would start in that cycle starts one cycle later.
+5. A ring read or write of ``TABLE_DATA`` takes its table's port for one cycle, and a search of either row that would start in that cycle starts one cycle later.
 6. Let *e*\ :sub:`p` be the last issue cycle of the seeds of crossing parity *p* of slot *k*. The stubs of slot *k* are written to the FIFO in this order: the best stub of crossing 2\ *k* - 2, the best stub of crossing 2\ *k* - 1, the second stub of crossing 2\ *k* - 2, the second stub of crossing 2\ *k* - 1, leaving out any that does not exist. The best stub of a crossing of parity *p* is ready at core edge *e*\ :sub:`p` + 9, and each second stub at *e*\ :sub:`1` + 9, or *e*\ :sub:`0` + 9 when no seed of crossing 2\ *k* - 1 was searched. Writes follow one another no closer than one a cycle, each at its ready edge or at the edge after the previous write, whichever is later. Every stub written is counted in ``STUBS_WRITTEN``. A stub that finds 256 entries in the FIFO is dropped and counted in ``STUBS_DROPPED``.
 7. Output slot *m* is launched at crossing edges 2\ *m* + 1 (beat 0) and 2\ *m* + 2 (beat 1), so it starts at *C*\ :sub:`m`. For output slot *m* the FIFO reader first discards every entry at the head that was written at or before core edge *C*\ :sub:`m` - 2 and whose slot *k* has *m* - *k* > 6 (modulo 512), counting each in ``STUBS_DISCARDED``. Then, if the next entry was written at or before *C*\ :sub:`m` - 2, it is sent and counted in ``STUBS_SENT``. Otherwise the idle word is sent.
 8. While the crossing domain is in reset, the reader neither sends nor discards, and stubs written meanwhile stay in the FIFO. At the first output slot after the release it applies rule 7 with the full number of slots that have passed, not modulo 512, so every entry whose slot lies more than 6 slots back is discarded and counted then, however long the reset lasted, and no entry outlives the age limit through a long reset.
@@ -331,7 +331,7 @@ A write takes effect in the core no later than 8 ring cycles after the ring edge
 Register map
 ^^^^^^^^^^^^
 
-Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes, and their frames are still acknowledged. Configuration registers are reset by ``rst_n`` alone.
+Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes, and their frames are still acknowledged. Bits that a register does not list (for example ``TABLE_ADDR`` [15:9] and ``CONTROL`` [15:5]) read 0 and ignore writes. Configuration registers are reset by ``rst_n`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +370,7 @@ Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes, and the
      - ``FE_MASK``
      - RW
      - 0x0000
-     - [5:0] one bit a port, set to mask it, in the order of ``FE_PARITY_PORTS``; [15:6] read 0
+     - [5:0] one bit a port, set to mask it, in the order of ``FE_PARITY_PORTS``
    * - 0x06
      - ``REVISION``
      - R
@@ -482,7 +482,7 @@ Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes, and the
      - 0x0000
      - frames received with bad parity
 
-Counters are 16 bits wide and stop at 0xFFFF. They are reset by ``rst_n`` and cleared by ``COUNTER_CLEAR``, and keep their values through the reset of one domain. ``FE_PARITY_PORTS`` is cleared with them. Writes to read-only registers are acknowledged and ignored. ``RING_PARITY_ERRORS`` lives in the ring domain and is reset by ``ring_rst_n`` and cleared by ``COUNTER_CLEAR``.
+Counters are 16 bits wide and stop at 0xFFFF. They are reset by ``rst_n`` and cleared by ``COUNTER_CLEAR``, and keep their values through the reset of one domain. ``FE_PARITY_PORTS`` is cleared with them. Writes to read-only registers are acknowledged and ignored. ``RING_PARITY_ERRORS`` lives in the ring domain. It is reset by ``ring_rst_n`` alone, not by ``rst_n``, and cleared by ``COUNTER_CLEAR``.
 
 Revision
 ^^^^^^^^
@@ -546,9 +546,9 @@ Software reads ``ID`` and ``REVISION`` of every chip of the chain after power-up
 Configuration writes during traffic
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A configuration or table write takes effect for every search that starts after it reaches the core, and ``FE_MASK`` for every slot whose capture edge follows (Port mask). A search that starts in the 8 ring cycles after the frame's parity bit may use the old or the new value, and the order is free. Software that needs a clean change writes while no seed is in flight. The factor table's port is shared with the search (rule 5), and the ring access always wins.
+Once a write reaches the core, ``START`` and ``WIDTH`` apply to every seed that enters the queue, the factor to every search that starts, and ``OFFSET``, ``SHIFT``, ``ZSCALE`` and ``PT_LIMIT`` to every issue cycle. A search of several issue cycles takes these four in each of its cycles, so a write that lands during it can apply to its later groups alone. ``FE_MASK`` applies to every slot whose capture edge follows (Port mask). A seed entry, search start or issue cycle in the 8 ring cycles after the frame's parity bit may use the old or the new value, and the order is free. Software that needs a clean change writes while no seed is in flight. The factor table's port is shared with the search (rule 5), and the ring access always wins.
 
-``ECC_INJECT`` arms a one-shot error. The next top cluster written to a bank (top port 0 first when two are written in one cycle) has its codeword XORed with ``{ECC_MASK_HIGH, ECC_MASK_LOW}``, and ``ECC_INJECT`` then clears itself and reads 0. It serves tests of the bank code. The factor tables keep their contents through every reset and power up random, so they must be loaded before the first search that uses them.
+``ECC_INJECT`` arms a one-shot error. The next top cluster written to a bank (top port 0 first when two are written in one cycle) has its codeword XORed with ``{ECC_MASK_HIGH, ECC_MASK_LOW}``, and ``ECC_INJECT`` then clears itself and reads 0. A ``CONTROL`` write with bit 4 clear disarms it. It serves tests of the bank code. The factor tables keep their contents through every reset and power up random, so they must be loaded before the first search that uses them.
 
 Resets
 ------
@@ -561,13 +561,13 @@ Resets
      - Effect
    * - chip
      - ``rst_n`` low
-     - resets the crossing and core domains, the slot and crossing counters, the configuration and the counters. Slot 0 starts at the first edge with ``rst_n`` high. ``stub_data`` holds 0x008 from the first edge that samples ``rst_n`` low, so a stub being sent then is cut. Ring frames addressed to the chip are not executed while ``rst_n`` is low. A write whose frame ended less than 8 ring cycles before ``rst_n`` falls may or may not take effect after the release.
+     - resets the crossing and core domains, the slot and crossing counters, the configuration and the counters except ``RING_PARITY_ERRORS``. Slot 0 starts at the first edge with ``rst_n`` high. ``stub_data`` holds 0x008 from the first edge that samples ``rst_n`` low, so a stub being sent then is cut. Ring frames addressed to the chip are not executed while ``rst_n`` is low. A write whose frame ended less than 8 ring cycles before ``rst_n`` falls may or may not take effect after the release.
    * - core domain alone
      - ``CONTROL.CORE_RESET``
      - from the next slot boundary the seed queue, search, best-two selection, FIFO and bank writer are held in reset, words are not accepted and the idle word is sent. After the bit is cleared the reset is released at the next slot boundary, the banks are cleared and words are accepted 88 slots later. Configuration, tables and counters are kept.
    * - crossing domain alone
      - ``CONTROL.XING_RESET``
-     - from the next slot boundary the front-end receivers and the stub transmitter are held in reset, words are not accepted and the idle word is sent. The slot and crossing counters keep running. Stubs stay in the FIFO and age there (rule 8). Release is at the next slot boundary after the bit is cleared.
+     - from the next slot boundary the front-end receivers and the stub transmitter are held in reset, words are not accepted and the idle word is sent. The slot and crossing counters keep running. Stubs stay in the FIFO and age there (rule 8). Release is at the next slot boundary after the bit is cleared, and words are accepted from the slot that starts at the release.
    * - ring domain
      - ``ring_rst_n`` low
      - clears the ring shift register and the frame in flight; ``ring_out`` is low. A write whose frame ended less than 8 ring cycles before may or may not take effect. Configuration, traffic and the core counters are unaffected. ``ring_rst_n`` is meant to reset every chip of a chain together, and ``ring_in`` must stay idle from 32 ring cycles before its release until the fourth rising ring edge after it. A start bit in the first three ring cycles after the release may be lost, and a frame cut by the release would be read from a wrong bit.
@@ -577,7 +577,7 @@ A reset that one domain applies to another is asserted and released at a slot bo
 Memory self-test
 ----------------
 
-Writing ``BIST_START`` while no test runs holds the core domain in reset from the next slot boundary and then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) through port A and then through port B of every two-port macro, and through the port of each single-port table, all eleven macros in parallel at the core clock. ``BIST_BUSY`` is 1 while it runs. At the end ``BIST_DONE`` is set, ``BIST_PASS`` and ``BIST_FAIL`` hold one bit for each macro and the core's reset is released at the next slot boundary, after which the banks are cleared as after any reset. No read or write reaches a macro in the cycle before and after its BIST enable changes. ``BIST_BUSY`` rises one core cycle after the write reaches the core, and ``BIST_DONE`` is set exactly 10,249 core cycles after the slot boundary at which the core is held: 10,240 for the ten operations of March C- on each of 512 addresses through two ports in turn, and nine to enter and leave the test. The test leaves every macro holding zeros. With zero factors every candidate has *m* = 0 and passes any ``PT_LIMIT``, so software must set both ``WIDTH`` fields to 0 before ``BIST_START`` and load the tables again before it opens the windows. The chip does not stop traffic by itself after the test. ``BIST_DONE`` stays set until the next ``BIST_START`` or ``rst_n``. ``BIST_FAIL`` bits are set as miscompares are found and cleared at the next start, and ``BIST_PASS`` is ``BIST_DONE`` with no fail bit. While the test runs, a ``TABLE_DATA`` write is acknowledged and advances ``INDEX`` but writes nothing, and a read returns 0. ``BIST_START`` during traffic is allowed. The traffic of the slots from its start to acceptance is lost, as for a core reset.
+Writing ``BIST_START`` while no test runs holds the core domain in reset from the next slot boundary and then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) through port A and then through port B of every two-port macro, and through the port of each single-port table, all eleven macros in parallel at the core clock. ``BIST_BUSY`` is 1 while it runs. At the end ``BIST_DONE`` is set, ``BIST_PASS`` and ``BIST_FAIL`` hold one bit for each macro and the core's reset is released at the next slot boundary at which ``CORE_RESET`` is clear, after which the banks are cleared as after any core reset. No read or write reaches a macro in the cycle before and after its BIST enable changes. ``BIST_BUSY`` rises one core cycle after the write reaches the core, and ``BIST_DONE`` is set exactly 10,249 core cycles after the slot boundary at which the core is held: 10,240 for the ten operations of March C- on each of 512 addresses through two ports in turn, and nine to enter and leave the test. The test leaves every macro holding zeros. With zero factors every candidate has *m* = 0 and passes any ``PT_LIMIT``, so software must set both ``WIDTH`` fields to 0 before ``BIST_START`` and load the tables again before it opens the windows. The chip does not stop traffic by itself after the test. ``BIST_DONE`` stays set until the next ``BIST_START`` or ``rst_n``. ``BIST_FAIL`` bits are set as miscompares are found and cleared at the next start, and ``BIST_PASS`` is ``BIST_DONE`` with no fail bit. While the test runs, a ``TABLE_DATA`` write is acknowledged and advances ``INDEX`` but writes nothing, and a read returns 0. A ``BIST_START`` written while a test runs is ignored. ``BIST_START`` during traffic is allowed. The traffic of the slots from its start to acceptance is lost, as for a core reset.
 
 Test mode
 ---------

@@ -106,7 +106,7 @@ reason = "test mode bypasses the reset synchronizers, and ring_rst_n is then a t
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches join the parts of a scan chain that lie in different clock trees; they are transparent in function mode, where scan_en is held low"
+reason = "lockup latches join the parts of a scan chain that lie in different clock trees; each holds the scan data for half a cycle across the change of clock tree and drives only the next flop's scan input"
 
 # the project's own checks, each on its bad input
 [[fault]]
