@@ -355,7 +355,9 @@ module reg_file (
   // handshake rules
   // Checked from the second edge with the reset high, because a random start can
   // show the reset high at the first edge, before it has acted.
-  assert property (@(posedge clk) rst_n && $past(rst_n) && $rose(acknowledge) |-> request_sync);
+  // A ring reset can drop the request in the cycle after the command is taken, so acknowledge may
+  // rise with the synchronized request already low.
+  assert property (@(posedge clk) rst_n && $past(rst_n) && $rose(acknowledge) |-> $past(request_sync) || $past(table_wait));
   assert property (@(posedge clk) rst_n && $past(rst_n) && table_req |-> !bist_busy);
 
 endmodule
