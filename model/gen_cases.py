@@ -85,13 +85,22 @@ class Segment:
 
     # ring
 
-    def timing(self, slot, cycles=0):
+    def timing(self, slot, cycles=0, fall_ps=0):
         chip = self.case.chip_options
-        return frame_timing(chip["timebase"], 3 * self.base, slot, chip["ring_margin"], cycles)
+        return frame_timing(chip["timebase"], 3 * self.base, slot, chip["ring_margin"], cycles, fall_ps)
 
     def add_op(self, op):
+        # A ring reset that cuts the echo of the frame before it may follow that frame within a spacing,
+        # because the testbench drives it only once the frame has been sent.
         if self.ops and op.slot < self.ops[-1].slot + SPACING:
-            raise GenerationError(f"{self.case.name}: ring operation at slot {op.slot} too close")
+            previous = self.ops[-1]
+            if op.kind != "rreset" or previous.kind == "rreset" or not previous.cut:
+                raise GenerationError(f"{self.case.name}: ring operation at slot {op.slot} too close")
+            timebase = self.case.chip_options["timebase"]
+            sent = timebase.ring_time(self.timing(previous.slot)["start"] + 32) - timebase.ring // 2
+            if self.timing(op.slot, op.cycles, op.fall_ps)["fall"] < sent:
+                raise GenerationError(f"{self.case.name}: ring reset at slot {op.slot} falls before the frame "
+                                      f"at slot {previous.slot} has been sent")
         # a ring reset cuts the echo of the frame before it only where that frame expects it
         if op.kind == "rreset" and self.ops and self.ops[-1].kind != "rreset" and not self.ops[-1].cut \
                 and op.slot < self.ops[-1].slot + ECHO_SLOTS:
@@ -106,8 +115,8 @@ class Segment:
     def read(self, slot, address, mask=0xFFFF, bad=False):
         return self.add_op(RingOp("read", slot, address, 0, bad, mask=mask))
 
-    def rreset(self, slot, cycles):
-        return self.add_op(RingOp("rreset", slot, cycles=cycles))
+    def rreset(self, slot, cycles, fall_ps=0):
+        return self.add_op(RingOp("rreset", slot, cycles=cycles, fall_ps=fall_ps))
 
     def configure(self, slot, registers):
         for address, data in registers:
@@ -209,6 +218,34 @@ class Segment:
                 return self.rreset(slot, cycles)
             slot += 1
 
+    # A write from the first slot at or after slot whose request to the core rises at least 1 ns before a
+    # core edge, cut by a ring reset half a core cycle after that edge. The synchronized request then lasts
+    # one core cycle, in which the core takes the command, and acknowledge rises after it has fallen.
+    def cut_handshake(self, slot, address, data, slots=80):
+        timebase = self.case.chip_options["timebase"]
+        while True:
+            raised = timebase.ring_time(self.timing(slot)["start"] + 32)
+            sampled = timebase.core_time(0, timebase.core_edge_at_or_after(0, raised))
+            if sampled - raised >= 2000:
+                break
+            slot += 1
+        op = self.write(slot, address, data)
+        op.cut = True
+        reset = slot
+        while self.timing(reset)["fall"] < raised + timebase.ring // 2:
+            reset += 1
+        cycles = -(-6 * slots * timebase.core // timebase.ring)
+        return self.rreset(reset, cycles, (sampled + timebase.core // 2 - raised) // 2)
+
+    # first slot from which a frame starts on the fourth ring edge after the release of ring reset op or later
+    def after_release(self, op):
+        timebase = self.case.chip_options["timebase"]
+        release = self.timing(op.slot)["fall"] + op.cycles * timebase.ring
+        slot = op.slot + SPACING
+        while timebase.ring_time(self.timing(slot)["start"]) < release + 7 * timebase.ring // 2:
+            slot += 1
+        return slot
+
 
 class Case:
     def __init__(self, name, seed, **chip_options):
@@ -238,8 +275,8 @@ class Case:
                     bist_cycles=self.chip_options["bist_cycles"])
         runs = []
         for segment in self.segments:
-            ops = [RingOp(op.kind, op.slot, op.address, op.data, op.bad_parity, op.cycles, op.mask, op.cut)
-                   for op in segment.ops]
+            ops = [RingOp(op.kind, op.slot, op.address, op.data, op.bad_parity, op.cycles, op.mask, op.cut,
+                          op.fall_ps) for op in segment.ops]
             runs.append(chip.run(segment.words, ops, segment.base, mode))
         return runs
 
@@ -353,7 +390,9 @@ class Case:
         name = REGISTER_NAMES.get(op.address, f"unmapped {op.address:#04x}")
         bad = " with bad parity" if op.bad_parity else ""
         if op.kind == "rreset":
-            record(OP_RRESET, op.slot << 64 | op.cycles, f"ring_rst_n low for {op.cycles} ring cycles")
+            fall = f", falling {op.fall_ps / 1000:g} ns after a ring edge" if op.fall_ps else ""
+            record(OP_RRESET, op.slot << 64 | op.fall_ps << 32 | op.cycles,
+                   f"ring_rst_n low for {op.cycles} ring cycles{fall}")
         elif op.kind == "write":
             value = op.slot << 64 | int(op.cut) << 34 | int(op.bad_parity) << 33 | int(op.executed) << 32
             cut = ", echo cut" if op.cut else ""
@@ -1310,8 +1349,40 @@ def case_mask(groups):
     return case
 
 
+def case_ring_handshake(groups):
+    case = Case("ring_handshake", 114)
+    rng = case.random
+    segment = case.reset()
+    segment.rreset(0, 4)
+    last, near = setup_common(case, segment, pt_limit=60000)
+    tops = list(range(236, 276))
+
+    # a configuration write and a factor write, each cut by a ring reset while the core takes it
+    limit = 9000
+    factor = rng.randrange(500, 3000)
+    cut = segment.cut_handshake(last + SPACING, 0x14, limit)
+    slot = segment.after_release(cut)
+    segment.write(slot, 0x18, 0x0100 | 127)
+    cut = segment.cut_handshake(slot + SPACING, 0x19, factor)
+
+    # both took effect in full, and the handshake still works
+    slot = segment.after_release(cut)
+    segment.read(slot, 0x14)
+    segment.write(slot + SPACING, 0x18, 0x0100 | 127)
+    segment.read(slot + 2 * SPACING, 0x19)
+    segment.write(slot + 3 * SPACING, 0x10, window_register(-10, 21))
+    segment.read(slot + 4 * SPACING, 0x10)
+    first = after_ring(segment, slot + 3 * SPACING)
+    fill(segment, rng, first, first + 120, tops, near, 0.9, 0.7)
+    segment.quiet_ring()
+    segment.ensure(first + 130)
+    segment.read_counters(first + 130, (0x20, 0x25, 0x27, 0x28, 0x2B))
+    return case
+
+
 CASES = [case_workload, case_latency, case_reset_chip, case_reset_domains, case_errors, case_config,
-         case_bist, case_edges, case_overload, case_wrap, case_random, case_mask, case_burst]
+         case_bist, case_edges, case_overload, case_wrap, case_random, case_mask, case_burst,
+         case_ring_handshake]
 
 
 def generate(out):

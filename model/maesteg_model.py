@@ -126,7 +126,7 @@ class Timebase:
 
 
 # ring edges of a frame sent from slot, and the core edges where it can act
-def frame_timing(timebase, base, slot, margin, reset_cycles=0):
+def frame_timing(timebase, base, slot, margin, reset_cycles=0, reset_fall_ps=0):
     margin *= timebase.ring
     slot_time = timebase.core_time(base, 6 * slot)
     start = timebase.ring_edge_at_or_after(slot_time)
@@ -137,6 +137,9 @@ def frame_timing(timebase, base, slot, margin, reset_cycles=0):
     fall = timebase.ring_time(start) - timebase.ring // 2
     if fall < slot_time:
         fall += timebase.ring
+    release = fall + reset_cycles * timebase.ring
+    if reset_fall_ps:
+        fall += 2 * reset_fall_ps - timebase.ring // 2
     parity_time = timebase.ring_time(start + 31)
     address_time = timebase.ring_time(start + 14)
     return {
@@ -145,7 +148,7 @@ def frame_timing(timebase, base, slot, margin, reset_cycles=0):
         "effect": (edge(parity_time - margin), edge(parity_time + 8 * timebase.ring + margin)),
         "sample": (edge(address_time - 4 * timebase.ring), edge(parity_time + margin)),
         "port": (edge(address_time - margin), edge(parity_time + margin)),
-        "reset": (edge(fall), edge(fall + reset_cycles * timebase.ring)),
+        "reset": (edge(fall), edge(release)),
         "fall": fall,
     }
 
@@ -160,6 +163,7 @@ class RingOp:
     cycles: int = 0
     mask: int = 0xFFFF
     cut: bool = False            # the echo is cut by the ring reset that follows
+    fall_ps: int = 0             # ring reset falls this long after its ring edge, 0 for half a ring cycle
     # filled in by the model
     start_edge: int = 0
     executed: bool = False
@@ -303,7 +307,8 @@ class Segment:
     def schedule(self):
         table_address = 0
         for op in self.ops:
-            timing = frame_timing(self.chip.timebase, self.base, op.slot, self.chip.ring_margin, op.cycles)
+            timing = frame_timing(self.chip.timebase, self.base, op.slot, self.chip.ring_margin, op.cycles,
+                                  op.fall_ps)
             op.start_edge = timing["start"]
             if op.kind == "rreset":
                 op.effect = timing["reset"]
