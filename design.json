@@ -86,7 +86,9 @@
       "+test=reset_chip",
       "+test=reset_domains",
       "+test=wrap",
-      "+test=mask"
+      "+test=mask",
+      "+test=burst",
+      "+test=ring_handshake"
     ],
     "timescale": "1ns/1ps"
   },
