@@ -86,9 +86,7 @@
       "+test=reset_chip",
       "+test=reset_domains",
       "+test=wrap",
-      "+test=mask",
-      "+test=burst",
-      "+test=ring_handshake"
+      "+test=mask"
     ],
     "timescale": "1ns/1ps"
   },

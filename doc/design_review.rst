@@ -332,8 +332,8 @@ Release 2.2 was planned from six faults found in release 2.1's records, listed f
    * - F4
      - low
      - The bench never queues more than three stubs in the best-two write queue of 16 entries, and a surviving mutant differs only with 14 queued.
-     - The ``burst`` case drives the queue to 7 entries at both periods, and a proof on ``best_two`` shows that 7 is its bound. The design is unchanged.
-     - ``make sim`` on ``burst`` at both periods, ``make queue-bound``
+     - The burst segment of the ``overload`` case drives the queue to 7 entries at both periods, and a proof on ``best_two`` shows that 7 is its bound. The design is unchanged.
+     - ``overload`` in sign-off's bench, gatesim and mutant runs at both periods, ``make queue-bound``
    * - F5
      - low
      - The proof of the release netlist against release 2.0's RTL ended inconclusive, because the queue entries were renamed.

@@ -890,7 +890,7 @@ Every repair also kept 0.1 ns of hold slack in hand at every end, a margin that 
 Write queue depth
 ^^^^^^^^^^^^^^^^^
 
-The best-two write queue has 16 entries and never holds more than seven stubs. A crossing closes once and releases at most two stubs of its own, and the close of an odd crossing also releases the held second stub of the even crossing, so one close writes at most three entries. A slot carries two top clusters, so a search of one cycle yields two stubs only when both clusters and the seed belong to the same crossing, and in that cycle the queue gains one entry against the one word written to the FIFO. Seeds of slot *k* start from *C*\ :sub:`k` + 5 to *C*\ :sub:`k` + 24, so at most four such searches can follow one another, after a close of three stubs: 3 + 4 x 2 - 4 = 7. The ``burst`` case drives the queue to exactly seven at both periods, and ``make queue-bound`` proves seven as the bound on ``best_two`` with its inputs held to what the slot timer, seed queue and search issue guarantee, and refutes six. The entries are used in rotation, so each is written in turn, but nine of the sixteen never hold a waiting stub while the other seven do. They are margin against a longer start window or shorter searches; eight entries would hold the worst case. The design is not changed.
+The best-two write queue has 16 entries and never holds more than seven stubs. A crossing closes once and releases at most two stubs of its own, and the close of an odd crossing also releases the held second stub of the even crossing, so one close writes at most three entries. A slot carries two top clusters, so a search of one cycle yields two stubs only when both clusters and the seed belong to the same crossing, and in that cycle the queue gains one entry against the one word written to the FIFO. Seeds of slot *k* start from *C*\ :sub:`k` + 5 to *C*\ :sub:`k` + 24, so at most four such searches can follow one another, after a close of three stubs: 3 + 4 x 2 - 4 = 7. The burst segment of the ``overload`` case drives the queue to exactly seven at both periods, and ``make queue-bound`` proves seven as the bound on ``best_two`` with its inputs held to what the slot timer, seed queue and search issue guarantee, and refutes six. The entries are used in rotation, so each is written in turn, but nine of the sixteen never hold a waiting stub while the other seven do. They are margin against a longer start window or shorter searches; eight entries would hold the worst case. The design is not changed.
 
 Equivalence and the power report
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -649,8 +649,8 @@ def ring_reset_before(segment, slot):
 
 
 def setup_common(case, segment, indices=(127, 128), windows=((-12, 25), (-12, 25)), geometries=None,
-                 pt_limit=30000, start=None):
-    rng = case.random
+                 pt_limit=30000, start=None, rng=None):
+    rng = rng or case.random
     tables = [(row, indices[0], [rng.randrange(500, 3000) for _ in indices]) for row in range(2)]
     slot = full_setup(segment, start or SPACING, list(windows), geometries, pt_limit, tables)
     return slot - SPACING, {0: strips(indices), 1: strips(indices)}
@@ -743,6 +743,9 @@ def case_reset_domains(groups):
     end = resume + 10
     segment.ensure(end)
     segment.read_counters(end, (0x20, 0x21, 0x25, 0x26, 0x27, 0x28, 0x29, 0x02))
+
+    # ring reset inside a write's handshake with the core
+    ring_handshake_segment(case, groups, random.Random(114))
     return case
 
 
@@ -1085,6 +1088,9 @@ def case_overload(groups):
     end = start + 160
     segment.ensure(end)
     segment.read_counters(end, (0x25, 0x26, 0x27, 0x28, 0x29, 0x2A))
+
+    # bursts that fill the best-two write queue
+    burst_segment(case, groups, random.Random(113))
     return case
 
 
@@ -1096,12 +1102,13 @@ def pair(segment, rng, slot, xparity):
     segment.seed(slot, 0, strip, rng.randrange(1, 4), xparity)
 
 
-def case_burst(groups):
-    case = Case("burst", 113)
-    rng = case.random
+# Each added segment draws from a generator of its own, so that its traffic does not depend on the
+# segments before it.
+def burst_segment(case, groups, rng):
     segment = case.reset()
     segment.rreset(0, 4)
-    last, near = setup_common(case, segment, windows=((-12, 8 * groups - 7), (-128, 255)), pt_limit=0xFFFF)
+    last, near = setup_common(case, segment, windows=((-12, 8 * groups - 7), (-128, 255)), pt_limit=0xFFFF,
+                              rng=rng)
     first = after_ring(segment, last)
 
     # The row B searches of a lead slot and a slow slot hold back the one-cycle searches of the next four
@@ -1125,7 +1132,6 @@ def case_burst(groups):
 
     segment.ensure(first + 24 * 8 + 10)
     segment.read_counters(first + 24 * 8 + 10, (0x25, 0x26, 0x27, 0x28, 0x29, 0x2A))
-    return case
 
 
 def case_wrap(groups):
@@ -1349,12 +1355,10 @@ def case_mask(groups):
     return case
 
 
-def case_ring_handshake(groups):
-    case = Case("ring_handshake", 114)
-    rng = case.random
+def ring_handshake_segment(case, groups, rng):
     segment = case.reset()
     segment.rreset(0, 4)
-    last, near = setup_common(case, segment, pt_limit=60000)
+    last, near = setup_common(case, segment, pt_limit=60000, rng=rng)
     tops = list(range(236, 276))
 
     # a configuration write and a factor write, each cut by a ring reset while the core takes it
@@ -1377,12 +1381,10 @@ def case_ring_handshake(groups):
     segment.quiet_ring()
     segment.ensure(first + 130)
     segment.read_counters(first + 130, (0x20, 0x25, 0x27, 0x28, 0x2B))
-    return case
 
 
 CASES = [case_workload, case_latency, case_reset_chip, case_reset_domains, case_errors, case_config,
-         case_bist, case_edges, case_overload, case_wrap, case_random, case_mask, case_burst,
-         case_ring_handshake]
+         case_bist, case_edges, case_overload, case_wrap, case_random, case_mask]
 
 
 def generate(out):
