@@ -59,3 +59,6 @@ r57,make signoff and make handoff from a clean checkout (38f5dd1): SIGNOFF OPEN 
 r58,trial: release 2.3's RTL and revision cells through the flow and the trial's two revision steps at four threads; joins unchanged from placement to the ECO stage; XOR Metal3 and Via2 alone,+0.159,0.000,+0.057,,0,,r57_revision.rst
 r59,make signoff from a clean checkout (dea0453): release 2.3 at eight threads; stopped after the ECO stage on a bank read into the BIST comparator under the setup target,+0.188,0.000,+0.089,,0,,r57_revision.rst
 r60,make signoff and make handoff from a clean checkout (e675510): SIGNOFF OPEN under both limits; release 2.3; 69.59 mW; joins unchanged; trial of two revision steps on its routed database,+0.217,0.000,+0.085,0 over real,0,570828,r57_revision.rst
+r61,"trial: release 2.3's layout rebuilt from 4c9c8f5 to the final GDS at eight threads; ECO timing as r60's; the repaired RTL proved equal to its ECO-stage netlist",+0.215,0.000,+0.085,,,,r61_handshake.rst
+r62,make signoff from a clean checkout (064b05a): SIGNOFF FAIL under both limits on the design check alone (14 bench runs against at most 12); layout byte for byte r61's; stopped in the power report,+0.217,0.000,+0.085,0 over real,0,570828,r61_handshake.rst
+r63,make signoff and make handoff from a clean checkout (5c53020): SIGNOFF OPEN under both limits; release 2.3's layout with the repaired handshake assertion and the burst and handshake scenarios in the bench; record byte for byte r60's; mutants 23 of 30,+0.217,0.000,+0.085,0 over real,0,570828,r61_handshake.rst
