@@ -156,3 +156,11 @@ Not run: ``signoff run --release``, which needs an empty pending list, and
 ``make mutant-proofs``, whose two proofs ended undecided after 600 s at
 release 2.3 and whose inputs are unchanged. The revision trial of r60 was
 not repeated, since its base layout is the same.
+
+The mutant rows of ``signoff/pending`` as first written with r63's figures
+(commit b9619cc) said that the mutants ran on "the fourteen cases of the bench
+list". Fourteen was the list of r62, which the design check refused. r63's
+mutant runs took the twelve cases of the bench list at 5c53020, with the burst
+and ring handshake scenarios as the last segments of ``overload`` and
+``reset_domains``, and the rows now say so. No run was made for the
+correction.
