@@ -63,7 +63,7 @@ module reg_file (
   localparam logic [7:0] EccMaskHighAddress = 8'h1B;
   localparam logic [7:0] FeParityPortsAddress = 8'h22;
   localparam logic [15:0] ChipId = 16'h5AF1;
-  localparam logic [6:0] BaseRevision = 7'h23;
+  localparam logic [6:0] BaseRevision = 7'h24;
   localparam int Counters = 10;
 
   logic        request_sync;
