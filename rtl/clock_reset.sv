@@ -14,10 +14,13 @@ module clock_reset (
   output logic bist_clock,
   output logic chip_rst_n,
   output logic core_rst_n,
-  output logic ring_reset_n
+  output logic ring_reset_n,
+  output logic link_reset_n
 );
 
   logic ring_reset_sync_n;
+  logic link_reset_in_n;
+  logic link_reset_sync_n;
   logic bist_gate_enable;
 
   // test clocks
@@ -78,6 +81,26 @@ module clock_reset (
     .rst1_n (ring_rst_n),
     .select (test_mode),
     .rst_n  (ring_reset_n)
+  );
+
+  // ring side of the core handshake
+  // Asserted at once by the chip reset as well as by the ring reset, so that a
+  // chip reset pulse shorter than a ring cycle still cuts the ring's half of a
+  // handshake. Both inputs come from the muxed resets, which are pins in test
+  // mode, so no scan flop can reach these reset pins while shifting.
+  assign link_reset_in_n = chip_rst_n & ring_reset_n;
+
+  reset_sync u_link_reset_sync (
+    .clk       (ring_clock),
+    .rst_in_n  (link_reset_in_n),
+    .rst_out_n (link_reset_sync_n)
+  );
+
+  reset_mux u_link_reset_mux (
+    .rst0_n (link_reset_sync_n),
+    .rst1_n (link_reset_in_n),
+    .select (test_mode),
+    .rst_n  (link_reset_n)
   );
 
 endmodule

@@ -24,6 +24,7 @@ module maesteg_core (
   logic chip_rst_n;
   logic core_rst_n;
   logic ring_reset_n;
+  logic link_reset_n;
   logic chip_reset_n;
   logic core_reset_n;
 
@@ -163,7 +164,8 @@ module maesteg_core (
     .bist_clock        (bist_clock),
     .chip_rst_n        (chip_rst_n),
     .core_rst_n        (core_rst_n),
-    .ring_reset_n      (ring_reset_n)
+    .ring_reset_n      (ring_reset_n),
+    .link_reset_n      (link_reset_n)
   );
 
   slot_timer u_slot_timer (
@@ -280,7 +282,7 @@ module maesteg_core (
   ring_if u_ring_if (
     .clk             (ring_clock),
     .rst_n           (ring_reset_n),
-    .chip_reset_n    (chip_reset_n),
+    .link_rst_n      (link_reset_n),
     .ring_in         (ring_in),
     .ring_out        (ring_out),
     .request         (request),

@@ -125,10 +125,10 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response_data <= '0;
-    end else if (read_strobe && !table_access) begin
+  // The response has no reset, so that a chip reset never changes it while
+  // the ring may still be taking it.
+  always_ff @(posedge clk) begin
+    if (read_strobe && !table_access) begin
       response_data <= read_mux;
     end else if (table_wait && table_done && !table_write) begin
       response_data <= table_rdata;

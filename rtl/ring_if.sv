@@ -1,7 +1,7 @@
 module ring_if (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        chip_reset_n,
+  input  logic        link_rst_n,       // ring reset, or chip reset asserted at once
   input  logic        ring_in,
   output logic        ring_out,
   output logic        request,
@@ -21,12 +21,14 @@ module ring_if (
   logic [31:0] shift;
   logic [5:0]  count;
   logic        whole;
-  logic        chip_ready;
+  logic        link_up;
   logic        acknowledge_sync;
   logic        idle;
   logic        start_read;
   logic        start_write;
   logic        read_done;
+  logic        read_ready;
+  logic        write_ready;
   logic [15:0] read_data;
   logic [15:0] parity_errors;
 
@@ -43,17 +45,18 @@ module ring_if (
   logic [30:1] fields_out;
   logic        parity_out;
 
-  // status and acknowledge from the other domains
-  sync_2ff u_ready_sync (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .data_in  (chip_reset_n),
-    .data_out (chip_ready)
-  );
+  // handshake side of the ring, cut at once by a chip reset
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      link_up <= 1'b0;
+    end else begin
+      link_up <= 1'b1;
+    end
+  end
 
   sync_2ff u_acknowledge_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (link_rst_n),
     .data_in  (acknowledge),
     .data_out (acknowledge_sync)
   );
@@ -79,8 +82,8 @@ module ring_if (
   assign data = shift[16:1];
   assign parity_good = ~^shift;
 
-  assign target = (hop == 4'd0) & ~ack & parity_good & chip_ready;
-  assign execute = target & (write ? idle : read_done);
+  assign target = (hop == 4'd0) & ~ack & parity_good;
+  assign execute = target & (write ? write_ready : read_ready);
   assign counter_clear = whole & execute & write & (address == ControlAddress) & data[CounterClearBit];
   assign read_value = (address == ParityErrorsAddress) ? parity_errors : read_data;
 
@@ -106,7 +109,7 @@ module ring_if (
 
   // a read starts once the address has arrived: hop in 13:10, write in 9, ack in 8, address in 7:0
   assign idle = ~request & ~acknowledge_sync;
-  assign start_read = (count == AddressArrived) & (shift[13:10] == 4'd0) & ~shift[9] & ~shift[8] & chip_ready & idle;
+  assign start_read = (count == AddressArrived) & (shift[13:10] == 4'd0) & ~shift[9] & ~shift[8] & link_up & idle;
   assign start_write = whole & execute & write;
 
   // command to the core, kept out of the ring reset so that it never changes under a request
@@ -122,12 +125,12 @@ module ring_if (
   end
 
   // four-phase handshake
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       request <= 1'b0;
     end else if (start_read || start_write) begin
       request <= 1'b1;
-    end else if (acknowledge_sync || !chip_ready) begin
+    end else if (acknowledge_sync) begin
       request <= 1'b0;
     end
   end
@@ -138,13 +141,27 @@ module ring_if (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       read_done <= 1'b0;
     end else if (count == AddressArrived) begin
       read_done <= 1'b0;
     end else if (request && acknowledge_sync && !command_write) begin
       read_done <= 1'b1;
+    end
+  end
+
+  // frame outcome, taken at the parity bit's edge
+  // The registers on the link reset can change at any moment when a chip reset
+  // asserts. The frame is decided from these copies on the ring reset, which
+  // settle for a ring cycle, so that its ack and data bits always agree.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ready <= 1'b0;
+      write_ready <= 1'b0;
+    end else begin
+      read_ready <= read_done;
+      write_ready <= link_up & idle;
     end
   end
 
