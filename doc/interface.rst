@@ -382,7 +382,7 @@ Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes, and the
    * - 0x06
      - ``REVISION``
      - R
-     - 0x4600 (constant)
+     - 0x4800 (constant)
      - [8:0] ``METAL``, one bit a layer, drawn in the layout; [15:9] ``BASE``, set in the RTL (Revision)
    * - 0x10
      - ``ROWA_WINDOW``
@@ -495,7 +495,7 @@ Counters are 16 bits wide and stop at 0xFFFF. They are reset by ``rst_n`` and cl
 Revision
 ^^^^^^^^
 
-``REVISION`` tells which layout a die carries. ``BASE`` names the all-layer release, with the major number in bits 15:13 and the minor number in bits 12:9, and is set in the RTL. ``METAL`` has one bit for each layer that carries signals, and each bit is decided by one shape of its own layer. Release 2.3 reads ``BASE`` = 0x23 and ``METAL`` = 0, so the register reads 0x4600. Releases 1.0 to 2.2 have no such register, and address 0x06 reads 0x0000 on them.
+``REVISION`` tells which layout a die carries. ``BASE`` names the all-layer release, with the major number in bits 15:13 and the minor number in bits 12:9, and is set in the RTL. ``METAL`` has one bit for each layer that carries signals, and each bit is decided by one shape of its own layer. Release 2.4 reads ``BASE`` = 0x24 and ``METAL`` = 0, so the register reads 0x4800. Release 2.3 reads 0x4600. Releases 1.0 to 2.2 have no such register, and address 0x06 reads 0x0000 on them.
 
 .. list-table::
    :header-rows: 1
@@ -530,22 +530,22 @@ The metal revision is the number of set bits in ``METAL``. Every all-layer relea
      - Layers changed
      - Bit set
      - ``REVISION``
-   * - release 2.3
+   * - release 2.4
      - all
      - none
-     - 0x4600
+     - 0x4800
    * - a first metal-only change
      - Metal2
      - 2 (Metal2)
-     - 0x4604
+     - 0x4804
    * - a second one
      - Metal2 and Metal3
      - 4 (Metal3)
-     - 0x4614
+     - 0x4814
    * - a third one
      - Metal2
      - 0 (Metal1, added)
-     - 0x4615
+     - 0x4815
 
 ``ID`` stays 0x5AF1 on every release, because it names the kind of chip on the ring and software that finds the chips of a chain by it must keep working. ``REVISION`` is constant. It is not reset and reads the same in every mode, through the core, crossing and ring resets and during the memory self-test. Like every read, it is executed only out of ``rst_n``, and a value counts only from a frame that returns with ``ack`` set. A frame without ``ack`` carries the data that it was sent with, and software reads again.
 

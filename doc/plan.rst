@@ -53,7 +53,7 @@ Units
      - configuration and status registers, counters, factor table port
    * - ``clock_reset``
      - all
-     - test clock muxes, reset bypasses, ring reset synchronizer and clock gates, each behind its wrapper
+     - test clock muxes, reset bypasses, ring and handshake reset synchronizers and clock gates, each behind its wrapper
 
 The SRAM macros sit behind wrappers that tie ``A_DLY`` and ``B_DLY`` to 1, set every bit mask and put the BIST ports under ``mbist``.
 
@@ -171,7 +171,7 @@ Clocks
 
 The crossing period is derived in the constraints as three core periods from one value, since any other ratio leaves the timer a window of a few picoseconds between the two clocks. The 0.5 ns alignment between ``clk_core`` and ``clk_xing`` is added as inter-clock uncertainty in both directions, and paths between them are timed as synchronous over one core period. Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The stub output delay of 14.085 ns is derived from the same period (26.085 - 12).
 
-The ring domain reaches the core only through four-phase handshakes with two-flop synchronizers. The held address and data are qualified by the synchronized request, and the bound on those paths is one core period.
+The ring domain reaches the core only through four-phase handshakes with two-flop synchronizers. The held address and data are qualified by the synchronized request, and the bound on those paths is one core period. The ring's half of the handshake has a reset of its own (Release 2.4).
 
 Clock trees
 ^^^^^^^^^^^
@@ -223,7 +223,7 @@ The banks lead the register tree by 1.314 ns at the slow corner and 0.520 ns at 
 Resets
 ------
 
-``rst_n`` is timed as an input on ``xing_clk`` with the front-end budget. It is sampled by a crossing-domain register, and the core takes its reset from the crossing domain, so the release always falls on a known slot edge. A two-flop synchronizer would release on one of two crossing edges depending on 2 ns of board timing and swap the beats of every front-end word. ``ring_rst_n`` resets the ring domain through a reset synchronizer. The core-alone and crossing-alone resets and the BIST hold are applied by the crossing domain at slot boundaries.
+``rst_n`` is timed as an input on ``xing_clk`` with the front-end budget. It is sampled by a crossing-domain register, and the core takes its reset from the crossing domain, so the release always falls on a known slot edge. A two-flop synchronizer would release on one of two crossing edges depending on 2 ns of board timing and swap the beats of every front-end word. ``ring_rst_n`` resets the ring domain through a reset synchronizer. The ring's half of the core handshake is reset by either reset, asserted at once and released through a reset synchronizer on the ring clock (Release 2.4). The core-alone and crossing-alone resets and the BIST hold are applied by the crossing domain at slot boundaries.
 
 Modes
 -----
@@ -1026,3 +1026,33 @@ Metal-only change
 A later metal-only change steps ``METAL`` with a scripted stage on the routed database, which is given the layers that the change touches. It picks the one bit by the interface's rule, moves that bit's buffer input from the low tie's net to the high tie's and its deciding shape to the high tie's pad, and touches nothing else. It refuses to set more than one bit in one run. The RTL change is that ``DRAWN`` bit, as a patch in ``eco/`` that make applies to a copy, with the bench's expected ``REVISION`` beside it.
 
 Release 2.3 does not use it. A trial on release 2.3's routed database runs it twice, as two metal-only changes in a row: the first touches Metal3 and sets bit 4 (0x4610), the second touches Via2 and sets bit 3 (0x4618). The trial shows that an XOR of each step's GDS against the one before differs in that step's layer alone and the final one against the release's in Metal3 and Via2 alone, that a third run asked for two bits at once is refused, that sign-off's DRC, LVS and antenna checks pass on the final trial layout under a trial configuration with its own output folder, and that gate-level simulation of its netlist reads the stepped value over the ring while the rest of the bench passes.
+
+Release 2.4: ring handshake under a chip reset
+----------------------------------------------
+
+Release 2.3 could answer a ring read with ``ack`` and 0x0000 when a short ``rst_n`` pulse fell inside the read. The two halves of the handshake between the ring and the register file were on different resets. The chip reset cleared the register file's acknowledge and response at once, while the ring side learned of it only through a two-flop copy of the chip reset on the ring clock, two ring edges late, which a pulse shorter than a ring cycle could miss entirely. An acknowledge that had already entered the ring's synchronizer then completed the read with the cleared response, and the frame left with ``ack``. Release 2.4 repairs that and changes nothing else of the function. The die, pad ring, pinout, supply grid, keep-out, monitor abstract and flow are release 2.3's. The base layers change, so the layout is built again in full, ``BASE`` steps to 0x24 and ``REVISION`` reads 0x4800.
+
+The ring's half of the handshake (the request, the acknowledge synchronizer and the read's done flag) is reset by ``link_reset_n``. It is the AND of the muxed chip and ring resets, asserted at once and released through a two-flop reset synchronizer on the ring clock, with the test-mode bypass of the other resets. A chip reset of one crossing edge therefore clears the ring's half in the same moment as the register file's, and the ring interface neither completes the read nor takes its data. The read's done flag is cleared only at the next frame's address, so a read cut by a reset stays unexecuted even when the reset ends before the parity bit. A third flop on ``link_reset_n`` tells the ring interface that the link is up. The response register has no reset, so the reset never changes a value that the ring may be taking. The rule that results is in :doc:`interface`, Register ring.
+
+The assertion of ``link_reset_n`` is a reset crossing of its own: it can arrive at any time in a ring cycle. Its flops feed the following registers that are not on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Path from the flops on ``link_reset_n``
+     - Why a change at any moment is safe
+   * - ``command_address``, ``command_write``, ``command_data``
+     - load enable (request idle, link up)
+     - The request is held low while ``link_reset_n`` is asserted, and a later request is raised only at an edge that loads the command again, so a command taken in part is never handed to the core.
+   * - ``read_data``
+     - load enable (request and synchronized acknowledge)
+     - The done flag is cleared at the same moment and stays clear until the next frame's address, so a value taken in part is never sent.
+   * - ``read_ready``, ``write_ready``
+     - data, at every ring edge
+     - These two flops on the ring reset alone are the only path to the frame's outcome. They sample the done flag and the link state at the edge of the parity bit, and the shift register and ``RING_PARITY_ERRORS`` use them one ring cycle (100 ns) later, so a sample taken as the reset asserts has a full ring cycle to settle, and the outgoing ``ack`` and ``data`` bits come from one value.
+   * - ``u_request_sync`` in the register file
+     - the request, into a two-flop synchronizer
+     - An ordinary crossing. On a chip reset the synchronizer is cleared at the same moment.
+
+The release of ``link_reset_n`` is synchronous to the ring clock and is timed like any ring-domain path. The chip reset reaches the synchronizer's reset pins from the crossing domain under the one-core-period bound of the ring crossings. Sign-off's crossing check takes it as a reset crossing. It does not judge reset-domain crossings themselves, so the table above rests on the structure of ``ring_if`` and on the testbench's reads with ``rst_n`` pulses of one to 30 crossing edges at every phase of the ring cycle (the last segment of ``reset_chip``), which must come back either with ``ack`` and the register's value or without ``ack`` and with their own data. Simulation does not model a metastable sample, so the settling of ``read_ready`` and ``write_ready`` is shown by the structure alone.

@@ -86,9 +86,10 @@ from = ["u_core.u_reg_file.response_data"]
 reason = "the register file holds the response steady while its acknowledge is high, and the ring reads it only after the synchronized acknowledge"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["u_core.u_slot_timer.chip_reset_n"]
-reason = "the chip reset state of the crossing domain, which the ring reads through a two-flop synchronizer before it accepts commands"
+modes = ["func", "bist"]
+reason = "the chip reset of the crossing domain asserts the ring side of the core handshake at once and is released through a reset synchronizer on the ring clock"
 
 [[crossing]]
 scheme = "reset"
