@@ -21,7 +21,7 @@ SLOW_LIBS := $(LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(LIB_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
 	views/tdmon_slow_1p08V_125C.lib
 STAGE_SCRIPTS := flow/cts.tcl flow/test_hold.tcl flow/route.tcl flow/detail_route.tcl flow/finish.tcl flow/eco.tcl flow/extract.tcl \
-	flow/eco_wires.tcl flow/eco_test_hold.tcl \
+	flow/eco_wires.tcl flow/eco_setup.tcl flow/eco_test_hold.tcl \
 	flow/power_sources.tcl flow/die_side.tcl flow/export_odb.tcl flow/keepout_box.tcl flow/revision_step.tcl
 # scripts that only read a stage's results are no inputs of the floorplan
 REPORT_SCRIPTS := flow/report_corner.tcl flow/path_classes.tcl flow/clock_report.tcl flow/clock_trees.tcl flow/write_netlist.tcl \
@@ -112,11 +112,15 @@ $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_route.def flow/finish.tcl
 	$(FLOW_ENV) $(LAYOUT) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/finish.log | head -40; exit 1)
 
 # repairs on the routed database: timing, macro pin limits, lockup latch
-# clocks, then hold and removal in the two test modes
+# clocks, a setup round on sign-off's wires, then hold and removal in the two
+# test modes
 eco: $(FLOW_DIR)/7_eco.def
-$(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/6_final.def flow/eco.tcl flow/eco_test_hold.tcl flow/eco_wires.tcl flow/extract.tcl flow/stage_settings.tcl
+$(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/6_final.def flow/eco.tcl flow/eco_setup.tcl flow/eco_test_hold.tcl flow/eco_wires.tcl flow/extract.tcl \
+	flow/stage_settings.tcl
 	$(FLOW_ENV) $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/eco.log | head -40; exit 1)
-	$(FLOW_ENV) MODE=shift FROM=7_1_eco TO=7_2_shift_hold $(LAYOUT) flow/eco_test_hold.tcl \
+	$(FLOW_ENV) FROM=7_1_eco TO=7_1_setup $(LAYOUT) flow/eco_setup.tcl \
+		> $(FLOW_DIR)/eco_setup.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/eco_setup.log | head -40; exit 1)
+	$(FLOW_ENV) MODE=shift FROM=7_1_setup TO=7_2_shift_hold $(LAYOUT) flow/eco_test_hold.tcl \
 		> $(FLOW_DIR)/eco_shift_hold.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/eco_shift_hold.log | head -40; exit 1)
 	$(FLOW_ENV) MODE=capture FROM=7_2_shift_hold TO=7_eco REVISION_FILL=$(FLOW_DIR)/revision_fill.txt $(LAYOUT) flow/eco_test_hold.tcl \
 		> $(FLOW_DIR)/eco_capture_hold.log 2>&1 || (grep "CHECK\|ERROR" $(FLOW_DIR)/eco_capture_hold.log | head -40; exit 1)
