@@ -35,4 +35,5 @@ set_disable_timing -from A1 -to X [get_cells {
   u_core/u_clock_reset/u_chip_reset_mux/u_cell
   u_core/u_clock_reset/u_core_reset_mux/u_cell
   u_core/u_clock_reset/u_ring_reset_mux/u_cell
+  u_core/u_clock_reset/u_link_reset_mux/u_cell
 }]

@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 # goes on the test input ahead of the mux and costs the functional recovery
 # paths nothing.
 set held_nets {}
-foreach mux {u_chip_reset_mux u_core_reset_mux u_ring_reset_mux} {
+foreach mux {u_chip_reset_mux u_core_reset_mux u_ring_reset_mux u_link_reset_mux} {
   set queue [list [get_nets -of_objects [get_pins u_core/u_clock_reset/$mux/u_cell/X]]]
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
