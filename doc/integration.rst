@@ -308,7 +308,7 @@ For LVS the block's netlist must name the same five pins.
 Register ring
 -------------
 
-The chips of a module are chained from ``ring_out`` of one to ``ring_in`` of the next, all on one ``ring_clk``. A frame passes a chip 32 ring cycles after it enters, and ``hop`` counts down by one at each chip, so the frame is executed by the chip that it reaches with ``hop`` at 0. A frame sent with ``hop`` *n* and read back at the end of the chain therefore shows ``ack`` set when the chip at position *n* executed it. ``rst_n`` sets both ``WIDTH`` fields to 0, so every window is empty and no stub is made until software opens them. After the release software loads both factor tables and the configuration while words are already accepted, and writes the ``WIDTH`` fields last. After ``ring_rst_n`` the first frame must start no earlier than the fourth ring edge after the release. A read during which ``rst_n`` is sampled low comes back without ``ack`` and with the data that it was sent with, however short the pulse, so software reads again. On release 2.3 such a read could come back with ``ack`` and 0x0000, so a value read from a release 2.3 chip in the moments after a ``rst_n`` pulse is read twice.
+The chips of a module are chained from ``ring_out`` of one to ``ring_in`` of the next, all on one ``ring_clk``. A frame passes a chip 32 ring cycles after it enters, and ``hop`` counts down by one at each chip, so the frame is executed by the chip that it reaches with ``hop`` at 0. A frame sent with ``hop`` *n* and read back at the end of the chain therefore shows ``ack`` set when the chip at position *n* executed it. ``rst_n`` sets both ``WIDTH`` fields to 0, so every window is empty and no stub is made until software opens them. After the release software loads both factor tables and the configuration while words are already accepted, and writes the ``WIDTH`` fields last. After ``ring_rst_n`` the first frame must start no earlier than the fourth ring edge after the release. A read for which ``rst_n`` is sampled low between its hand-over to the core and its parity bit comes back without ``ack`` and with the data that it was sent with, however short the pulse, so software reads again (:doc:`interface`, Register ring). On release 2.3 such a read could come back with ``ack`` and 0x0000, so a value read from a release 2.3 chip in the moments after a ``rst_n`` pulse is read twice.
 
 A front-end port whose chip fails or sends noise is taken out of the data with ``FE_MASK`` (0x05), one bit a port in the order of ``FE_PARITY_PORTS`` (:doc:`interface`, Port mask). ``rst_n`` clears it, so every port is open after a chip reset, and it holds through the other resets and the memory self-test. A port is best masked while it sends empty words, since the order against a word in flight is free in the 8 ring cycles after the frame. ``FE_PARITY_PORTS`` tells which port to mask; its bit stays set until ``COUNTER_CLEAR``.
 

@@ -328,13 +328,13 @@ A frame starts with the first 1 that arrives after the previous frame has passed
 
 A write takes effect in the core no later than 8 ring cycles after the ring edge that samples the frame's parity bit. A read samples the register after the frame's address has arrived and before its parity bit, at least 15 ring cycles after the end of the previous frame, so a read that follows a write to the same register returns the new value. Reads have no side effects.
 
-The ring interface sees the chip in reset from the moment that a crossing edge samples ``rst_n`` low, however short the pulse, up to and including the third rising ring edge after the first crossing edge that samples ``rst_n`` high again. When that crossing edge comes within a few nanoseconds before a ring edge, the fourth is included too. While the ring interface sees the chip in reset, the handshake with the core is dropped on both sides and no command is handed to the core. With *A* the ring edge after the one that samples the last address bit, and *P* the ring edge that samples the parity bit:
+The ring interface sees the chip in reset from the moment that a crossing edge samples ``rst_n`` low, however short the pulse, up to and including the third rising ring edge after the first crossing edge that samples ``rst_n`` high again. When that crossing edge comes less than one core period before a ring edge, the fourth is included too. While the ring interface sees the chip in reset, the handshake with the core is dropped on both sides and no command is handed to the core. With *A* the ring edge after the one that samples the last address bit, and *P* the ring edge that samples the parity bit:
 
 * A read is handed to the core at *A* if the previous command has been handed over and the ring interface sees the chip out of reset at *A*.
-* A read is executed only if its value has come back from the core at a ring edge before *P* and the ring interface has not seen the chip in reset at any moment from *A* to *P*. A read during which ``rst_n`` is sampled low at even one crossing edge is therefore passed on without ``ack``, also when ``rst_n`` is high again before its parity bit.
+* A read is executed only if its value has come back from the core at a ring edge before *P* and the ring interface has not seen the chip in reset at any moment from *A* to *P*. A read for which ``rst_n`` is sampled low at even one crossing edge between *A* and *P* is therefore passed on without ``ack``, also when ``rst_n`` is high again before its parity bit.
 * A write is executed only if the ring interface sees the chip out of reset at *P* and the previous write has been handed over.
 
-When the first crossing edge that samples ``rst_n`` low comes within a few nanoseconds of *A* or *P*, either outcome can occur, but ``ack`` and ``data`` of the frame always agree: a frame leaves either with ``ack`` and the register's value or without ``ack`` and with its own data.
+When the first crossing edge that samples ``rst_n`` low comes less than one core period before *P*, either outcome can occur, but ``ack`` and ``data`` of the frame always agree: a frame leaves either with ``ack`` and the register's value or without ``ack`` and with its own data. A write that is executed when ``rst_n`` is first sampled low before the ring edge after *P* is lost to the reset, as the Resets section allows.
 
 Register map
 ^^^^^^^^^^^^
@@ -569,7 +569,7 @@ Resets
      - Effect
    * - chip
      - ``rst_n`` low
-     - resets the crossing and core domains, the slot and crossing counters, the configuration and the counters except ``RING_PARITY_ERRORS``. Slot 0 starts at the first edge with ``rst_n`` high. ``stub_data`` holds 0x008 from the first edge that samples ``rst_n`` low, so a stub being sent then is cut. Ring frames addressed to the chip are not executed while ``rst_n`` is low, and a read during which ``rst_n`` is sampled low is passed on without ``ack`` (Register ring). A write whose frame ended less than 8 ring cycles before ``rst_n`` falls may or may not take effect after the release.
+     - resets the crossing and core domains, the slot and crossing counters, the configuration and the counters except ``RING_PARITY_ERRORS``. Slot 0 starts at the first edge with ``rst_n`` high. ``stub_data`` holds 0x008 from the first edge that samples ``rst_n`` low, so a stub being sent then is cut. Ring frames addressed to the chip are not executed while ``rst_n`` is low, and a read for which ``rst_n`` is sampled low between its hand-over to the core and its parity bit is passed on without ``ack`` (Register ring). A write whose frame ended less than 8 ring cycles before ``rst_n`` falls may or may not take effect after the release.
    * - core domain alone
      - ``CONTROL.CORE_RESET``
      - from the next slot boundary the seed queue, search, best-two selection, FIFO and bank writer are held in reset, words are not accepted and the idle word is sent. After the bit is cleared the reset is released at the next slot boundary, the banks are cleared and words are accepted 88 slots later. Configuration, tables and counters are kept.
