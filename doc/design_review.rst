@@ -440,3 +440,32 @@ The plan of release 2.3 (:doc:`plan`, Release 2.3) was reviewed against the spec
      - the bench's reads of 0x06 on the RTL and both netlists at both periods
 
 Points that the review found unclear were settled as follows. Synthesis keeps all 27 cells, the high ties included, which the synthesized netlist shows (20 ties, nine low and nine high among them). The group adds the leakage of 27 cells and a placement blockage, and release 2.2's margins of 1.44 mW on the power goal and +0.211 ns of setup at 130 MHz are checked again on the new layout. The grid's Metal5 straps lie over the memories alone, so the group keeps clear of Metal5 supply shapes by keeping clear of the memories and of the via stacks under the TopMetal1 straps. The kit's filler cells carry only the rails on Metal1. ``ID`` stays, and the grade stays with the marking and the test record.
+
+The repair of release 2.4 (:doc:`plan`, Release 2.4) was reviewed against the specification, the plan and the changed RTL, constraints and flow scripts. The cases were worked edge by edge and swept in simulation of the RTL: reads of ``ID``, ``REVISION`` and ``TABLE_DATA`` and ``FE_MASK`` writes with ``rst_n`` pulses of 1, 2, 3 and 30 crossing edges at 5 ns steps over the whole frame at both periods, ``ring_rst_n`` alone in mid-handshake followed by frames from the fourth edge after its release, back-to-back frames, ``RING_PARITY_ERRORS`` and ``COUNTER_CLEAR`` around a pulse, the core-alone and crossing-alone resets and the self-test, test mode and scan shift, and four-state start-up. Every frame left with ``ack`` and data in agreement and good parity, and away from the edges *A* and *P* by more than 8 ns the outcome followed the specification's rule. The registers outside the handshake reset that its flops reach are those of the plan's table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - high
+     - The plan rested the reset crossing on the testbench's reads with ``rst_n`` pulses, but no case drove a pulse inside a ring frame: ``RESET`` records start at slot boundaries and last four crossings or more.
+     - The testbench takes a pulse in a ``READ`` record, timed from the frame's address, and ``reset_chip`` ends with a segment of such reads of ``ID`` and ``REVISION`` (:doc:`plan`, Release 2.4).
+     - ``reset_chip`` at both periods, which fails on release 2.3's RTL
+   * - K2
+     - low
+     - The flow's constraints leave the test leg of the three reset muxes untimed and the test-mode hold repair holds the trees behind them, but the new mux of the handshake reset was in neither list, so a test-only path from the chip reset into the ring domain was timed and test-mode hold buffers could land on the handshake reset's tree.
+     - The mux joins both lists.
+     - the layout of run r64
+   * - K3
+     - low
+     - The integration notes and the Resets row said that a read during which ``rst_n`` is sampled low comes back without ``ack``. A pulse that ends three ring edges before the read's hand-over at *A* leaves the read to be executed with ``ack``.
+     - Both say between the read's hand-over and its parity bit, as the Register ring section does.
+     - the testbench's pulses start after the address, and the review's sweep
+
+Points that the review found unclear were settled as follows. Near *A* both sides of the boundary leave a read unexecuted, so the specification gives the window in which either outcome occurs at *P* alone, as one core period, the bound on the chip reset's path into the ring domain. A write executed as the reset asserts is lost, which the Resets section allows, and a ``TABLE_DATA`` write so cut returns ``ack`` with nothing written. The four-state check keeps ``ring_in`` idle, so it never reads the response register, which now has no reset; the bench's reads cover it.
