@@ -10,8 +10,8 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from maesteg_model import (ACCEPT_DELAY, ALL_PORTS, BIST_CYCLES, FE_MASK, IDLE_STUB, Chip, RingOp, Timebase,
-                           fe_word, frame_timing, groups_per_cycle, latency)
+from maesteg_model import (ACCEPT_DELAY, ALL_PORTS, BIST_CYCLES, CHIP_ID, FE_MASK, IDLE_STUB, REVISION, Chip, RingOp,
+                           Timebase, fe_word, frame_timing, groups_per_cycle, latency, pulse_timing)
 
 COMMAND = "python3 model/gen_cases.py --out tests/cases"
 BASE_PERIOD_NS = 8.695
@@ -112,8 +112,14 @@ class Segment:
     def write(self, slot, address, data, bad=False):
         return self.add_op(RingOp("write", slot, address, data & 0xFFFF, bad))
 
-    def read(self, slot, address, mask=0xFFFF, bad=False):
-        return self.add_op(RingOp("read", slot, address, 0, bad, mask=mask))
+    # outputs go unchecked from a read with an rst_n pulse on, since the chip's slot grid restarts at its release
+    def read(self, slot, address, mask=0xFFFF, bad=False, data=0, pulse=(0, 0)):
+        if pulse[1] and (mask != 0xFFFF or bad or not 0 <= pulse[0] < 256 or not 0 < pulse[1] < 256):
+            raise GenerationError(f"{self.case.name}: read at slot {slot} cannot carry an rst_n pulse")
+        op = self.add_op(RingOp("read", slot, address, data, bad, mask=mask, pulse_edge=pulse[0], pulse=pulse[1]))
+        if op.pulse and (self.unchecked is None or slot < self.unchecked):
+            self.unchecked = slot
+        return op
 
     def rreset(self, slot, cycles, fall_ps=0):
         return self.add_op(RingOp("rreset", slot, cycles=cycles, fall_ps=fall_ps))
@@ -276,7 +282,7 @@ class Case:
         runs = []
         for segment in self.segments:
             ops = [RingOp(op.kind, op.slot, op.address, op.data, op.bad_parity, op.cycles, op.mask, op.cut,
-                          op.fall_ps) for op in segment.ops]
+                          op.fall_ps, op.pulse_edge, op.pulse) for op in segment.ops]
             runs.append(chip.run(segment.words, ops, segment.base, mode))
         return runs
 
@@ -401,8 +407,14 @@ class Case:
             mask = op.mask if op.executed else 0
             data = op.result if op.executed else 0
             value = op.slot << 64 | int(op.cut) << 50 | int(op.bad_parity) << 49 | int(op.executed) << 48 | mask << 32
+            value |= op.pulse << 112 | op.data << 96 | op.pulse_edge << 56 | int(op.either) << 51
             cut = ", echo cut" if op.cut else ""
-            record(OP_READ, value | op.address << 16 | data & mask, f"read {name} = {data & mask:#06x}{bad}{cut}")
+            comment = f"read {name} = {data & mask:#06x}{bad}{cut}"
+            if op.pulse:
+                plural = "s" if op.pulse > 1 else ""
+                comment += (f", or {op.data:#06x} without ack, rst_n low for {op.pulse} crossing{plural} "
+                            f"from crossing edge {op.pulse_edge} after the address")
+            record(OP_READ, value | op.address << 16 | data & mask, comment)
 
     def reads(self):
         found = []
@@ -629,7 +641,43 @@ def case_reset_chip(groups):
         segment.quiet_ring()
     end = len(segment.words)
     segment.read_counters(end, (0x20, 0x21, 0x25, 0x27, 0x28, 0x02))
+
+    # rst_n pulses inside reads
+    pulse_segment(case, random.Random(115))
     return case
+
+
+# The first slot from slot on, and the crossing edge after the address, at which the first low sample of an
+# rst_n pulse falls the given number of whole ring cycles after the edge that samples the frame's last
+# address bit, in the given quarter of the next ring cycle.
+def pulse_slot(segment, slot, cycles, quarter):
+    timebase = segment.case.chip_options["timebase"]
+    crossing = 3 * timebase.core
+    for candidate in range(slot, slot + SPACING):
+        timing = pulse_timing(timebase, 3 * segment.base, candidate, 0, 1)
+        delay = timing["first"] - timing["address"]
+        for edge in range(-(-4 * timebase.ring // crossing)):
+            if (delay + edge * crossing) // (timebase.ring // 4) == 4 * cycles + quarter:
+                return candidate, edge
+    raise GenerationError(f"{segment.case.name}: no slot for an rst_n pulse {cycles} ring cycles after the address")
+
+
+# Reads of ID and REVISION, each with a pulse on rst_n between its address and its parity bit. Every start
+# of 0 to 3 ring cycles meets every length, at a phase that turns through the four quarters of a ring cycle.
+def pulse_segment(case, rng):
+    segment = case.reset()
+    lengths = (1, 2, 3, 5, 8, 13, 21, 30)
+    slot = 1
+    for row, crossings in enumerate(lengths):
+        for cycles in range(4):
+            slot, edge = pulse_slot(segment, slot, cycles, (cycles + row) % 4)
+            address = (0x00, 0x06)[(cycles + row // 4) % 2]
+            # own data that differs from 0x0000 and from both values
+            data = 0
+            while data in (0, CHIP_ID, REVISION):
+                data = rng.randrange(0x10000)
+            segment.read(slot, address, data=data, pulse=(edge, crossings))
+            slot += SPACING
 
 
 # a slot and a length for ring_rst_n so that it rises just before the ring edge that samples the start bit

@@ -153,6 +153,21 @@ def frame_timing(timebase, base, slot, margin, reset_cycles=0, reset_fall_ps=0):
     }
 
 
+# Crossing edges of an rst_n pulse in the frame sent from slot, counted from the segment's edge 0. Edge counts
+# the crossing edges from the first one after the ring edge that samples the frame's last address bit.
+def pulse_timing(timebase, base, slot, edge, crossings):
+    start = timebase.ring_edge_at_or_after(timebase.core_time(base, 6 * slot))
+    address_time = timebase.ring_time(start + 14)
+    first = -(-timebase.core_edge_at_or_after(base, address_time + 1) // 3) + edge
+    return {
+        "low": first,
+        "address": address_time,
+        "first": timebase.core_time(base, 3 * first),
+        "release": timebase.core_time(base, 3 * (first + crossings)),
+        "parity": timebase.ring_time(start + 31),
+    }
+
+
 @dataclass
 class RingOp:
     kind: str                    # write, read or rreset
@@ -164,6 +179,8 @@ class RingOp:
     mask: int = 0xFFFF
     cut: bool = False            # the echo is cut by the ring reset that follows
     fall_ps: int = 0             # ring reset falls this long after its ring edge, 0 for half a ring cycle
+    pulse_edge: int = 0          # rst_n pulse of a read, as in pulse_timing
+    pulse: int = 0               # crossings of that pulse, 0 for none
     # filled in by the model
     start_edge: int = 0
     executed: bool = False
@@ -171,6 +188,7 @@ class RingOp:
     sample: tuple = (0, 0)       # core edges over which a read may sample
     result: int = 0
     stable: bool = True
+    either: bool = False         # may also pass on without ack and with its own data
 
 
 @dataclass
@@ -306,10 +324,15 @@ class Segment:
 
     def schedule(self):
         table_address = 0
+        pulsed = None
         for op in self.ops:
             timing = frame_timing(self.chip.timebase, self.base, op.slot, self.chip.ring_margin, op.cycles,
                                   op.fall_ps)
             op.start_edge = timing["start"]
+            if pulsed is not None:
+                self.after_pulse(op, pulsed)
+            if op.pulse:
+                pulsed = self.pulse(op)
             if op.kind == "rreset":
                 op.effect = timing["reset"]
                 self.add_event(op.effect[0], ("rreset",))
@@ -336,6 +359,29 @@ class Segment:
             if op.kind == "read":
                 self.add_event(op.sample[0], ("sample", op, 0))
                 self.add_event(op.sample[1], ("sample", op, 1))
+
+    # rst_n pulses inside reads
+    # The ring side sees the chip in reset at the hand-over or between it and the parity bit, so such a read
+    # passes on without ack. The value is expected under the either-or rule, which is wider than that.
+    def pulse(self, op):
+        timebase = self.chip.timebase
+        timing = pulse_timing(timebase, self.base, op.slot, op.pulse_edge, op.pulse)
+        if op.kind != "read" or not timing["address"] < timing["first"] or not timing["release"] < timing["parity"]:
+            raise ValueError(f"slot {op.slot}: an rst_n pulse must fall in a read, after its address and "
+                             "before its parity bit")
+        if any(any(words) for words in self.slots[op.slot:]):
+            raise ValueError(f"slot {op.slot}: front-end words after an rst_n pulse")
+        op.either = True
+        # the ring side leaves reset at the fourth ring edge after the release at the latest
+        return timebase.ring_time(timebase.ring_edge_at_or_after(timing["release"]) + 3)
+
+    # The slot grid restarts at the release and the configuration is reset, neither of which is modelled
+    # within a segment, so only the constant registers are read after a pulse.
+    def after_pulse(self, op, ready):
+        if op.kind != "read" or op.address not in (0x00, 0x06):
+            raise ValueError(f"slot {op.slot}: only ID and REVISION are modelled after an rst_n pulse")
+        if self.chip.timebase.ring_time(op.start_edge) <= ready:
+            raise ValueError(f"slot {op.slot}: frame starts while the ring side is still in reset")
 
     def add_event(self, edge, event):
         self.events.setdefault(edge, []).append(event)
