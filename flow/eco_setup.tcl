@@ -4,7 +4,8 @@ source $flow_dir/eco_wires.tcl
 
 # Setup on the routed database, in the functional mode at both corners on
 # sign-off's wires: FROM and TO in the environment. The functional ECO
-# repairs before its last routes, which can leave a few paths short.
+# repairs before its last routes, which can leave a few paths short of the
+# setup target.
 set sdc_file $root_dir/constraints/maesteg_func.sdc
 set ::clock_tree_built 1
 set cell_lib_dir $signoff_cell_lib_dir
@@ -48,15 +49,13 @@ foreach net [$block getNets] {
   }
 }
 
-# only new and resized cells move
 remove_fillers
 set masters_before {}
-set locked {}
+set placed {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend placed $inst
   }
 }
 
@@ -66,15 +65,15 @@ if {[info exists ::env(REPAIR_HOOK)]} {
 }
 hold_margin_at_macros
 
-# hold delay cells on paths short of setup
+# hold delay cells on paths short of the target
 # Hold repair at the tree and route stages puts delay cells on nets that
 # carry setup paths too, and on the final trees and wires some of them keep
-# far more hold slack than the margin. A delay cell on a path that misses
-# setup steps down to the next shorter cell while every hold path through it
-# keeps the margin.
+# far more hold slack than the margin. A delay cell on a path short of the
+# setup target steps down to the next shorter cell while every hold path
+# through it keeps the margin.
 set delay_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set shortened 0
-foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0.0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max $eco_setup_margin] {
   set end [get_property $path endpoint]
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -86,7 +85,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 
     if {$step < 0} {
       continue
     }
-    while {$step < [llength $delay_steps] - 1 && [get_property $end slack_max] < 0.0} {
+    while {$step < [llength $delay_steps] - 1 && [get_property $end slack_max] < $eco_setup_margin} {
       set master [lindex $delay_steps $step]
       replace_cell $cell [lindex $delay_steps [incr step]]
       if {[get_property $pin slack_min] < $hold_margin} {
@@ -101,12 +100,19 @@ foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 
 }
 puts "delay cells shortened: $shortened"
 
-repair_timing -setup -setup_margin 0.0 -hold_margin $hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $hold_margin
+
+# only new and resized cells move
+# The repair cannot resize a locked cell, so the cells are locked only
+# around the legalization.
 set resized 0
-foreach inst $locked {
+set locked {}
+foreach inst $placed {
   if {[[$inst getMaster] getName] != [dict get $masters_before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
     incr resized
+  } else {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 puts "cells resized for setup: $resized"
@@ -117,7 +123,7 @@ foreach inst $locked {
 
 # wires of every net whose pins changed or moved
 set moved_nets {}
-foreach inst $locked {
+foreach inst $placed {
   if {[[$inst getMaster] getName] != [dict get $masters_before [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] != "NULL"} {

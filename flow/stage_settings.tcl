@@ -43,6 +43,9 @@ set hold_uncertainty 0.05
 # Hold repair on routed wires keeps this much setup slack, so that its delay
 # cells go on the short branches of a net rather than before the branch.
 set hold_setup_margin 0.25
+# The setup round on routed wires repairs every path under the 130 MHz setup
+# target of the plan, release 2.0's +0.199 ns at slow.
+set eco_setup_margin 0.2
 
 # routing
 set route_layers Metal2-Metal5
