@@ -96,4 +96,6 @@ revision-trial-sim: $(TRIAL_CASE_NAMES:%=$(TRIAL_SIM)/%.log)
 			echo "$$case: BENCH PASS"; else echo "$$case: BENCH FAIL"; tail -n 5 $(TRIAL_SIM)/$$case.log; status=1; fi; \
 	done; exit $$status
 
+# The trial is of release 2.3's layout and runs at its commit, 5c53020. Its
+# patch expects release 2.3's BASE, and neither the build nor CI runs it.
 revision-trial: revision-trial-xor revision-trial-xor-fails revision-trial-signoff revision-trial-sim
