@@ -11,7 +11,8 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from maesteg_model import (ACCEPT_DELAY, ALL_PORTS, BIST_CYCLES, CHIP_ID, FE_MASK, IDLE_STUB, REVISION, Chip, RingOp,
-                           Timebase, fe_word, frame_timing, groups_per_cycle, latency, pulse_timing)
+                           Timebase, fe_word, frame_timing, groups_per_cycle, latency, passed_frame, parity,
+                           pulse_timing)
 
 COMMAND = "python3 model/gen_cases.py --out tests/cases"
 BASE_PERIOD_NS = 8.695
@@ -30,7 +31,8 @@ REGISTER_NAMES = {
 }
 COUNTER_READS = (0x20, 0x21, 0x22, 0x23, 0x24, 0x25, 0x26, 0x27, 0x28, 0x29, 0x2A)
 
-OP_SLOT, OP_IDLE, OP_WRITE, OP_READ, OP_RESET, OP_RRESET, OP_MARK, OP_FIGURE, OP_WAITRING, OP_TESTMODE = range(1, 11)
+(OP_SLOT, OP_IDLE, OP_WRITE, OP_READ, OP_RESET, OP_RRESET, OP_MARK, OP_FIGURE, OP_WAITRING, OP_TESTMODE,
+ OP_TESTFRAME) = range(1, 12)
 
 
 def window_register(start, width):
@@ -54,6 +56,8 @@ class Segment:
         self.ops = []
         self.marks = {}
         self.modes = {}
+        self.test_spans = []
+        self.test_frames = {}
         self.unchecked = None
 
     # traffic
@@ -114,7 +118,7 @@ class Segment:
 
     # outputs go unchecked from a read with an rst_n pulse on, since the chip's slot grid restarts at its release
     def read(self, slot, address, mask=0xFFFF, bad=False, data=0, pulse=(0, 0)):
-        if pulse[1] and (mask != 0xFFFF or bad or not 0 <= pulse[0] < 256 or not 0 < pulse[1] < 256):
+        if pulse[1] and (mask != 0xFFFF or bad or not -128 <= pulse[0] < 128 or not 0 < pulse[1] < 256):
             raise GenerationError(f"{self.case.name}: read at slot {slot} cannot carry an rst_n pulse")
         op = self.add_op(RingOp("read", slot, address, data, bad, mask=mask, pulse_edge=pulse[0], pulse=pulse[1]))
         if op.pulse and (self.unchecked is None or slot < self.unchecked):
@@ -199,9 +203,20 @@ class Segment:
     def test_mode(self, first, slots):
         self.modes[first] = 1
         self.modes[first + slots] = 0
+        self.test_spans.append((first, slots))
         self.ensure(first + slots + 1)
         self.clear(first - 40, len(self.words))
         self.unchecked = first
+
+    # a frame shifted through the ring on clk_core in test mode, from the boundary of slot on
+    def test_frame(self, slot, frame):
+        if not frame >> 27 & 15 or parity(frame):
+            raise GenerationError(f"{self.case.name}: ring frame at slot {slot} would be executed or counted")
+        if not any(first < slot and slot + 12 <= first + length for first, length in self.test_spans):
+            raise GenerationError(f"{self.case.name}: ring frame at slot {slot} does not pass within test mode")
+        if any(abs(slot - other) < 6 for other in self.test_frames):
+            raise GenerationError(f"{self.case.name}: ring frame at slot {slot} meets another one")
+        self.test_frames[slot] = frame
 
     # a ring reset that falls into the echo of op, on an echo bit that is 1, at least position bits into it
     def cut_echo(self, op, position, cycles=4):
@@ -370,6 +385,11 @@ class Case:
                     flush()
                     value = segment.modes[slot]
                     record(OP_TESTMODE, value, "test_mode " + ("high" if value else "low"))
+                if slot in segment.test_frames:
+                    flush()
+                    frame = segment.test_frames[slot]
+                    record(OP_TESTFRAME, passed_frame(frame) << 32 | frame,
+                           f"ring frame {frame:08x} on clk_core, leaving as {passed_frame(frame):08x}")
                 expected = run.outputs[slot]
                 check = int(checks[slot])
                 if not any(words) and (expected == IDLE_STUB or not check):
@@ -406,13 +426,19 @@ class Case:
         else:
             mask = op.mask if op.executed else 0
             data = op.result if op.executed else 0
+            if op.in_reset:
+                mask, data = 0xFFFF, op.data
             value = op.slot << 64 | int(op.cut) << 50 | int(op.bad_parity) << 49 | int(op.executed) << 48 | mask << 32
-            value |= op.pulse << 112 | op.data << 96 | op.pulse_edge << 56 | int(op.either) << 51
+            value |= op.pulse << 112 | op.data << 96 | (op.pulse_edge & 0xFF) << 56 | int(op.either) << 51
             cut = ", echo cut" if op.cut else ""
             comment = f"read {name} = {data & mask:#06x}{bad}{cut}"
+            if op.in_reset:
+                comment = f"read {name} without ack = {op.data:#06x}"
+            elif op.either:
+                comment += f", or {op.data:#06x} without ack"
             if op.pulse:
                 plural = "s" if op.pulse > 1 else ""
-                comment += (f", or {op.data:#06x} without ack, rst_n low for {op.pulse} crossing{plural} "
+                comment += (f", rst_n low for {op.pulse} crossing{plural} "
                             f"from crossing edge {op.pulse_edge} after the address")
             record(OP_READ, value | op.address << 16 | data & mask, comment)
 
@@ -598,6 +624,11 @@ def hold_crossing(segment, rng, first, slot, length, tops, near, revision=False)
     return (asserted[1], released[0]), resume + 60
 
 
+def ring_frame(hop, write, address, data):
+    frame = 1 << 31 | hop << 27 | write << 26 | address << 17 | data << 1
+    return frame | parity(frame)
+
+
 # earliest and latest slot boundary at which a control bit written from slot acts
 def control_slots(segment, slot):
     low, high = segment.timing(slot)["effect"]
@@ -662,8 +693,40 @@ def pulse_slot(segment, slot, cycles, quarter):
     raise GenerationError(f"{segment.case.name}: no slot for an rst_n pulse {cycles} ring cycles after the address")
 
 
+# The first slot from slot on, and the crossing edge after the address at which an rst_n pulse of the given
+# length starts, so that the read's hand-over is the given ring edge after the release. The release keeps
+# 30 ns from every ring edge, so the count of ring edges is exact.
+def release_slot(segment, slot, crossings, edge):
+    timebase = segment.case.chip_options["timebase"]
+    margin = 30 * 2000
+    crossing = 3 * timebase.core
+    for candidate in range(slot, slot + SPACING):
+        start = timebase.ring_time(segment.timing(candidate)["start"])
+        timing = pulse_timing(timebase, 3 * segment.base, candidate, 0, crossings)
+        for offset in range(-1, -128, -1):
+            if timing["first"] + offset * crossing <= start:
+                break
+            release = timing["release"] + offset * crossing
+            after = timebase.ring_edge_at_or_after(release)
+            if timebase.ring_time(after) - release >= margin and release - timebase.ring_time(after - 1) >= margin \
+                    and timebase.ring_time(after + edge - 1) == timing["address"] + timebase.ring:
+                return candidate, offset
+    raise GenerationError(f"{segment.case.name}: no slot for an rst_n pulse released {edge} ring edges before "
+                          "the hand-over")
+
+
+# own data that differs from 0x0000 and from both values
+def own_data(rng):
+    data = 0
+    while data in (0, CHIP_ID, REVISION):
+        data = rng.randrange(0x10000)
+    return data
+
+
 # Reads of ID and REVISION, each with a pulse on rst_n between its address and its parity bit. Every start
 # of 0 to 3 ring cycles meets every length, at a phase that turns through the four quarters of a ring cycle.
+# Then pulses before the address whose release puts the read's hand-over at the last ring edge that sees
+# the chip in reset or at the first one after it.
 def pulse_segment(case, rng):
     segment = case.reset()
     lengths = (1, 2, 3, 5, 8, 13, 21, 30)
@@ -672,12 +735,14 @@ def pulse_segment(case, rng):
         for cycles in range(4):
             slot, edge = pulse_slot(segment, slot, cycles, (cycles + row) % 4)
             address = (0x00, 0x06)[(cycles + row // 4) % 2]
-            # own data that differs from 0x0000 and from both values
-            data = 0
-            while data in (0, CHIP_ID, REVISION):
-                data = rng.randrange(0x10000)
-            segment.read(slot, address, data=data, pulse=(edge, crossings))
+            segment.read(slot, address, data=own_data(rng), pulse=(edge, crossings))
             slot += SPACING
+    for crossings in (1, 5, 21):
+        for edge in (3, 4):
+            for address in (0x00, 0x06):
+                slot, offset = release_slot(segment, slot, crossings, edge)
+                segment.read(slot, address, data=own_data(rng), pulse=(offset, crossings))
+                slot += SPACING
 
 
 # a slot and a length for ring_rst_n so that it rises just before the ring edge that samples the start bit
@@ -922,9 +987,12 @@ def case_config(groups):
     segment.read(slot + 2 * SPACING, 0x06)
     slot += 3 * SPACING
 
-    # test mode in a quiet stretch keeps the configuration, which only rst_n resets
+    # Test mode in a quiet stretch keeps the configuration, which only rst_n resets. The ring shifts on
+    # clk_core meanwhile, and its frames are addressed to later chips, so the chip passes them on.
     slot += ECHO_SLOTS
-    segment.test_mode(slot, 8)
+    segment.test_mode(slot, 20)
+    segment.test_frame(slot + 1, ring_frame(1, 0, 0x14, 0xA55A))
+    segment.test_frame(slot + 7, ring_frame(4, 1, 0x14, 0x0F0F))
     segment.read(slot + 40, 0x14)
     segment.read(slot + 40 + SPACING, 0x13)
     segment.read(slot + 40 + 2 * SPACING, 0x00)

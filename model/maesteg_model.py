@@ -154,7 +154,8 @@ def frame_timing(timebase, base, slot, margin, reset_cycles=0, reset_fall_ps=0):
 
 
 # Crossing edges of an rst_n pulse in the frame sent from slot, counted from the segment's edge 0. Edge counts
-# the crossing edges from the first one after the ring edge that samples the frame's last address bit.
+# the crossing edges from the first one after the ring edge that samples the frame's last address bit, and is
+# negative for a pulse that starts before that edge.
 def pulse_timing(timebase, base, slot, edge, crossings):
     start = timebase.ring_edge_at_or_after(timebase.core_time(base, 6 * slot))
     address_time = timebase.ring_time(start + 14)
@@ -166,6 +167,13 @@ def pulse_timing(timebase, base, slot, edge, crossings):
         "release": timebase.core_time(base, 3 * (first + crossings)),
         "parity": timebase.ring_time(start + 31),
     }
+
+
+# a frame that a chip passes on without executing it
+def passed_frame(frame):
+    hop = ((frame >> 27 & 15) - 1) & 15
+    out = (frame & ~(15 << 27 | 1)) | hop << 27
+    return out | parity(out) ^ parity(frame)
 
 
 @dataclass
@@ -189,6 +197,7 @@ class RingOp:
     result: int = 0
     stable: bool = True
     either: bool = False         # may also pass on without ack and with its own data
+    in_reset: bool = False       # seen in reset by the ring side from its hand-over on, so passed on without ack
 
 
 @dataclass
@@ -339,7 +348,7 @@ class Segment:
                 continue
             op.effect = timing["effect"]
             op.sample = timing["sample"]
-            op.executed = not op.bad_parity
+            op.executed = not op.bad_parity and not op.in_reset
             self.add_event(timing["parity"], ("frame", op))
             if not op.executed:
                 continue
@@ -361,17 +370,28 @@ class Segment:
                 self.add_event(op.sample[1], ("sample", op, 1))
 
     # rst_n pulses inside reads
-    # The ring side sees the chip in reset at the hand-over or between it and the parity bit, so such a read
-    # passes on without ack. The value is expected under the either-or rule, which is wider than that.
+    # The ring side holds the reset up to the third ring edge after the release, or the fourth when the release
+    # comes less than a core period before a ring edge. The outcome is open where that span may end just before
+    # the hand-over, or where the first low sample comes less than a core period before the parity bit.
     def pulse(self, op):
         timebase = self.chip.timebase
         timing = pulse_timing(timebase, self.base, op.slot, op.pulse_edge, op.pulse)
-        if op.kind != "read" or not timing["address"] < timing["first"] or not timing["release"] < timing["parity"]:
-            raise ValueError(f"slot {op.slot}: an rst_n pulse must fall in a read, after its address and "
+        if op.kind != "read" or not timebase.ring_time(op.start_edge) < timing["first"] \
+                or not timing["release"] < timing["parity"]:
+            raise ValueError(f"slot {op.slot}: an rst_n pulse must fall in a read, after its start bit and "
                              "before its parity bit")
         if any(any(words) for words in self.slots[op.slot:]):
             raise ValueError(f"slot {op.slot}: front-end words after an rst_n pulse")
-        op.either = True
+        handover = timing["address"] + timebase.ring
+        after = timebase.ring_edge_at_or_after(timing["release"] + 1)
+        held = timebase.ring_time(after + 2)
+        close = timebase.ring_time(after) - timing["release"] < timebase.core
+        if timing["parity"] - timing["first"] < timebase.core:
+            op.either = True
+        elif held >= handover:
+            op.in_reset = True
+        elif close and held + timebase.ring >= handover:
+            op.either = True
         # the ring side leaves reset at the fourth ring edge after the release at the latest
         return timebase.ring_time(timebase.ring_edge_at_or_after(timing["release"]) + 3)
 
