@@ -315,7 +315,7 @@ A front-end port whose chip fails or sends noise is taken out of the data with `
 Scan
 ----
 
-In test mode ``test_mode`` is high and every domain runs on ``clk_core``, which is then the scan clock of 25 MHz (40 ns). The ten chains are stitched by location after the first global placement, so their lengths belong to this layout, release 2.0's, in which the ``FE_MASK`` registers are ordinary registers of the chains. Lock-up latches (23) join the parts of a chain that lie in different clock trees and add no shift cycle. Each chain ends at the output register of its ``stub_data`` bit. The hand-off's ``scan_order.txt`` lists every flop of every chain in shift order, with the number of inverting cells between the flop and the scan output, which the tester's patterns must allow for.
+In test mode ``test_mode`` is high and every domain runs on ``clk_core``, which is then the scan clock of 25 MHz (40 ns). The ten chains are stitched by location after the first global placement, so their lengths belong to this layout, release 2.4's (run r69), in which the ``FE_MASK`` registers are ordinary registers of the chains. Lock-up latches (24) join the parts of a chain that lie in different clock trees and add no shift cycle. Each chain ends at the output register of its ``stub_data`` bit. The hand-off's ``scan_order.txt`` lists every flop of every chain in shift order, with the number of inverting cells between the flop and the scan output, which the tester's patterns must allow for.
 
 .. list-table::
    :header-rows: 1
@@ -329,43 +329,43 @@ In test mode ``test_mode`` is high and every domain runs on ``clk_core``, which 
    * - 0
      - ``fe_rowb0_data[0]``
      - ``stub_data[0]``
-     - 454
+     - 455
      - ``u_core/u_stub_tx/stub_data[0]``
-     - ``u_core/u_fe_rx_rowb1/beat0[0]``
+     - ``u_core/u_slot_timer/chip_reset_n``
    * - 1
      - ``fe_rowb0_data[1]``
      - ``stub_data[1]``
      - 455
      - ``u_core/u_stub_tx/stub_data[1]``
-     - ``u_core/u_fe_rx_rowb1/beat0[1]``
+     - ``u_core/u_fe_rx_rowa0/parity_error``
    * - 2
      - ``fe_rowb0_data[2]``
      - ``stub_data[2]``
      - 455
      - ``u_core/u_stub_tx/stub_data[2]``
-     - ``u_core/u_fe_rx_rowb1/beat0[5]``
+     - ``u_core/u_fe_rx_top0/word_xparity``
    * - 3
      - ``fe_rowb0_data[3]``
      - ``stub_data[3]``
-     - 454
+     - 455
      - ``u_core/u_stub_tx/stub_data[3]``
-     - ``u_core/u_fe_rx_top0/word_centroid[0]``
+     - ``u_core/u_fe_rx_top0/beat0[5]``
    * - 4
      - ``fe_rowb0_data[4]``
      - ``stub_data[4]``
      - 455
      - ``u_core/u_stub_tx/stub_data[4]``
-     - ``u_core/u_fe_rx_top0/beat0[0]``
+     - ``u_core/u_fe_rx_top0/beat0[1]``
    * - 5
      - ``fe_rowb0_data[5]``
      - ``stub_data[5]``
      - 455
      - ``u_core/u_stub_tx/stub_data[5]``
-     - ``u_core/u_fe_rx_top0/beat0[1]``
+     - ``u_core/u_fe_rx_top0/beat0[3]``
    * - 6
      - ``fe_rowb1_data[0]``
      - ``stub_data[6]``
-     - 454
+     - 455
      - ``u_core/u_stub_tx/stub_data[6]``
      - ``u_core/u_fe_rx_top0/word_centroid[3]``
    * - 7
@@ -373,21 +373,21 @@ In test mode ``test_mode`` is high and every domain runs on ``clk_core``, which 
      - ``stub_data[7]``
      - 455
      - ``u_core/u_stub_tx/stub_data[7]``
-     - ``u_core/u_fe_rx_top0/beat0[3]``
+     - ``u_core/u_fe_rx_top0/beat0[0]``
    * - 8
      - ``fe_rowb1_data[2]``
      - ``stub_data[8]``
      - 455
      - ``u_core/u_stub_tx/stub_data[8]``
-     - ``u_core/u_fe_rx_top1/word_centroid[4]``
+     - ``u_core/u_fe_rx_top0/beat0[2]``
    * - 9
      - ``fe_rowb1_data[3]``
      - ``stub_data[9]``
      - 455
      - ``u_core/u_stub_tx/stub_data[9]``
-     - ``u_core/u_fe_rx_top0/word_xparity``
+     - ``u_core/u_fe_rx_top0/word_centroid[4]``
 
-The flops are named by the register that they hold. Their instance names in the netlist carry the synthesis suffix, for example ``u_core/u_slot_timer/slot[0]$_SDFFE_PP1P_``. Every chain shifts towards its output and is non-inverting from pin to pin. The bit applied at the first shift edge therefore ends in the output register and is on ``stub_data[i]`` after the load, and the first flop of the chain holds the bit applied at the last edge. On unload the output register's bit is read before the first shift edge, and the chain's first flop comes out after length minus one edges. All chains shift together for 455 edges, so each shorter chain is given as many leading padding bits as it is short (one for a 454-flop chain), which are shifted out and lost.
+The flops are named by the register that they hold. Their instance names in the netlist carry the synthesis suffix, for example ``u_core/u_slot_timer/slot[0]$_SDFFE_PP1P_``. Every chain shifts towards its output and is non-inverting from pin to pin. The bit applied at the first shift edge therefore ends in the output register and is on ``stub_data[i]`` after the load, and the first flop of the chain holds the bit applied at the last edge. On unload the output register's bit is read before the first shift edge, and the chain's first flop comes out after length minus one edges. All chains shift together for 455 edges. A shorter chain, as in earlier releases, is given as many leading padding bits as it is short, which are shifted out and lost.
 
 .. list-table::
    :header-rows: 1

@@ -247,7 +247,7 @@ Modes
      - ``test_mode`` = 1, ``scan_en`` free (tester input)
      - 25 MHz scan clock on every functional and scan path, without the asynchronous exceptions of ``func``, and ``scan_en`` to every scan flop and clock gate with the tester's 16 ns and 2 ns
 
-In test mode every domain runs on ``clk_core``. A ring register that feeds a core register is then a synchronous path, and its capture cycle must meet hold like any other, which the ``capture`` mode checks. Of the two test modes only ``shift`` holds ``scan_en`` by case analysis. In ``capture`` it is timed as a tester input on ``scan_clk``, so the change from shift to capture and back, through the ``scan_en`` buffer tree to the 4,541 scan flops and the clock gates' test enables, is checked for setup and hold at every corner.
+In test mode every domain runs on ``clk_core``. A ring register that feeds a core register is then a synchronous path, and its capture cycle must meet hold like any other, which the ``capture`` mode checks. Of the two test modes only ``shift`` holds ``scan_en`` by case analysis. In ``capture`` it is timed as a tester input on ``scan_clk``, so the change from shift to capture and back, through the ``scan_en`` buffer tree to the scan flops (4,550 in release 2.4) and the clock gates' test enables, is checked for setup and hold at every corner.
 
 Die and pad ring
 ----------------
