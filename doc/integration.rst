@@ -315,7 +315,7 @@ A front-end port whose chip fails or sends noise is taken out of the data with `
 Scan
 ----
 
-In test mode ``test_mode`` is high and every domain runs on ``clk_core``, which is then the scan clock of 25 MHz (40 ns). The ten chains are stitched by location after the first global placement, so their lengths belong to this layout, release 2.4's (run r69), in which the ``FE_MASK`` registers are ordinary registers of the chains. Lock-up latches (24) join the parts of a chain that lie in different clock trees and add no shift cycle. Each chain ends at the output register of its ``stub_data`` bit. The hand-off's ``scan_order.txt`` lists every flop of every chain in shift order, with the number of inverting cells between the flop and the scan output, which the tester's patterns must allow for.
+In test mode ``test_mode`` is high and every domain runs on ``clk_core``, which is then the scan clock of 25 MHz (40 ns). The ten chains are stitched by location after the first global placement, so their lengths belong to this layout, release 2.4's (runs r69 and r70), in which the ``FE_MASK`` registers are ordinary registers of the chains. Lock-up latches (24) join the parts of a chain that lie in different clock trees and add no shift cycle. Each chain ends at the output register of its ``stub_data`` bit. The hand-off's ``scan_order.txt`` lists every flop of every chain in shift order, with the number of inverting cells between the flop and the scan output, which the tester's patterns must allow for.
 
 .. list-table::
    :header-rows: 1

@@ -62,3 +62,10 @@ r60,make signoff and make handoff from a clean checkout (e675510): SIGNOFF OPEN 
 r61,"trial: release 2.3's layout rebuilt from 4c9c8f5 to the final GDS at eight threads; ECO timing as r60's; the repaired RTL proved equal to its ECO-stage netlist",+0.215,0.000,+0.085,,,,r61_handshake.rst
 r62,make signoff from a clean checkout (064b05a): SIGNOFF FAIL under both limits on the design check alone (14 bench runs against at most 12); layout byte for byte r61's; stopped in the power report,+0.217,0.000,+0.085,0 over real,0,570828,r61_handshake.rst
 r63,make signoff and make handoff from a clean checkout (5c53020): SIGNOFF OPEN under both limits; release 2.3's layout with the repaired handshake assertion and the burst and handshake scenarios in the bench; record byte for byte r60's; mutants 23 of 30,+0.217,0.000,+0.085,0 over real,0,570828,r61_handshake.rst
+r64,trial: release 2.4's RTL (ff26370) through release 2.3's flow at eight threads; the ECO short of setup on the slot counter's path into the scrubber and a BIST data tree of bank 5,-0.164,-0.368,,,0,,r64_ring_reset.rst
+r65,trial: e64c8b2 with the setup round on the routed database after the ECO; sign-off's slack check +0.125 and +0.075 ns,+0.123,0.000,+0.075,,0,,r64_ring_reset.rst
+r66,trial: b1cc903 with the handshake reset mux in the flow's reset mux lists; a new placement; bank 0's read into crossbar capture[11] under the 130 MHz setup target,+0.097,0.000,+0.098,,0,,r64_ring_reset.rst
+r67,trial: r66 with the setup round aimed at +0.2 ns and every cell locked through it; the repair resized nothing,+0.106,0.000,,,0,,r64_ring_reset.rst
+r68,trial: 20a8d88 with the cells locked only around the legalization; sign-off's slack check +0.259 and +0.098 ns,+0.256,0.000,+0.098,,0,,r64_ring_reset.rst
+r69,make signoff and make handoff from a clean checkout (20a8d88): SIGNOFF OPEN under both limits; release 2.4; 70.22 mW; ECO-stage DEF r68's byte for byte; mutants 21 of 30 with two survivors of the new draw,+0.259,0.000,+0.098,0 over real,0,577511,r64_ring_reset.rst
+r70,make signoff and make handoff from a clean checkout (20ec6db): SIGNOFF OPEN under both limits; release 2.4; 70.22 mW; layout r69's byte for byte; the bench's strict pulse reads and test-mode ring frames; mutants 23 of 30,+0.259,0.000,+0.098,0 over real,0,577511,r64_ring_reset.rst
