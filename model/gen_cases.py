@@ -1172,7 +1172,67 @@ def case_edges(groups):
     end = start + 310
     segment.ensure(end)
     segment.read_counters(end, (0x25, 0x26, 0x27, 0x28, 0x29))
+
+    # bends over the whole reachable range
+    bend_segment(case, random.Random(116))
     return case
+
+
+# Bends of up to 508 half-strips, with one candidate in every fourth crossing. A factor of 2**(14 - j) - 1
+# gives the bend magnitude u * 2**j the code 2u - 1, so a lost or added partial product from bit j up
+# changes the code or fails the pT test. Row A takes bends from -126 to 128 and then, with the offset at
+# -128, from 2 to 256. Row B, with the offset at 127, takes -127 to -381 and then, with the window moved,
+# -254 to -508, which needs the factors of bits 5 to 8 alone.
+def bend_segment(case, rng):
+    segment = case.reset()
+    segment.rreset(0, 4)
+    factors = [2 ** (14 - bit) - 1 for bit in range(9)]
+    table_start = {0: 100, 1: 40}
+    lowest_bit = {0: 0, 1: 5}
+    windows = [[(-128, 255), (0, 255)], [(-128, 255), (127, 255)]]
+    offsets = [[0, 127], [-128, 127]]
+    tables = [(row, table_start[row], factors[lowest_bit[row]:]) for row in range(2)]
+    slot = full_setup(segment, SPACING, windows[0], [(0, 0, 0), (127, 0, 0)], 0xFFFF, tables)
+
+    # four multiples of each bit's power and four random sizes
+    phases = [[], []]
+    for bit, factor in enumerate(factors):
+        largest = min(508, 0xFFFF // factor)
+        sizes = [size << bit for size in range(1, 5) if size << bit <= 508]
+        sizes += [rng.randrange(1, largest + 1) for _ in range(4)]
+        for size in sizes:
+            bend = size if size <= 256 and rng.randrange(2) else -size
+            if -126 <= bend <= 128:
+                phases[0].append((0, bit, bend))
+            elif bend > 0:
+                phases[1].append((0, bit, bend))
+            elif bend >= -381:
+                phases[0].append((1, bit, bend))
+            else:
+                phases[1].append((1, bit, bend))
+
+    start = after_ring(segment, slot - SPACING)
+    for phase, candidates in enumerate(phases):
+        if phase:
+            segment.write(start, 0x11, geometry_register(offsets[1][0], 0, 0))
+            segment.write(start + SPACING, 0x12, window_register(*windows[1][1]))
+            start = after_ring(segment, start + SPACING)
+        rng.shuffle(candidates)
+        for number, (row, bit, bend) in enumerate(candidates):
+            slot = start + 2 * number
+            seed = 2 * (table_start[row] + bit - lowest_bit[row]) + rng.randrange(2)
+            top = seed - bend - offsets[phase][row]
+            low = max(seed + windows[phase][row][0], 0)
+            high = min(seed + sum(windows[phase][row]) - 1, 511)
+            if not low <= top <= high:
+                raise GenerationError(f"{case.name}: bend {bend} of row {row} outside the window")
+            xparity = rng.randrange(2)
+            segment.top(slot, top, rng.randrange(1, 4), xparity)
+            segment.seed(slot, row, seed, 1, xparity)
+        start += 2 * len(candidates) + 12
+    segment.quiet_ring()
+    segment.ensure(start)
+    segment.read_counters(start, (0x25, 0x26, 0x27, 0x28, 0x29))
 
 
 def case_overload(groups):
