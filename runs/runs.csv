@@ -69,3 +69,4 @@ r67,trial: r66 with the setup round aimed at +0.2 ns and every cell locked throu
 r68,trial: 20a8d88 with the cells locked only around the legalization; sign-off's slack check +0.259 and +0.098 ns,+0.256,0.000,+0.098,,0,,r64_ring_reset.rst
 r69,make signoff and make handoff from a clean checkout (20a8d88): SIGNOFF OPEN under both limits; release 2.4; 70.22 mW; ECO-stage DEF r68's byte for byte; mutants 21 of 30 with two survivors of the new draw,+0.259,0.000,+0.098,0 over real,0,577511,r64_ring_reset.rst
 r70,make signoff and make handoff from a clean checkout (20ec6db): SIGNOFF OPEN under both limits; release 2.4; 70.22 mW; layout r69's byte for byte; the bench's strict pulse reads and test-mode ring frames; mutants 23 of 30,+0.259,0.000,+0.098,0 over real,0,577511,r64_ring_reset.rst
+r71,make signoff and make handoff from a clean checkout (f7af178): SIGNOFF OPEN under both limits; release 2.4; every figure r70's; edges ends with bends over the whole range; mutants 23 of 30,+0.259,0.000,+0.098,0 over real,0,577511,r71_bends.rst
